@@ -1,0 +1,798 @@
+Dollarbird-BTB specification
+============================
+
+Dollarbird-BTB is the allocation and replacement engine of a two-level branch target buffer, one instance in each core of a
+128-core server processor. Fetch looks up one 64-byte block every cycle in both levels at once. Retire reports each taken
+branch that missed in both levels, and the block turns these reports into first-level entries. First-level victims move down
+to the second level and second-level hits move back up. Each entry describes one fetch block with up to two taken branches,
+called slots. The design is built in ASAP7 at 900 MHz as one top level and four copies of one hardened partition.
+
+The organization is the one asked for in the statement of work (section Scope): partial tags, allocation on taken branches
+only, usefulness-based replacement, and context bits in every tag. Allocating only taken branches and replacing the entry of
+least expected value are discussed in "Branch target buffer" (Edgepedia), section Design choices. The context bits close the
+cross-thread target injection described there in section Security.
+
+Every behaviour that you can observe at the ports and registers, with the rules that verification needs, is given in the
+Interface document.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Level
+     - Contents
+   * - ``btb_top``
+     - Fetch and retire interfaces, the first level (ten register files), coalescing buffer, fill tracker, allocation,
+       APB registers and event counters, the fill-bus stage, and the four bank instances ``u_bank0`` to ``u_bank3``
+   * - ``btb_bank``
+     - One second-level bank of 256 sets by 4 ways (six macros) and its write queue. It is hardened once and placed four
+       times.
+
+The planned sizes are 20,000 cells for each bank and 16,000 for the top's own logic, 96,000 cells and 34 macros in all.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Name
+     - Description
+   * - ``clk``
+     - Core clock, 900 MHz (1.111 ns). Every interface except APB is on it.
+   * - ``pclk``
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``func``
+     - Functional mode. ``scan_en`` is held at 0.
+   * - ``shift``
+     - Scan shift. ``scan_en`` is held at 1 and every clock runs at 100 MHz.
+
+Timing is signed off at SS (0.63 V, 100 C) with OCV, and hold also at FF. Setup uncertainty is 30 ps and hold uncertainty
+10 ps in both modes.
+
+Resets
+------
+
+Both resets are synchronous and active low, because no ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` belongs to
+``clk`` and ``presetn`` to ``pclk``, and each domain can be reset alone.
+
+The top registers ``rst_n`` once (``core_rst_n_q`` in ``btb_reset``). All core logic, the banks included, resets on that
+register, so it enters reset one edge after the first edge that samples ``rst_n`` low and leaves it one edge late. A few
+flops take ``rst_n`` directly, so that the ports stop on the first edge of a reset: ``retire_ready``, the result register,
+the fill stage's valid bit and the lookup sequence counter. A core reset also sets the enable synchronizers.
+
+Valid state lives only in flip-flops that the reset clears: a valid bit for each first-level way and a written-since-reset
+bit for each bank set. A bank set whose bit is clear reads as empty, and its first write writes every way. Memory contents
+after power-up are never used.
+
+A core reset alone empties both levels, the coalescing buffer, the fill tracker and the write queues, clears the event
+counters and restarts the sequence numbers. The APB domain keeps the control register. A counter read that meets a core reset
+completes after it with an error, so that software learns that the counters restarted.
+
+An APB reset alone returns every enable to set and abandons a counter read in progress. The core domain keeps its entries,
+queues and counters and sees the enables change through its synchronizers. The cycle-by-cycle behaviour at the ports is
+given in the Interface document, section Resets.
+
+Address fields and identity
+---------------------------
+
+Instructions are 4 bytes. A lookup carries the block address, the first slot of interest and a 2-bit context (thread and
+privilege).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Field
+     - Definition
+     - Use
+   * - ``block``
+     - ``addr[47:6]``
+     - 64-byte fetch block
+   * - ``start``
+     - ``addr[5:2]``
+     - first slot of interest, returned with the result
+   * - ``ptag``
+     - ``block[29:10] ^ {8'b0, block[41:30]}``
+     - 20-bit partial tag
+   * - first-level set
+     - ``block[5:0]``
+     - 64 sets
+   * - first-level tag
+     - ``{block[9:6], ptag}``
+     - 24 bits
+   * - bank
+     - ``block[1:0] ^ block[3:2]``
+     - spreads a 256-byte stride over the four banks
+   * - bank set
+     - ``block[9:2]``
+     - 256 sets
+
+A block's identity is its tag together with its context in every rule: a hit, the coalescing merge, the tracker's compare,
+the presence check at allocation, a demotion that overwrites and an invalidate. Two threads that run the same code therefore
+hold separate entries, and one thread can never steer another's fetch. Because the first-level set and tag hold
+``block[9:0]`` and ``ptag``, a victim can be demoted and an entry promoted without its full address. Blocks that agree in
+those bits alias. A false hit gives a wrong target, which fetch corrects like any misprediction.
+
+Entries
+-------
+
+An entry holds slot valid (2 bits), context (2), tag, a 2-bit usefulness counter, and for each slot its offset (4), type (3)
+and target (48). The first level keeps the usefulness counters in flip-flops, the second level in its replacement-state
+macro. A first-level way is 160 bits wide:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Field
+   * - 1:0
+     - slot valid
+   * - 3:2
+     - context
+   * - 27:4
+     - tag ``{block[9:6], ptag}``
+   * - 31:28, 35:32
+     - offsets of slots 0 and 1
+   * - 38:36, 41:39
+     - types of slots 0 and 1
+   * - 89:42, 137:90
+     - targets of slots 0 and 1
+   * - 159:138
+     - written as zero
+
+Way ``w`` occupies bits ``160w+159:160w`` of a set's 320 bits, and macro ``m`` of a copy holds bits ``64m+63:64m``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 48
+
+   * - Use
+     - Kit macro
+     - Count
+     - Organization
+   * - First level, lookup copy
+     - ``fakeregfile_64x64``
+     - 5
+     - 64 sets of 320 bits (2 ways of 160), write mask per bit
+   * - First level, victim copy
+     - ``fakeregfile_64x64``
+     - 5
+     - same contents, its read port serves allocation
+   * - Bank tags
+     - ``fakeram_256x128``
+     - 1 a bank
+     - 4 ways of 32 bits (slot valid, context, ptag, offsets)
+   * - Bank targets
+     - ``fakeram_256x128``
+     - 4 a bank
+     - one way each (two types and two targets)
+   * - Bank replacement state
+     - ``fakeram7_256x32``
+     - 1 a bank
+     - four 2-bit usefulness counters and a 3-bit tree PLRU
+
+``fakeregfile_64x64`` (8.36 by 28 um) is a true two-port memory. The shipped model has the wrong ports, so the repository
+has its own model written from the LEF and Liberty, in which a read and a write to one address in the same cycle return the
+old word. ``fakeram_256x128`` (16.72 by 84 um) and ``fakeram7_256x32`` (8.36 by 42 um) are single-port and have no write
+mask, so a tag or replacement-state write is a read-modify-write. Every macro stands behind a wrapper module. Every macro's
+Liberty is typical-only, so sign-off derates it by 10%, and every figure that rests on it is an estimate.
+
+Lookup pipeline
+---------------
+
+Cycles count from the edge that samples the lookup. Fetch drives a lookup in cycle 0, edge 1 samples it, and a result
+presented in cycle *n* is sampled by fetch at edge *n* + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 40 44
+
+   * - Cycle
+     - Ends at edge
+     - First level (top)
+     - Second level (spine and bank)
+   * - 0
+     - 1
+     - Lookup crosses from the north edge to the input register
+     - same
+   * - 1
+     - 2
+     - Lookup-copy macros addressed with the set
+     - Tag folded, lookup crosses the spine to its bank's input register
+   * - 2
+     - 3
+     - Macros read, data and valid bits registered
+     - Bank macros addressed
+   * - 3
+     - 4
+     - Two-way compare, way select, result register
+     - Six macros read (the bank may register the data at edge 4)
+   * - 4
+     - 5
+     - Result presented
+     - Four-way compare, way select, bank result register
+   * - 5
+     - 6
+     -
+     - Result crosses the spine to the top's register
+   * - 6
+     - 7
+     -
+     - Merged with the first-level outcome, output register
+   * - 7
+     - 8
+     -
+     - Result presented
+
+Only hits produce a result. Lookups never stall and always win their bank. A second-level result always takes the port, and
+a first-level result that meets one waits in a three-entry queue. A first-level hit increments that way's usefulness counter
+and points the set's LRU bit at the other way. The top sends a lookup only to the bank that its block maps to.
+
+Allocation path
+---------------
+
+Retire sends up to two 112-bit records per cycle. The coalescing buffer (8 entries) merges records of one block and context
+into one entry of up to two slots. An entry leaves when both slots are filled, after it has waited 8 cycles, or to make room.
+The fill tracker (16 entries) holds every block that waits for or is in allocation, new blocks and promotions alike. It
+compares each arriving block with every entry and drops a match. This compare is the top's worst cone.
+
+The allocation pipeline takes at most one block a cycle. It reads the victim copy at the block's set, updates the block in
+place if it is present, and otherwise replaces an invalid or the LRU way. The entry is written to both copies under the write
+mask in one edge, and a valid victim is sent to its bank as a demotion with its usefulness counter. A promotion also sends
+its bank an invalidate, queued ahead of the victim's demotion. Allocation never waits for a bank.
+
+An allocation may not read the victim copy until every earlier allocation to the same set has written, at any distance. The
+hold compares the set about to be read with every allocation in the compare and write stages, the one writing at that edge
+included, because the register file returns the old word when a read and a write meet. With no stall between read and
+write this covers every distance, and any stage added between them must join the compare.
+
+New blocks are guaranteed an allocation slot every second cycle and promotions take the rest. The goal is a sustained rate
+of one new allocation every two cycles with a lookup every cycle. The exact merge, victim and arbitration rules are in the
+Interface document, section Retire.
+
+Bank write queue
+----------------
+
+Each bank has a write queue of ``WRITE_QUEUE_DEPTH`` entries (planned 8, allowed 4 to 12), the parameter that sets the
+partition's size. It holds demotions and invalidates in arrival order. Each operation reads its set (tag word and
+replacement state) in one free cycle and writes it in a later free cycle. A free cycle is one without a lookup in the bank's
+input register. Bank hits change no state, because a hit is either promoted or loses to the first level.
+
+A full queue drops the new operation and counts it, so a lookup stream that keeps one bank busy costs demotions to that bank
+and never allocation rate. Each entry costs about 430 cells, so the allowed range moves a bank by about 1,700 cells. The
+depth is set after the first synthesis to come nearest 20,000 cells a bank, and is checked against the peak occupancy and
+the drops of the workload run. If no depth in the range comes near, the planned size is corrected, never padded.
+
+APB and counters
+----------------
+
+The APB port runs on ``pclk``. The control register with the four enables (lookup, allocate, promote, second level) lives in
+the APB domain, and each enable crosses into the core domain through a two-flop synchronizer. The event counters live in the
+core domain. A counter read is a four-phase request and acknowledge through two synchronizers. The core copies the counter
+into a holding register that is never reset, and returns with the acknowledge a flag that a core reset has happened since
+the previous copy. Synchronizers and clock gates stand behind wrapper modules (``btb_sync2``, ``btb_clock_gate``).
+
+Fill bus
+--------
+
+The 576-bit instruction-fill bus (``fill_in_data[511:0]`` and ``fill_in_ctrl[63:0]``, with control bit 0 as valid) passes
+through one register stage inside the outline and leaves as ``fill_out_*``. The valid bit is a plain flop cleared by
+``rst_n``. The other 575 bits are clock-gated by the incoming valid bit. Nothing else reads the bus.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, 205 um wide and 410 um high, sized at 54% utilization (see Die area below). A spine 60 um high
+runs from the west edge to the east edge through the middle. Banks 0 and 1 sit north of it and banks 2 and 3 south of it,
+each 96 by 175 um, with a plain channel of at most 12 um between the two banks of a row.
+
+::
+
+                     north edge: fetch pins over the channel
+     +--------------------------+----+--------------------------+
+     | bank 0 (R0)              | ch | bank 1 (MY)              |
+     | 2 rows x 3 macro columns | 12 |                          |
+     |                 [ports]  | um |  [ports]                 |
+     +--------------------------+----+--------------------------+
+     | L1 lookup copy  | lookup pipeline, bank ports | L1 victim |  spine
+     | fill in -> corridor (M4, M6) -> fill stage -> fill out    |  60 um
+     | coalescing, tracker, allocation, APB, bank ports          |
+     +--------------------------+----+--------------------------+
+     |                 [ports]  | ch |  [ports]                 |
+     | bank 2 (MX)              |    | bank 3 (R180)            |
+     +--------------------------+----+--------------------------+
+           south edge: retire, APB, clocks, resets, scan
+
+.. list-table:: Placement (um, die origin at the south-west corner)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Block
+     - x
+     - y
+     - Orientation
+   * - ``u_bank0``
+     - 0.4 to 96.4
+     - 235 to 410
+     - R0
+   * - ``u_bank1``
+     - 108.3 to 204.3
+     - 235 to 410
+     - MY
+   * - ``u_bank2``
+     - 0.4 to 96.4
+     - 0 to 175
+     - MX
+   * - ``u_bank3``
+     - 108.3 to 204.3
+     - 0 to 175
+     - R180
+   * - spine
+     - 0 to 205
+     - 175 to 235
+     -
+
+The bank origins are snapped to multiples of 0.192 um, the common pitch of M5 and M7, so that every copy's pins lie on the
+top's tracks. The bank's width (96 um) is 2,000 M5 pitches and 1,500 M7 pitches, so a mirrored copy stays on track too.
+The channel between the banks of a row is then 11.9 um.
+
+Inside a bank the six macros stand in two rows of three columns, with a 2 um margin at the outer edge, 3 um between the rows
+and 2 um at the spine-facing edge. The macros' pins are all on one 84 um side, on M4. The inner column faces a 25.8 um channel
+at the bank's inner side, which holds the port registers, the write queue and the compare. The middle and outer columns are
+mirrored so that their pins face one shared 18 um channel. The tag macro stands in the inner column next to the spine, and
+the 256x32 fills half of the outer column's far slot. The bank's 335 signal ports lie on M5 along the inner 33 um of its
+spine-facing edge. In R0 these are the east end of the south edge, so in the four orientations every bank presents its
+ports at the spine's centre.
+
+The spine holds the ten first-level macros along its north side in two groups of five, the lookup copy west of the centre
+and the victim copy east of it, each group about 62 um long and mirrored in pairs so that pin edges face shared channels.
+The central 78 um of the north side stays open for the ports of banks 0 and 1 and for the lookup and result pipeline. The
+southern half holds the fill corridor, the coalescing buffer, the fill tracker, allocation, APB and the ports of banks 2 and
+3. The fill bus runs along the spine on M4 and M6, clear of the macros' M1 to M4 blockage, and its register sits near the
+centre.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Edge
+     - Ports
+     - Placement
+   * - North
+     - ``fetch_lookup_valid``, ``fetch_lookup``, ``fetch_result``
+     - M7, centred on the north channel
+   * - South
+     - ``retire_*``, ``apb_*``, ``presetn``, ``clk``, ``rst_n``, ``pclk``, scan
+     - M7, retire west of the centre, clocks and resets at the centre, APB and scan east of it
+   * - West
+     - ``fill_in_data``, ``fill_in_ctrl``
+     - M4 and M6, within the spine
+   * - East
+     - ``fill_out_data``, ``fill_out_ctrl``
+     - M4 and M6, within the spine
+
+.. list-table:: Layers
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Use
+   * - ``btb_bank``
+     - Signals and supply on M1 to M6, supply pins on M6
+   * - ``btb_top``
+     - Signals on M1 to M7, and over a bank on M7 only. Supply straps on M8 and M9 over the whole die.
+
+Fetch signals reach the spine through the north channel and over banks 0 and 1 on M7. Retire and APB signals come up through
+the south channel and over banks 2 and 3 on M7. Repeaters go in the channels and the spine, never over a bank.
+
+Clocking
+--------
+
+Each level has one clock tree from ``clk``. The top's pin is at the south centre, and its root buffer sits in the spine's
+centre, from which the tree reaches the top's registers, the ten register files and the four bank clock pins at nearly equal
+distances. Each bank builds its own tree from its clock pin in its port window. SRAM clock pins join the register tree, and
+there is no separate macro tree. The top balances its registers against the bank's insertion delay as the bank's Liberty
+gives it, so that the registers on both sides of a bank port see the same clock. ``pclk`` has its own small tree in the APB
+logic, from its pin at the south centre.
+
+Scan
+----
+
+Full scan is inserted at both levels by the repository's own scripts. Flops are swapped for scan flops after the floorplan,
+and the chains are stitched in placement order, separately for the ``clk`` and ``pclk`` domains. Clock gates are ICG cells
+whose test enable is ``scan_en``, so every gated register shifts. The bank declares its two chains in its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chains
+     - Level
+     - Domain
+   * - 0, 1
+     - ``u_bank0``
+     - ``clk``
+   * - 2, 3
+     - ``u_bank1``
+     - ``clk``
+   * - 4, 5
+     - ``u_bank2``
+     - ``clk``
+   * - 6, 7
+     - ``u_bank3``
+     - ``clk``
+   * - 8, 9
+     - ``btb_top``
+     - ``clk``
+   * - 10
+     - ``btb_top``
+     - ``pclk``
+
+Power grid and IR drop
+----------------------
+
+Static drop is at most 3% per rail, split 2% for the top's grid and 1% for each bank's. The two shares add because a bank
+cell sees the top's drop at the via that feeds its bank plus the bank's own drop from that via. Macro power for the analysis
+is 2.5 mW for each 256x128 and 1 mW for each smaller macro, which gives 13.5 mW for each bank's macros and 10 mW for the
+first level.
+
+Each bank has M1 followpins and straps on M5 and M6, and its supply pins are its M6 straps. The straps are placed
+symmetric about both centre lines of the bank, VDD onto VDD, so that the four orientations present the same pins.
+
+The top adds M7 straps over each bank, crossing the bank's M6 supply pins with a via at each crossing, and M8 and M9 straps
+over the whole die. In the spine and channels it has its own followpins and M5 and M6 straps. The M7 straps over a bank are
+also symmetric about the bank's centre lines, so one set of crossings serves all four placements.
+
+Power enters at bumps on a 50 um grid for each rail, each a 16 um pad on the M9 straps. The M9 straps alternate VDD and VSS
+every 5 um, which puts two straps of a pad's own rail under every pad.
+
+.. list-table:: Bumps and feed points (um)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Rail
+     - Pad centres
+     - Own M9 straps
+   * - VDD
+     - x = 27.5 + 50i (i = 0 to 3), y = 17.5 + 50j (j = 0 to 7)
+     - x = 2.5 + 10k
+   * - VSS
+     - x = 32.5 + 50i (i = 0 to 3), y = 42.5 + 50j (j = 0 to 7)
+     - x = 7.5 + 10k
+
+Each rail has 32 pads. A pad is given to sign-off as six feed points, on each of its two straps (5 um either side of its
+centre) at its centre row and 6 um above and below, never as the whole straps. The cell power is not known before the
+workload run. With the macros' 64 mW and, as an assumption, as much again in cells, each pad carries about 6 mA.
+
+The two analyses are joined by one rule. The top's analysis loads each bank's M6 pins with that bank's signed-off power,
+which is sign-off's default for a hardened block (its own run's power). The bank's analysis feeds its M6 pins only at the
+points where the top's vias land, and never along their whole length.
+
+SLVT cells stay at or below 35% of the cells at each level.
+
+Model checking
+--------------
+
+The entry movement between the levels and the two read-then-write pipelines were model-checked in Murphi (rumur) before
+their RTL was written. ``make model`` compiles each model with ``-O2 -mcx16``, runs it under a five-minute limit and fails
+on an error, a broken invariant, a deadlock, a liveness failure or the time-out. It runs outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 25 10 10
+
+   * - Model
+     - Covers
+     - Size
+     - States
+     - Time
+   * - ``model/entry_movement.m``
+     - Messages: retire, tracker, allocation, demotion, promotion, invalidate, bank queue, level2 enable
+     - one first-level set of 2 ways, one bank set of 2 ways, queue depth 2, tracker of 2, three identities of which two
+       share a tag in different contexts
+     - 219,632
+     - 10 s
+   * - ``model/pipeline.m``
+     - Cycle by cycle: allocation read, compare and write with the same-set hold, bank queue read and write
+     - one first-level set, one bank set, queue depth 2
+     - 131,783
+     - 30 s
+
+Times are on 4 threads. Both models check one copy of a block and context in each level (and in the tracker), that no
+block is lost except by a counted drop, a bank replacement or a discard while the second level is disabled, and freedom
+from deadlock, with every queue and the tracker able to drain. An event that a state does not expect is an error: two
+copies found by an allocation or a bank operation, a victim equal to the allocated block, or a demotion of a block that
+has already left the first level. Queue order is checked through the loss invariant, because an inverted order loses a
+block.
+
+One bank set is fed by exactly one first-level set, because the bank and bank set fix ``block[9:0]``, so one set of each
+suffices. The message model leaves out the coalescing buffer, slot contents, usefulness and PLRU (any valid way can be a
+victim), reset and the counters, and it makes allocation atomic. It lets a bank hit offer a promotion at any time, which
+covers every race between a lookup's two reads and an allocation. The pipeline model leaves out the tracker, so two
+allocations of one block can be in flight, more than the design allows. It also leaves out the lookup's first-level
+timing and the registers between allocation and the bank queue. The LRU bit and the bank victim are free inputs, and idle
+cycles stand for allocations to other sets.
+
+The models led to these rules, which the Interface document states as behaviour:
+
+* The bank queue applies one operation at a time. An overlapped read would need a same-set bypass (P4).
+* A full queue is judged on its occupancy before the edge, so an operation that completes does not make room at that edge.
+* The victim is chosen with the valid and LRU bits of the read cycle.
+* The same-set hold covers the compare and write stages (P1 to P3).
+* Order across cycles is the safety rule of the queue (P5). The invalidate ahead of a demotion at the same edge only lets
+  the victim reuse the promoted block's way and decides which one is dropped when one place is left.
+* A promotion's invalidate is sent even when the second level is disabled before the promotion is written.
+* The design keeps one copy in each level, not one copy in both (P9). The first level outranks the second, and the block's
+  next demotion overwrites the bank copy.
+* A promotion of an older bank copy can bring back older slots and remove the newer copy (P10). This is accepted, because
+  it costs predictions only.
+
+Each counterexample is a directed case of the testbench. P1 to P8 came from deliberate faults in copies of the models, and
+P9 and P10 from the design as specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Case
+     - Failing design or trace
+     - Testbench run
+   * - P1
+     - Hold against the write stage only. A block read one cycle behind another to the same set overwrites it.
+     - ``+test=same_set``
+   * - P2
+     - Hold against the compare stage only. A read at the edge of the earlier write gets the old word and overwrites.
+     - ``+test=same_set``
+   * - P3
+     - No hold, full set. Two victims demote one block twice.
+     - ``+test=same_set``
+   * - P4
+     - Overlapped bank operations. An invalidate writes back its stale read and erases a demotion.
+     - ``+test=promotion``
+   * - P5
+     - Youngest operation first. An older invalidate erases a newer demotion of the same block.
+     - ``+test=promotion``
+   * - P6
+     - Invalidate by tag only. One context's invalidate clears the other context's only copy.
+     - ``+test=contexts``
+   * - P7
+     - Demotion without the same-block overwrite. The bank holds two copies.
+     - ``+test=promotion``
+   * - P8
+     - Allocation without the presence check. The first level holds two copies.
+     - ``+test=same_set``
+   * - P9
+     - A block in both levels without any drop.
+     - ``+test=promotion``
+   * - P10
+     - An older bank copy promoted while the newer copy is demoted.
+     - ``+test=promotion``
+   * -
+     - One place left for an invalidate and a demotion, and an arrival at a full queue as its oldest operation completes.
+     - ``+test=busy_bank``
+   * -
+     - A promotion and a new block meeting a full tracker.
+     - ``+test=promotion``
+
+A deliberate deadlock (P11) showed that the deadlock and liveness checks can fail.
+
+Sizes and margins
+-----------------
+
+No level has been synthesized yet. The sizes below are derived from the planned cell counts and the kit's macro views, and
+the frozen outline follows the first synthesis by the same arithmetic.
+
+Die area
+~~~~~~~~
+
+The 34 macros cover 31,835 um2: ten register files of 234.1 um2 and, in each bank, five 256x128 of 1,404.5 um2 and one
+256x32 of 351.1 um2. For the cells, an average of 0.14 um2 is assumed, which is a quarter scan flops (``SDFHx1``,
+0.365 um2) and the rest small gates near 0.065 um2. The 96,000 planned cells then cover 13,440 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Macros and cells
+     - 45,275 um2
+   * - Area at 54%
+     - 83,843 um2
+   * - Width, sqrt(area / 2)
+     - 204.7 um, rounded to 205 um
+   * - Die
+     - 205 by 410 um, 84,050 um2
+   * - Utilization at that size
+     - 53.9%
+
+Utilization here counts every standard cell of both levels and all 34 macros over the die. At the top, where the banks count
+as macros, the same die shows about 85%. Each 1,000 cells more than planned add 260 um2 and 0.3 um to the width.
+
+Bank outline
+~~~~~~~~~~~~
+
+The height follows from the macros. Two rows of 84 um macros with margins of 2, 3 and 2 um give 175 um. The width follows from
+the die. Two banks and a channel of at most 12 um fill the 205 um width, which leaves 96 um for each bank. Three columns of
+16.72 um take 50.2 um of it, and the two channels and a 2 um outer margin the other 45.8 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Outline
+     - 96 by 175 um, 16,800 um2
+   * - Macros
+     - 7,374 um2
+   * - Cells (20,000 at 0.14 um2)
+     - 2,800 um2
+   * - Utilization
+     - 60.6%
+   * - Cell density in the two channels (43.8 by 175 um)
+     - 37%
+
+Spine
+~~~~~
+
+The spine takes what the banks leave of the height, 410 - 2 x 175 = 60 um. The north half holds the register files, 28 um
+tall with 1 um margins, and the south half the corridor and logic. The spine needs at least 50 um (30 um for the register
+files and 20 um for the corridor), so a first synthesis that comes out smaller than planned cannot shrink the die below a
+width of 200 um.
+
+Fill-bus tracks
+~~~~~~~~~~~~~~~
+
+Every cross-section of the spine carries 576 fill-bus wires, the input bus west of the register and the output bus east of
+it. M4 is usable only in the southern 30 um, and M6 over the whole 60 um, because the register files block M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 16 32
+
+   * - Layer
+     - Pitch
+     - Tracks
+     - Fill bus
+     - Share
+   * - M4
+     - 0.048 um
+     - 625 (30 um)
+     - 192
+     - 31%
+   * - M6
+     - 0.064 um
+     - 937 (60 um)
+     - 384
+     - 41%
+
+That leaves M4 for the logic of the southern half and M6 for the supply straps and the bank buses. The delay is small. The
+fill input has 1,111 - 556 - 30 = 525 ps to cross about 103 um to the register, and the output 581 ps for clock to output and
+the other 103 um. An unbuffered 100 um M4 wire (20.3 ohm and 0.19 fF a micron) adds about 20 ps.
+
+Pins against edges
+~~~~~~~~~~~~~~~~~~
+
+North and south pins are on M7 at every second track (0.128 um). West and east pins must lie within the spine, because
+top-level wires cross a bank only on M7, which is vertical, so a pin beside a bank could not leave the edge. There, pins are
+at every second track on M4 (0.096 um) and M6 (0.128 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 10 20 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span needed
+     - Span available
+   * - North
+     - lookup 49, result 128
+     - 177
+     - 22.7 um
+     - 205 um
+   * - South
+     - retire 227, APB 82, clocks and resets 3, scan 23
+     - 335
+     - 42.9 um
+     - 205 um
+   * - West
+     - fill in (192 on M4, 384 on M6)
+     - 576
+     - 18.4 and 49.2 um
+     - 30 and 60 um
+   * - East
+     - fill out, as west
+     - 576
+     - 18.4 and 49.2 um
+     - 30 and 60 um
+   * - Bank
+     - lookup 31, result 115, demote 145, invalidate 31, events 6, clock, reset and scan 7
+     - 335
+     - 32.2 um on M5 (0.096 um)
+     - 96 um
+
+Latency budgets
+~~~~~~~~~~~~~~~
+
+Each cycle has 1,111 ps less 30 ps of setup uncertainty. The north edge is about 190 um from the input and output registers
+in the spine. That distance is paid in cycle 0 after the 444 ps input delay and in the presenting cycle before the 444 ps
+output delay, 637 ps in each case. A 190 um M7 wire into a 10 fF load is about 60 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - First level (4 of 5 cycles)
+     - Second level (7 of 7 cycles)
+   * - 0
+     - north pins to the input register, 637 ps
+     - same
+   * - 1
+     - input register to the register-file address, about 60 um
+     - fold and spine flight to the bank, top part of the bank budget
+   * - 2
+     - register-file read
+     - bank input register to the six macros, up to 170 um
+   * - 3
+     - 24-bit compare, 2:1 select, queue and result mux
+     - macro read
+   * - 4
+     - result register to the north pins, 637 ps
+     - four-way compare and select
+   * - 5
+     -
+     - spine flight to the top, top part of the bank budget
+   * - 6
+     -
+     - merge and output mux
+   * - 7
+     -
+     - result register to the north pins, 637 ps
+
+The first level meets its 5-cycle limit with one cycle to spare. The second level has no spare cycle, but its distance does
+not depend on the bank. The bank port windows all meet at the spine's centre, so the round trip to every bank is within
+about 95 um each way, and the north edge costs the same in cycles 0 and 7 for both levels.
+
+Bank port budget
+~~~~~~~~~~~~~~~~
+
+One set of budgets holds in all four placements, because every orientation puts the ports at the same distance from the
+spine's centre. The first split gives the top 60% of the period and the bank 40%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Bank ports
+     - External delay
+     - Bank's own time
+   * - ``lookup_*``, ``demote_*``, ``invalidate_*``
+     - 0.667 ns in
+     - 414 ps from pin to register, with the port buffer and setup
+   * - ``result_*``, ``event_*``
+     - 0.667 ns out
+     - 414 ps from clock to pin
+   * - ``rst_n``
+     - 0.333 ns in
+     - 748 ps to reach every flop of the bank
+   * - scan ports in ``shift``
+     - 40% of 10 ns
+     -
+
+The bank's inputs go straight into registers and its outputs come straight from registers, so 414 ps leaves it a wide
+margin. The top's 637 ps covers a launching register, the tag fold and bank select or the queue port logic, and up to 95 um
+of spine. The reset gets the longer bank share, because one top register drives every flop of the bank. The minimum
+external delay is zero for hold. Flat timing at both corners checks the split, and the split is moved toward the side that
+has slack if it fails.
