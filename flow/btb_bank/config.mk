@@ -1,0 +1,69 @@
+# btb_bank flow settings
+
+# Design
+export PLATFORM         = asap7
+export DESIGN_NAME      = btb_bank
+export DESIGN_NICKNAME  = btb_bank
+export VERILOG_FILES    = rtl/btb_pkg.sv \
+                          rtl/btb_bank.sv \
+                          $(sort $(wildcard rtl/btb_bank_*.sv)) \
+                          rtl/btb_ram_256x128.sv \
+                          rtl/btb_ram_256x32.sv \
+                          rtl/btb_clock_gate.sv \
+                          rtl/btb_sync2.sv
+export SDC_FILE         = flow/btb_bank/btb_bank.sdc
+
+# SDC_FILE is gone by the clock tree step, which sources this copy again.
+export FLOW_SDC         = flow/btb_bank/btb_bank.sdc
+
+# Libraries
+# Both corners carry the memories' typical view, which the constraints derate by 10%.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export MACRO_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export MACRO_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS  = $(MACRO_LEFS)
+export ADDITIONAL_LIBS  = $(MACRO_LIBS)
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fakeram.*
+export LAYER_PARASITICS_FILE = flow/common/wire_rc.tcl
+
+# Synthesis
+# Map adders as plain logic and run ABC once, in the flow's own pass, because the stock adder cells are slow at SS.
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+
+# Floorplan
+export DIE_AREA         = 0 0 96.12 175.5
+export CORE_AREA        = 1.08 1.08 95.04 174.42
+export MACRO_PLACEMENT_TCL = flow/btb_bank/floorplan.tcl
+export PDN_TCL          = flow/btb_bank/pdn.tcl
+export POST_FLOORPLAN_TCL = flow/btb_bank/scan_swap.tcl
+export POST_PDN_TCL     = flow/btb_bank/pins.tcl
+
+# Cut the rows 1.62 um above and below each memory, so that the thin strips between stacked memories
+# and along the core's edges hold no cells.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.62
+
+# Placement
+export PLACE_DENSITY    = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/btb_bank/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL      = flow/common/macro_clock_detach.tcl
+export POST_CTS_TCL     = flow/common/post_cts.tcl
+
+# Repair hold with 15 ps in hand, because the bank timed flat inside the top reads a few ps worse.
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,41 @@
+# Dollarbird-BTB top level: sign-off configuration
+
+include = "signoff/btb_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/btb_top/results/asap7/btb_top/base/1_2_yosys.v"
+odb = "build/btb_top/results/asap7/btb_top/base/6_final.odb"
+gds = "build/btb_top/results/asap7/btb_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/btb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btb_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "btb_bank"
+lef = "build/btb_bank/results/asap7/btb_bank/base/btb_bank.lef"
+gds = "build/btb_bank/results/asap7/btb_bank/base/6_final.gds"
+lib = { slow = "build/btb_bank/results/asap7/btb_bank/base/btb_bank_slow.lib", fast = "build/btb_bank/results/asap7/btb_bank/base/btb_bank_fast.lib", typical = "build/btb_bank/results/asap7/btb_bank/base/btb_bank_typ.lib" }
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after floorplan and stitched after global placement"
