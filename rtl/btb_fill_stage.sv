@@ -16,6 +16,7 @@ module btb_fill_stage
   logic [FILL_CTRL_W-1:1] ctrl_q;
   logic [FILL_DATA_W-1:0] data_q;
   logic                   beat_clk;
+  logic                   beat;
 
   // clear the valid bit from the pin reset
   always_ff @(posedge clk) begin
@@ -26,10 +27,13 @@ module btb_fill_stage
     end
   end
 
-  // gate the payload with the incoming valid bit
+  // take a beat only outside core reset
+  assign beat = fill_in_ctrl[0] & rst_n;
+
+  // gate the payload with the beat
   btb_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (fill_in_ctrl[0]),
+    .enable    (beat),
     .scan_en   (scan_en),
     .gated_clk (beat_clk)
   );
