@@ -665,7 +665,7 @@ within 4 to 12.
    * - ``rst_n``
      - 1
      - in
-     - 333 ps in
+     - 600 ps in
      - Driven by the top's registered core reset
    * - ``scan_en``
      - 1
@@ -680,95 +680,95 @@ within 4 to 12.
    * - ``lookup_valid``
      - 1
      - in
-     - 667 ps in
+     - 600 ps in
      - Lookup for this bank
    * - ``lookup_set``
      - 8
      - in
-     - 667 ps in
+     - 600 ps in
      - Bank set, ``block[9:2]``
    * - ``lookup_ptag``
      - 20
      - in
-     - 667 ps in
+     - 600 ps in
      - Partial tag
    * - ``lookup_context``
      - 2
      - in
-     - 667 ps in
+     - 600 ps in
      - Context
    * - ``result_hit``
      - 1
      - out
-     - 667 ps out
+     - 611 ps out
      - The lookup hit
    * - ``result_slot_valid``
      - 2
      - out
-     - 667 ps out
+     - 611 ps out
      - Slot valid bits
    * - ``result_offset``
      - 8
      - out
-     - 667 ps out
+     - 611 ps out
      - Slot offsets
    * - ``result_type``
      - 6
      - out
-     - 667 ps out
+     - 611 ps out
      - Slot types
    * - ``result_target``
      - 96
      - out
-     - 667 ps out
+     - 611 ps out
      - Slot targets
    * - ``result_usefulness``
      - 2
      - out
-     - 667 ps out
+     - 611 ps out
      - The hit way's counter, as read
    * - ``demote_valid``
      - 1
      - in
-     - 667 ps in
+     - 600 ps in
      - A demotion for this bank
    * - ``demote_set``, ``demote_ptag``, ``demote_context``
      - 8, 20, 2
      - in
-     - 667 ps in
+     - 600 ps in
      - Where the demoted block goes and its identity
    * - ``demote_slot_valid``, ``demote_offset``, ``demote_type``, ``demote_target``
      - 2, 8, 6, 96
      - in
-     - 667 ps in
+     - 600 ps in
      - The demoted block's slots
    * - ``demote_usefulness``
      - 2
      - in
-     - 667 ps in
+     - 600 ps in
      - The counter carried down
    * - ``invalidate_valid``
      - 1
      - in
-     - 667 ps in
+     - 600 ps in
      - An invalidate for this bank
    * - ``invalidate_set``, ``invalidate_ptag``, ``invalidate_context``
      - 8, 20, 2
      - in
-     - 667 ps in
+     - 600 ps in
      - The block to invalidate
    * - ``event_demote_dropped``
      - 1
      - out
-     - 667 ps out
+     - 611 ps out
      - 1 for one cycle for each demotion dropped by a full queue
    * - ``event_invalidate_dropped``
      - 1
      - out
-     - 667 ps out
+     - 611 ps out
      - 1 for one cycle for each invalidate dropped by a full queue
    * - ``event_queue_occupancy``
      - 4
      - out
-     - 667 ps out
+     - 611 ps out
      - Operations in the queue, the one being applied included

@@ -769,7 +769,9 @@ Bank port budget
 ~~~~~~~~~~~~~~~~
 
 One set of budgets holds in all four placements, because every orientation puts the ports at the same distance from the
-spine's centre. The first split gives the top 60% of the period and the bank 40%.
+spine's centre. The top's spine registers lie 100 to 200 um from a bank's ports. At SS a register needs about 90 ps to its
+output and a repeated M5 or M6 wire about 0.8 ps/um, so with an allowance for placement and skew the top spends about
+350 ps on either crossing. The budgets below leave the top that time with margin and give the bank the rest.
 
 .. list-table::
    :header-rows: 1
@@ -778,21 +780,19 @@ spine's centre. The first split gives the top 60% of the period and the bank 40%
    * - Bank ports
      - External delay
      - Bank's own time
-   * - ``lookup_*``, ``demote_*``, ``invalidate_*``
-     - 0.667 ns in
-     - 414 ps from pin to register, with the port buffer and setup
+   * - ``lookup_*``, ``demote_*``, ``invalidate_*``, ``rst_n``
+     - 600 ps in
+     - 481 ps from pin to register, with the port buffer and setup
    * - ``result_*``, ``event_*``
-     - 0.667 ns out
-     - 414 ps from clock to pin
-   * - ``rst_n``
-     - 0.333 ns in
-     - 748 ps to reach every flop of the bank
+     - 611 ps out
+     - 470 ps from clock to pin
+   * - scan ports in ``func``
+     - 444 ps in and out
+     -
    * - scan ports in ``shift``
      - 40% of 10 ns
      -
 
-The bank's inputs go straight into registers and its outputs come straight from registers, so 414 ps leaves it a wide
-margin. The top's 637 ps covers a launching register, the tag fold and bank select or the queue port logic, and up to 95 um
-of spine. The reset gets the longer bank share, because one top register drives every flop of the bank. The minimum
-external delay is zero for hold. Flat timing at both corners checks the split, and the split is moved toward the side that
-has slack if it fails.
+The bank's inputs go straight into registers and its outputs come straight from registers, so its share leaves a wide
+margin, and the reset's buffer tree inside the bank fits in the same 481 ps. The minimum external delay is zero for hold.
+Flat timing at both corners checks the split, and the split is moved toward the side that has slack if it fails.
