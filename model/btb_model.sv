@@ -64,11 +64,6 @@ package btb_model;
     return block[9:2];
   endfunction
 
-  // Two blocks alias when set, tag and context_id agree although the blocks differ.
-  function automatic bit same_identity(block_t a, block_t b);
-    return level1_set(a) == level1_set(b) && level1_tag(a) == level1_tag(b);
-  endfunction
-
   // field packing
 
   function automatic logic [LOOKUP_W-1:0] pack_lookup(block_t block, logic [3:0] start, context_t context_id);
@@ -191,7 +186,7 @@ package btb_model;
     return merged;
   endfunction
 
-  // Fold records of one block and context_id, in arrival order, into one entry's slots.
+  // Fold records of one block and context, in arrival order, into one entry's slots.
   function automatic slot_pair_t coalesce(record_queue_t records);
     slot_pair_t slots;
     slots = empty_slots();
@@ -208,7 +203,7 @@ package btb_model;
     return (value == 2'd3) ? value : value + 2'd1;
   endfunction
 
-  // What a hit may carry: every valid slot was trained for this exact block, context_id and offset, with
+  // What a hit may carry: every valid slot was trained for this exact block, context and offset, with
   // its type and target, before the lookup was sampled and since the last core reset.
   class btb_reference;
 
@@ -219,20 +214,17 @@ package btb_model;
     } training_t;
 
     training_t trained [logic [BLOCK_W+CONTEXT_W+OFFSET_W-1:0]][$];
-    int unsigned record_count;
 
     function void clear();
       trained.delete();
-      record_count = 0;
     endfunction
 
     function void train(record_t record, longint sample_edge);
       training_t item;
-      item.kind   = record.kind;
-      item.target = record.target;
-      item.sample_edge   = sample_edge;
+      item.kind        = record.kind;
+      item.target      = record.target;
+      item.sample_edge = sample_edge;
       trained[{record.block, record.context_id, record.offset}].push_back(item);
-      record_count++;
     endfunction
 
     function bit was_trained(block_t block, context_t context_id, slot_t slot, longint before_edge);
@@ -244,15 +236,6 @@ package btb_model;
       foreach (trained[key][i]) begin
         if (trained[key][i].sample_edge < before_edge && trained[key][i].kind == slot.kind &&
             trained[key][i].target == slot.target) begin
-          return 1'b1;
-        end
-      end
-      return 1'b0;
-    endfunction
-
-    function bit block_trained(block_t block, context_t context_id);
-      for (int offset = 0; offset < 16; offset++) begin
-        if (trained.exists({block, context_id, offset[3:0]})) begin
           return 1'b1;
         end
       end
@@ -316,6 +299,11 @@ package btb_model;
     int unsigned allocations;
     int unsigned demotions;
     int unsigned promotions;
+    int unsigned merges;
+    int unsigned tracker_drops;
+
+    // how each bank demotion found its way: same block, invalid, zero counter, aged
+    int unsigned placements [4];
 
     function new();
       clear();
@@ -343,6 +331,9 @@ package btb_model;
       allocations = 0;
       demotions = 0;
       promotions = 0;
+      merges = 0;
+      tracker_drops = 0;
+      placements = '{0, 0, 0, 0};
     endfunction
 
     // The tree bits: bit 0 picks the pair (0 for ways 0 and 1), bit 1 the way within ways 0 and 1,
@@ -410,9 +401,13 @@ package btb_model;
           way = w;
         end
       end
+      if (way >= 0) begin
+        placements[0]++;
+      end
       for (int w = 0; w < L2_WAYS; w++) begin
         if (way < 0 && !level2[bank][bank_set_index][w].valid) begin
           way = w;
+          placements[1]++;
         end
       end
       if (way < 0) begin
@@ -420,6 +415,7 @@ package btb_model;
         for (int i = 0; i < 4; i++) begin
           if (way < 0 && level2[bank][bank_set_index][order[i]].usefulness == 0) begin
             way = order[i];
+            placements[2]++;
           end
         end
       end
@@ -430,6 +426,7 @@ package btb_model;
           end
         end
         way = plru_way(plru[bank][bank_set_index]);
+        placements[3]++;
       end
       level2[bank][bank_set_index][way].valid      = 1'b1;
       level2[bank][bank_set_index][way].context_id    = victim.context_id;
@@ -494,11 +491,12 @@ package btb_model;
       level1_lru[set] = (way == 0);
     endfunction
 
-    // Allocate the entry that a group of records of one block and context_id coalesces into.
+    // Allocate the entry that a group of records of one block and context coalesces into.
     function void retire(record_queue_t records);
       if (!allocate_enable || records.size() == 0) begin
         return;
       end
+      merges += records.size() - 1;
       allocate(records[0].block, records[0].context_id, coalesce(records));
     endfunction
 
