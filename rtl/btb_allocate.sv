@@ -119,6 +119,7 @@ module btb_allocate
   logic                        kept_one;
   slot_t                       merged_zero;
   slot_t                       merged_one;
+  slot_t                       merged_kept;
   logic [1:0]                  merged_valid;
   logic [WAY_USED_W-1:0]       merged_entry;
   logic [USEFUL_W-1:0]         promoted_usefulness;
@@ -249,8 +250,11 @@ module btb_allocate
   assign incoming_any = incoming_valid[0] || incoming_valid[1];
   assign incoming_both = incoming_valid[0] && incoming_second;
   assign merged_zero = incoming_valid[0] ? incoming_zero : incoming_one;
-  assign merged_one = incoming_both ? incoming_one : (kept_zero ? way_slot_zero[present_way] : way_slot_one[present_way]);
   assign merged_valid = {incoming_both || (incoming_any && (kept_zero || kept_one)), incoming_any};
+  assign merged_kept = kept_zero ? way_slot_zero[present_way] : way_slot_one[present_way];
+
+  // Clear an empty second slot, since a way that was never written holds unknown fields.
+  assign merged_one = !merged_valid[1] ? '0 : (incoming_both ? incoming_one : merged_kept);
 
   // place the merged block in the way layout
   assign merged_entry[WAY_SLOT_VALID +: 2] = merged_valid;
