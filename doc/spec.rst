@@ -588,35 +588,65 @@ A deliberate deadlock (P11) showed that the deadlock and liveness checks can fai
 Sizes and margins
 -----------------
 
-No level has been synthesized yet. The sizes below are derived from the planned cell counts and the kit's macro views, and
-the frozen outline follows the first synthesis by the same arithmetic.
+The plan's sizes came before any synthesis. The first synthesis of each level, in the flow's own settings, came out as
+below, so the planned sizes are corrected to these figures. No level is padded to reach a planned count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Cell area
+   * - ``btb_bank`` (each of 4, ``WRITE_QUEUE_DEPTH`` 12)
+     - 20,000
+     - 10,392
+     - 1,307 um2
+   * - ``btb_top`` (own logic)
+     - 16,000
+     - 35,563
+     - 5,043 um2
+   * - Whole design
+     - 96,000
+     - 77,131
+     -
+
+The bank is smaller than planned because its state is mostly in the macros. Each queue entry costs about 575 cells, and no
+depth from 4 to 12 reaches 20,000 (5,808, 8,004 and 10,398 cells at 4, 8 and 12), so the depth is 12, the nearest. The
+workload run fills that queue (peak 12) and drops about 6% of its demotions, so a smaller depth would drop more. The top is
+larger than planned because the fill tracker and the coalescing buffer keep every waiting block's slots in flip-flops (about
+4,500 flops between them).
 
 Die area
 ~~~~~~~~
 
-The 34 macros cover 31,835 um2: ten register files of 234.1 um2 and, in each bank, five 256x128 of 1,404.5 um2 and one
-256x32 of 351.1 um2. For the cells, an average of 0.14 um2 is assumed, which is a quarter scan flops (``SDFHx1``,
-0.365 um2) and the rest small gates near 0.065 um2. The 96,000 planned cells then cover 13,440 um2.
+The die is sized by ``flow/btb_top/die.tcl`` from both synthesized netlists, as the largest of three bounds on the width of
+a 2:1 die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
-   * - Quantity
-     - Value
-   * - Macros and cells
-     - 45,275 um2
-   * - Area at 54%
-     - 83,843 um2
-   * - Width, sqrt(area / 2)
-     - 204.7 um, rounded to 205 um
-   * - Die
-     - 205 by 410 um, 84,050 um2
-   * - Utilization at that size
-     - 53.9%
+   * - Bound
+     - Area
+     - Die (um)
+   * - Every cell of both levels and all 34 macros at 54%
+     - 42,709 um2 needs 79,091 um2
+     - 198.9 by 397.7
+   * - The top's cells and register files at 54% of the spine
+     - 7,383 um2 needs 13,673 um2 (a 65.6 um spine)
+     - 208.3 by 416.6
+   * - A spine of at least 50 um
+     -
+     - 200.5 by 401.0
+   * - Chosen, in whole rows and sites
+     - 86,894 um2
+     - 208.44 by 416.88
 
-Utilization here counts every standard cell of both levels and all 34 macros over the die. At the top, where the banks count
-as macros, the same die shows about 85%. Each 1,000 cells more than planned add 260 um2 and 0.3 um to the width.
+The spine bound sets the die, because the top came out larger and the banks smaller than planned. The chosen die gives a flat
+utilization of 49.2% and fills the spine's rows to 53.8% at synthesis. These are the figures of the first synthesis, and the
+outline is frozen at RTL freeze by the same script.
 
 Bank outline
 ~~~~~~~~~~~~

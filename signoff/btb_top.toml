@@ -4,6 +4,10 @@ include = "signoff/btb_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the bank's views: the routed bank's by default, the placed bank's in CI
+[vars]
+bank_views = "build/btb_bank/results/asap7/btb_bank/base"
+
 [files]
 synth = "build/btb_top/results/asap7/btb_top/base/1_2_yosys.v"
 odb = "build/btb_top/results/asap7/btb_top/base/6_final.odb"
@@ -29,9 +33,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "btb_bank"
-lef = "build/btb_bank/results/asap7/btb_bank/base/btb_bank.lef"
+lef = "$bank_views/btb_bank.lef"
 gds = "build/btb_bank/results/asap7/btb_bank/base/6_final.gds"
-lib = { slow = "build/btb_bank/results/asap7/btb_bank/base/btb_bank_slow.lib", fast = "build/btb_bank/results/asap7/btb_bank/base/btb_bank_fast.lib", typical = "build/btb_bank/results/asap7/btb_bank/base/btb_bank_typ.lib" }
+lib = { slow = "$bank_views/btb_bank_slow.lib", fast = "$bank_views/btb_bank_fast.lib", typical = "$bank_views/btb_bank_typ*.lib" }
 
 # scan chains are stitched after placement
 [[inserted]]

@@ -1,0 +1,59 @@
+# btb_top targets
+
+# Included by the root Makefile, which defines ORFS, TOP_FLOW, BANK_RESULTS and the top-synth,
+# top-floorplan and top-place targets.
+
+TOP_RESULTS = build/btb_top/results/asap7/btb_top/base
+
+# Bank views from the placed bank
+# They let the top start before the bank is routed, so every figure that rests on them is an estimate.
+# Each corner is written in a session of its own.
+BANK_VIEWS_DIR = build/btb_bank_views
+BANK_VIEW_FILES = $(BANK_VIEWS_DIR)/btb_bank.lef $(BANK_VIEWS_DIR)/btb_bank_slow.lib \
+                  $(BANK_VIEWS_DIR)/btb_bank_fast.lib $(BANK_VIEWS_DIR)/btb_bank_typ.lib
+BANK_VIEW_FLOW = BANK_DB=$(abspath $(BANK_RESULTS)/3_place.odb) VIEWS_DIR=$(BANK_VIEWS_DIR) \
+  $(ORFS) DESIGN_CONFIG=flow/btb_bank/config.mk WORK_HOME=$(BANK_VIEWS_DIR)/work run \
+  RUN_SCRIPT=flow/btb_top/bank_views.tcl
+
+.PHONY: top-bank-views top-check top-early top-image top-timing top-congestion top-clean
+
+top-bank-views: $(BANK_VIEW_FILES)
+
+$(BANK_VIEW_FILES) &: $(BANK_RESULTS)/3_place.odb flow/btb_top/bank_views.tcl constraints/btb_bank.func.sdc
+	for corner in slow fast typ; do \
+	  VIEW_CORNER=$$corner $(BANK_VIEW_FLOW) RUN_LOG_NAME_STEM=bank_views_$$corner || exit 1; \
+	done
+
+$(BANK_RESULTS)/3_place.odb:
+	$(MAKE) bank-place
+
+# The top reads the bank's views from synthesis on
+top-synth top-floorplan top-place: $(BANK_VIEW_FILES)
+
+# Checks and reports on the placed top
+top-check: top-place
+	CHECK_DB=$(abspath $(TOP_RESULTS)/3_place.odb) \
+	  $(TOP_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+top-early: top-place
+	signoff run signoff/btb_top.toml --early $(TOP_RESULTS)/3_place.odb -D bank_views=$(BANK_VIEWS_DIR) \
+	  -j $(NUM_CORES) --out build/signoff_top_early
+
+# Reduce the picture to 16 colours, which keeps it near 60 kB
+top-image: top-place
+	IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=runs/btb_top_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/btb_top/place_image.tcl
+	convert runs/btb_top_place.png -colors 16 runs/btb_top_place.png
+
+top-timing: top-place
+	for corner in slow fast; do \
+	  TIMING_DB=$(abspath $(TOP_RESULTS)/3_place.odb) TIMING_SDC=constraints/btb_top.func.sdc TIMING_CORNER=$$corner \
+	    $(TOP_FLOW) run RUN_SCRIPT=scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_$$corner || exit 1; \
+	done
+
+top-congestion: top-place
+	CONGESTION_DB=$(TOP_RESULTS)/3_place.odb \
+	  $(TOP_FLOW) run RUN_SCRIPT=flow/btb_top/congestion.tcl RUN_LOG_NAME_STEM=congestion_place
+
+top-clean:
+	rm -rf build/btb_top $(BANK_VIEWS_DIR)
