@@ -16,6 +16,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/btb_top/config.mk WORK_HOME=build/btb_top
 
 .PHONY: all ci model bench signoff
 .PHONY: bank-synth bank-floorplan bank-place bank-check bank-early bank-image bank-timing bank-clean
+.PHONY: bank-cts bank-grt bank-route bank-final bank-gds bank-views bank-signoff bank-route-image bank-final-timing
 .PHONY: top-synth top-floorplan top-place
 .PHONY: check-floorplan-test
 
@@ -50,6 +51,61 @@ bank-timing: bank-place
 bank-clean:
 	rm -rf build/btb_bank
 
+# Restart a stage whose hooks are newer than its database
+# The flow tracks a stage's input database, but not the scripts that it sources.
+bank_restart = if [ -f $(BANK_RESULTS)/$(1) ] && [ -n "$$(find $(2) -newer $(BANK_RESULTS)/$(1))" ]; then \
+  $(BANK_FLOW) $(3); fi
+
+BANK_CTS_HOOKS = flow/common/macro_clock_detach.tcl flow/common/post_cts.tcl flow/btb_bank/clock_tree.tcl \
+                 flow/btb_bank/scan_reorder.tcl flow/common/scan.tcl
+BANK_ROUTE_HOOKS = flow/btb_bank/global_route.tcl
+
+bank-cts: bank-place
+	$(call bank_restart,4_cts.odb,$(BANK_CTS_HOOKS),clean_cts)
+	$(BANK_FLOW) cts
+
+bank-grt: bank-cts
+	$(call bank_restart,5_1_grt.odb,$(BANK_ROUTE_HOOKS),clean_route)
+	$(BANK_FLOW) grt
+
+bank-route: bank-grt
+	$(BANK_FLOW) route
+
+bank-final: bank-route
+	$(BANK_FLOW) finish
+
+bank-gds: bank-final
+
+# Views for the top
+# Each Liberty view is written in a session with its own corner alone.
+BANK_VIEWS = $(BANK_RESULTS)/btb_bank.lef $(BANK_RESULTS)/btb_bank_slow.lib $(BANK_RESULTS)/btb_bank_fast.lib \
+             $(BANK_RESULTS)/btb_bank_typ.lib
+
+bank-views: bank-final $(BANK_VIEWS)
+
+$(BANK_VIEWS) &: $(BANK_RESULTS)/6_final.odb flow/btb_bank/views.tcl constraints/btb_bank.func.sdc
+	for corner in slow fast typ; do \
+	  VIEW_CORNER=$$corner $(BANK_FLOW) run RUN_SCRIPT=flow/btb_bank/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    || exit 1; \
+	done
+
+bank-signoff: bank-views
+	signoff run signoff/btb_bank.toml -j $(NUM_CORES) --out build/signoff_bank
+
+# Draw the routed bank in 64 colours, which keeps the picture under 150 kB
+bank-route-image: bank-final
+	IMAGE_DB=$(BANK_RESULTS)/6_final.odb IMAGE_FILE=runs/btb_bank_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/save_image.tcl
+	convert runs/btb_bank_route.png -colors 64 PNG8:runs/btb_bank_route.png
+
+# Timing of the routed bank on its extracted parasitics, at each corner
+bank-final-timing: bank-final
+	for corner in slow fast; do \
+	  TIMING_DB=$(abspath $(BANK_RESULTS)/6_final.odb) TIMING_SPEF=$(abspath $(BANK_RESULTS)/6_final.spef) \
+	  TIMING_SDC=constraints/btb_bank.func.sdc TIMING_CORNER=$$corner \
+	    $(BANK_FLOW) run RUN_SCRIPT=flow/btb_bank/report_timing.tcl RUN_LOG_NAME_STEM=final_timing_$$corner || exit 1; \
+	done
+
 # Top level
 top-synth:
 	$(TOP_FLOW) synth
@@ -71,12 +127,26 @@ model:
 bench:
 	signoff run signoff/btb_top.toml --only design,bench
 
+# Continuous integration
+# The bank's views come from its placed database here, so the top's early run rests on estimates.
 ci:
-	signoff run signoff/btb_top.toml --only lock,design,bench
+	signoff run signoff/btb_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff_ci
+	$(MAKE) fourstate
 	$(MAKE) bank-check
 	$(MAKE) check-floorplan-test
-	$(MAKE) bank-early
+	signoff run signoff/btb_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff_ci_bank_early
+	$(MAKE) top-synth
+	signoff run signoff/btb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D bank_views=build/btb_bank_views \
+	  -j $(NUM_CORES) --out build/signoff_ci_top_early
 
 signoff:
 	signoff run signoff/btb_bank.toml
 	signoff run signoff/btb_top.toml
+
+# Four-state reset check
+.PHONY: fourstate
+fourstate:
+	tests/fourstate/run.sh
+
+# Top-level targets
+include flow/btb_top/top.mk

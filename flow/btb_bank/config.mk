@@ -57,13 +57,31 @@ export POST_GLOBAL_PLACE_TCL = flow/btb_bank/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 
 # Clock tree and repair
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = flow/common/macro_clock_detach.tcl
-export POST_CTS_TCL     = flow/common/post_cts.tcl
+export POST_CTS_TCL     = flow/btb_bank/clock_tree.tcl
+export CLOCK_PAD_CELL   = BUFx4_ASAP7_75t_L
+
+# Clock the memories 60 ps ahead of the registers at SS. Their inputs need 50 ps of hold, and the tag
+# read path gains the same, while the paths into the memories keep over 60 ps of setup slack.
+export MEMORY_CLOCK_LEAD = 60
 
 # Repair hold with 15 ps in hand, because the bank timed flat inside the top reads a few ps worse.
+# Scan inputs get 6 ps, which covers that difference alone.
 export HOLD_SLACK_MARGIN = 15
+export SCAN_HOLD_SLACK_MARGIN = 6
+
+# Repair setup with 20 ps in hand, which the worst path lost from global routing to extraction.
+export SETUP_SLACK_MARGIN = 20
+
+# Free the scan flops and the delay cells for repair after the tree. Synthesis must not use either, and
+# the platform bars the delay cells with every fractional-drive cell. Memory and port inputs need 40 to
+# 80 ps of hold at FF, which takes four or five of the smallest plain buffers, or one or two delay cells.
+export REPAIR_FREED_CELLS = SDFH*_ASAP7_75t_* HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* \
+                            HB4xp67_ASAP7_75t_*
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = flow/btb_bank/global_route.tcl

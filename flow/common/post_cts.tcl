@@ -2,106 +2,318 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set pad_delay 20.0
+set ::clock_pads 0
 
-# Time port budgets against the built tree
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
+# Time the built tree
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+proc clock_input_pins {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc clock_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc slow_arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+# Walk the tree from the clock port
+# Each register clock pin is filed under the clock gate above it, or under root, with the chain of
+# buffers that drives it.
+proc clock_walk {net group chain} {
+  foreach iterm [clock_input_pins $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      dict set ::clock_gates [$inst getName] $iterm
+      clock_walk [clock_output_net $inst] [$inst getName] {}
+    } elseif {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
+      clock_walk [clock_output_net $inst] $group [concat $chain [list $inst]]
+    } else {
+      dict lappend ::clock_groups $group [list $iterm $chain]
+    }
+  }
+}
+
+# Find the pin at which each group can be delayed alone
+# A gated group is delayed at its gate's clock pin. The ungated registers are delayed at the input of the
+# deepest buffer that drives them all and no gate.
+proc group_pad_pins {} {
+  set pads {}
+  dict for {gate iterm} $::clock_gates {
+    dict set pads $gate $iterm
+  }
+  if {![dict exists $::clock_groups root]} {
+    return $pads
+  }
+  set common ""
+  foreach sink [dict get $::clock_groups root] {
+    set chain [lindex $sink 1]
+    if {$common eq ""} {
+      set common $chain
+      continue
+    }
+    set length 0
+    while {$length < [llength $common] && $length < [llength $chain] && [lindex $common $length] eq [lindex $chain $length]} {
+      incr length
+    }
+    set common [lrange $common 0 [expr {$length - 1}]]
+  }
+  # Keep the highest buffer that drives no gate
+  set exclusive ""
+  foreach inst [lreverse $common] {
+    set shared 0
+    foreach gate [dict values $::clock_gates] {
+      if {[clock_below $inst [[$gate getNet] getFirstOutput]]} {
+        set shared 1
+        break
+      }
+    }
+    if {$shared} break
+    set exclusive $inst
+  }
+  if {$exclusive eq ""} {
+    utl::error FLW 9012 "clock: no buffer drives the ungated registers alone"
+  }
+  dict set pads root [$exclusive findITerm A]
+  return $pads
+}
+
+# Tell whether a driver pin lies in the fanout of a buffer
+proc clock_below {inst driver} {
+  for {set depth 0} {$depth < 64 && $driver ne "NULL"} {incr depth} {
+    set above [$driver getInst]
+    if {$above eq $inst} {
+      return 1
+    }
+    set input [$above findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver [[$input getNet] getFirstOutput]
+  }
+  return 0
+}
+
+proc group_mean {group} {
+  set sum 0.0
+  set sinks [dict get $::clock_groups $group]
+  foreach sink $sinks {
+    set sum [expr {$sum + [slow_arrival [lindex $sink 0]]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+# Put count buffers in front of a pin, beside it
+proc clock_pad {iterm count} {
+  set name [pin_name $iterm]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  for {set index 0} {$index < $count} {incr index} {
+    incr ::clock_pads
+    insert_buffer -buffer_cell $::env(CLOCK_PAD_CELL) -load_pins [get_pins $name] -location $location \
+      -buffer_name clock_pad_$::clock_pads -net_name clock_pad_net_$::clock_pads
+  }
+}
+
+# Balance the clock groups
+# The tree builder balances the gated subtrees only coarsely (their means spread over 50 ps at SS), so
+# each group's root is delayed until its mean arrival at SS meets the latest group's. The first round
+# rounds down and measures the buffer's delay, and the later rounds use that figure.
+set ::clock_gates {}
+set ::clock_groups {}
+clock_walk [[$block findBTerm clk] getNet] root {}
+set pads [group_pad_pins]
+set before {}
+dict for {group sinks} $::clock_groups {
+  dict set before $group [group_mean $group]
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set means {}
+  set target 0.0
+  dict for {group sinks} $::clock_groups {
+    dict set means $group [group_mean $group]
+    set target [expr {max($target, [dict get $means $group])}]
+  }
+  set added {}
+  dict for {group iterm} $pads {
+    set count [expr {($target - [dict get $means $group]) / $pad_delay}]
+    set count [expr {$round == 1 ? int(floor($count)) : int(round($count))}]
+    if {$count > 0} {
+      clock_pad $iterm $count
+      dict set added $group $count
+    }
+  }
+  estimate_parasitics -placement
+  if {![dict size $added]} break
+  set delay 0.0
+  set total 0
+  dict for {group count} $added {
+    set delay [expr {$delay + [group_mean $group] - [dict get $means $group]}]
+    incr total $count
+  }
+  set pad_delay [expr {$delay / $total}]
+  puts [format "clock: balance round %d, %d buffers of %.1f ps, target %.1f ps" $round $total $pad_delay $target]
+}
+set target 0.0
+dict for {group sinks} $::clock_groups {
+  set target [expr {max($target, [group_mean $group])}]
+}
+dict for {group sinks} $::clock_groups {
+  puts [format "clock: %-45s %4d registers, mean %.1f ps, was %.1f ps" $group [llength $sinks] \
+    [group_mean $group] [dict get $before $group]]
+}
 
 # Tell whether a net hangs below the port through buffers alone
 # A net behind a clock gate would gate the memory's clock too, so only the free tree counts.
 proc ungated_from {net port} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1
       }
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return 0
 }
 
-# List the nets of the free tree with their arrival and pin places
+# Give each memory a branch of its own from the free tree
+# The memories' clock pins lie at their far ends, up to 150 um from the registers. Each memory's branch
+# starts with a tree buffer at the latest free-tree net that still reaches the pin before the target,
+# at 0.8 ps/um of buffered wire, so that the tap net carries one more input only. Buffers beside the
+# memory's pin then make up the rest.
+set memory_target [expr {$target - $::env(MEMORY_CLOCK_LEAD)}]
 set tree {}
 foreach net [$block getNets] {
-  set driver ""
+  if {[string match clock_pad_net* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} continue
+  if {![ungated_from $net clk]} continue
   set places {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
     lappend places [lrange [$iterm getAvgXY] 1 2]
   }
-  if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} continue
-  set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-  lappend tree [list $net $arrival $places]
+  lappend tree [list $net [slow_arrival $driver] $places]
 }
-
-# Hang each memory on the tree near the registers' mean arrival
-# The memories' clock pins lie at their far ends, up to 140 um from the nearest register, so the nearest
-# leaf would clock them late. Each memory joins the free-tree net whose arrival, plus about 0.5 ps/um of
-# buffered wire to the pin, comes nearest the mean arrival at the registers.
-set mean [mean_clock_arrival clk slow]
-set wire_delay 0.5
 if {![info exists ::detached_clock_pins]} {
   set ::detached_clock_pins {}
 }
+set memory_pins {}
+set taps {}
 foreach entry $::detached_clock_pins {
-  lassign $entry inst_name net_name
-  set pin [[$block findInst $inst_name] findITerm clk]
+  set pin [[$block findInst [lindex $entry 0]] findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   foreach candidate $tree {
     lassign $candidate net arrival places
-    if {![ungated_from $net $net_name]} continue
     set distance ""
     foreach place $places {
       lassign $place x y
       set length [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
       if {$distance eq "" || $length < $distance} {
         set distance $length
+        set tap [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       }
     }
-    set error [expr {abs($arrival + $wire_delay * $distance - $mean)}]
-    if {$best eq "" || $error < $best_error} {
+    set estimate [expr {$arrival + 25.0 + 0.8 * $distance}]
+    if {$estimate > $memory_target} continue
+    if {$best eq "" || $estimate > $best_estimate} {
       set best $net
-      set best_error $error
+      set best_estimate $estimate
       set best_distance $distance
+      set best_tap $tap
     }
   }
   if {$best eq ""} {
-    utl::error FLW 9011 "clock: no free tree net of $net_name for $inst_name"
+    utl::error FLW 9011 "clock: no free tree net reaches [lindex $entry 0] early enough"
   }
   $pin connect $best
-  puts [format "clock: %s/clk on %s, %.1f um away" $inst_name [$best getName] $best_distance]
+  lappend memory_pins $pin
+  dict set taps $pin $best_tap
+  puts [format "clock: %s/clk from %s, %.1f um away" [lindex $entry 0] [$best getName] $best_distance]
 }
-
-# Buffer the new clock wires and report the memories against the mean
 estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
-puts [format "clock: registers' mean arrival %.1f ps" $mean]
-foreach entry $::detached_clock_pins {
-  set inst_name [lindex $entry 0]
-  puts [format "clock: %s/clk arrives at %.1f ps" $inst_name [get_property [get_pins $inst_name/clk] arrival_max_rise]]
+foreach pin $memory_pins {
+  incr ::clock_pads
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins [get_pins [pin_name $pin]] \
+    -location [dict get $taps $pin] -buffer_name memory_clock_$::clock_pads -net_name memory_clock_net_$::clock_pads
 }
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+estimate_parasitics -placement
+for {set round 1} {$round <= 3} {incr round} {
+  set added 0
+  foreach pin $memory_pins {
+    set count [expr {int(round(($memory_target - [slow_arrival $pin]) / $pad_delay))}]
+    if {$count > 0} {
+      clock_pad $pin $count
+      incr added $count
+    }
+  }
+  estimate_parasitics -placement
+  if {!$added} break
+}
+foreach pin $memory_pins {
+  puts [format "clock: %s arrives at %.1f ps, target %.1f ps" [pin_name $pin] [slow_arrival $pin] $memory_target]
+}
+puts "clock: $::clock_pads buffers added to the tree"
 
-# Repair setup and hold
+# Time port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# Repair setup and hold with the scan inputs set aside
+# The scan flops' SI hold check has no condition in the library, so case analysis on scan_en keeps it in
+# every mode. A hop between neighbours on one clock leaf has about 15 ps of hold slack at FF, so the
+# functional margin would put a buffer on nearly every hop.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_disable_timing -from CLK -to SI $scan_flops
+
+# Free the cells that synthesis must not use
+# Repair may then size the scan flops, and use the delay cells for hold.
+unset_dont_use [get_lib_cells $::env(REPAIR_FREED_CELLS)]
 repair_timing_helper
+
+# Repair the scan inputs' hold with their own margin
+unset_disable_timing -from CLK -to SI $scan_flops
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
+
+# Set the scan inputs aside again for the later stages
+# The stage constraints carry this, so that the repair after global routing keeps the functional margin,
+# and the global route hook repeats the pass above.
+set_disable_timing -from CLK -to SI $scan_flops
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
