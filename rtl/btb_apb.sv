@@ -173,10 +173,13 @@ module btb_apb
   assign counter_copy    = core_rst_n & request_sync & ~acknowledge_q;
   assign counter_release = core_rst_n & ~request_sync & acknowledge_q;
 
-  // The acknowledge neither rises nor falls during a core reset, so a read that meets one ends after it with the report.
+  // The acknowledge never rises during a core reset, so a read that meets one ends after it with the report.
+  // It may fall there once the request is gone, so that an acknowledge left high at power-up is never taken for a
+  // release, which would clear the report of the power-up reset.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      reset_seen_q <= 1'b1;
+      reset_seen_q  <= 1'b1;
+      acknowledge_q <= acknowledge_q & request_sync;
     end else begin
       acknowledge_q <= request_sync;
       if (counter_release) begin
