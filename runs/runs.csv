@@ -1,2 +1,3 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
-btb_bank_place,btb_bank,3_place,59.9,0,-14.1,0,,1326,8500,uncommitted
+btb_bank_place,btb_bank,3_place,59.9,0,-14.1,0,,1326,8500,20f8f62 (WRITE_QUEUE_DEPTH 8)
+btb_top_place,btb_top,3_place,50.0,0,-15.8,1336,,5891,37519,ac7544b
