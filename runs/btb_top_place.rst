@@ -43,9 +43,9 @@ against the spine, which is what the banks leave of the height.
      - 208.44 by 416.88
 
 The chosen die gives a flat utilization of 49.2% and a spine utilization of 53.8%. The 54% flat
-figure alone would leave a 46 um spine, below the 50 um that the register files and the fill corridor
-need, because the top came out at 35,563 cells and the bank at 10,392, against 16,000 and 20,000
-planned.
+figure alone would leave a 46.7 um spine, below the 50 um that the register files and the fill
+corridor need. The banks came out at 10,392 cells against 20,000 planned, while the top's own 35,563
+cells (16,000 planned) crowd the spine, so the spine sets the die.
 
 The banks stand 108.0 um apart (an 11.88 um channel) in R0, MY, MX and R180, and ``place_macro`` puts
 every copy's pins on the M5 tracks. The ten register files line the spine's north side in two groups

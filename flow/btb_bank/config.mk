@@ -63,8 +63,9 @@ export PRE_CTS_TCL      = flow/common/macro_clock_detach.tcl
 export POST_CTS_TCL     = flow/btb_bank/clock_tree.tcl
 export CLOCK_PAD_CELL   = BUFx4_ASAP7_75t_L
 
-# Clock the memories 60 ps ahead of the registers at SS. Their inputs need 50 ps of hold, and the tag
-# read path gains the same, while the paths into the memories keep over 60 ps of setup slack.
+# Clock the memories 60 ps ahead of the registers at SS. Their inputs need 50 ps of hold, and the read
+# paths gain the same. The write paths into the memories then become the tightest, with about 20 ps of
+# setup slack.
 export MEMORY_CLOCK_LEAD = 60
 
 # Repair hold with 15 ps in hand, because the bank timed flat inside the top reads a few ps worse.
