@@ -122,6 +122,7 @@ check-floorplan-test: bank-place
 
 # Models and bench
 model:
+	command -v rumur >/dev/null 2>&1 || (apt-get update -q && apt-get install -y -q rumur)
 	$(MAKE) -C model
 
 bench:
