@@ -81,8 +81,10 @@ missed it by 15.9 ps on extracted parasitics, on 29 endpoints::
 The queue's head pointer drives the entry select from a scan flop of the smallest drive, which the
 repair could not resize, because synthesis bars every scan flop. Its launch group also ended 16 ps
 later than the capture group once the clock was extracted. The repair now works to 20 ps of setup
-margin, and may size the scan flops after the tree. Global routing then repaired 26 endpoints and
-met setup by 26.0 ps, and the extracted bank meets it by 20.9 ps.
+margin. Global routing then repaired 26 endpoints and met setup by 26.0 ps, and the extracted bank
+meets it by 20.9 ps. The hook after the tree also frees the scan flops' larger drives, but no path
+there was under the margin, and the flow bars them again before global routing, so every scan flop
+is still of its synthesized drive.
 
 .. list-table::
    :header-rows: 1
@@ -123,34 +125,41 @@ tree on.
      - Hold, FF (ps)
      - Overflow or DRC
      - Wall time
+   * - Synthesis and floorplan
+     - 10,398
+     - 1,458 (Liberty)
+     -
+     -
+     -
+     - 97 s
    * - Placement
      - 10,728
      - 1,692
      - +109.0
      - -14.1
      - 1.54% of tiles (placer)
-     - 184 s
+     - 186 s
    * - Clock tree
      - 11,953
      - 1,877
      - +31.3
      - +6.1
      -
-     - 123 s
+     - 81 s
    * - Global routing
      - 11,969
      - 1,878
      - +26.0
      - +6.3
      - 0 overflow
-     - 204 s
+     - 203 s
    * - Detailed routing and fill
      - 11,969
      - 1,878
      - +20.9
      - +4.4
-     - 0 violations after 5 passes
-     - 2,645 s
+     - 0 violations after 7 passes
+     - 2,312 s
 
 Sign-off reads a clock latency of 380.7 ps at SS (221.2 ps at FF), 33.1 ps of skew between registers,
 17.9 ps of skew at the port registers and 50.7 ps of clock slew. The registers' clocks arrive from 387
@@ -161,13 +170,15 @@ Wire length is 132,215 um on M2 to M6.
 What failed or went unchecked
 -----------------------------
 
-The sign-off run failed two checks. ``gatesim`` fails all 24 runs, on the synthesized and on the final
-netlist, at the same line of the top's testbench (``ERROR edge 125: counter read of 010 after an
-unreported core reset ended without pslverr``), which concerns the top's APB logic, while the
-testbench passes on RTL. From a random start the APB handshake's acknowledge flop could power up high
+The first sign-off run failed two checks. ``gatesim`` failed all 24 runs, on the synthesized and on
+the final netlist, at the same line of the top's testbench (``ERROR edge 125: counter read of 010
+after an unreported core reset ended without pslverr``), which concerns the top's APB logic, while the
+testbench passed on RTL. From a random start the APB handshake's acknowledge flop could power up high
 and clear the report of the power-up reset. After ``btb_apb`` was corrected, ``signoff run
-signoff/btb_bank.toml --only gatesim`` passed 24 of 24 on the same bank netlists. ``record`` has no row for the bank in ``runs/signoff.csv`` until a run with
-``--record`` is kept. Every other check passed, and antennas, frozen, levels, goals, faults and rebuilt
+signoff/btb_bank.toml --only gatesim`` passed 24 of 24 on the same bank netlists. The bank was then
+rebuilt from the clock tree, with the same figures, and the whole run repeated. It ends with
+``SIGNOFF OPEN``: 27 checks pass, and ``record`` stays open, because ``runs/signoff.csv`` has no row
+for the bank until a run with ``--record`` is kept. Antennas, frozen, levels, goals, faults and rebuilt
 had nothing to judge.
 
 The views for the top (abstract, Liberty at SS, FF and TT, GDS) were written but not yet used in a top
