@@ -39,8 +39,9 @@ Liberty views are typical-only (derated 10%).
 The trial netlist is complete: the specification and review table, both Murphi models, the reference model, the whole
 RTL at full size (34 macros, four banks), the testbench with mutants and coverage in CI, the four-state reset check,
 constraints for both levels and modes, and both levels placed on their designed floorplans within the timing target. The
-bank has also been routed to GDS with its views, and its sign-off run passes every check but `record` (no recorded row
-yet). That run first failed gate-level simulation: from a random start, an acknowledge flop of the APB handshake could
+bank has also been routed to GDS with its views. Its whole sign-off run passes 27 checks (six have nothing to judge),
+and that run's figures are recorded in `runs/signoff.csv`; the only failure left in it was the stale pending row for
+`record`, now removed, so the bank is expected to give SIGNOFF PASS on its next run, which has not been made yet. That run first failed gate-level simulation: from a random start, an acknowledge flop of the APB handshake could
 power up high and clear the report of the power-up reset. `btb_apb` was corrected, and the bank's gatesim now passes.
 
 The design is not signed off. Open:
@@ -57,7 +58,7 @@ The design is not signed off. Open:
   of about 3.4 ns. Sign-off's modes are not affected.
 - RTL freeze has not been declared.
 
-Pending sign-off items stand in `signoff/pending`.
+No sign-off item is pending for the bank. The top has had no whole sign-off run yet, so its misses are not listed.
 
 ## Building
 
