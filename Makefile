@@ -1,7 +1,7 @@
 # Dollarbird-BTB build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES := 4
+NUM_CORES := 8
 
 # DFFHQx4 has no scan twin, so synthesis must not use it. The platform sets DONT_USE_CELLS with '=',
 # which only make's command line overrides.
@@ -12,7 +12,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 BANK_FLOW = $(ORFS) DESIGN_CONFIG=flow/btb_bank/config.mk WORK_HOME=build/btb_bank
 BANK_RESULTS = build/btb_bank/results/asap7/btb_bank/base
 
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/btb_top/config.mk WORK_HOME=build/btb_top
+# The top reads the routed bank's views, or the placed bank's with TOP_BANK_VIEWS=build/btb_bank_views
+TOP_BANK_VIEWS ?= $(BANK_RESULTS)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/btb_top/config.mk WORK_HOME=build/btb_top BANK_VIEWS=$(TOP_BANK_VIEWS)
 
 .PHONY: all ci model bench signoff
 .PHONY: bank-synth bank-floorplan bank-place bank-check bank-early bank-image bank-timing bank-clean
@@ -23,13 +25,20 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/btb_top/config.mk WORK_HOME=build/btb_top
 all: bank-place
 
 # Partition
+# Each flow target first dates the stages whose inputs are unchanged by content and removes the results
+# of the first stage whose inputs changed.
+BANK_SYNC = python3 scripts/stage_sync.py bank
+
 bank-synth:
+	$(BANK_SYNC)
 	$(BANK_FLOW) synth
 
 bank-floorplan:
+	$(BANK_SYNC)
 	$(BANK_FLOW) floorplan
 
 bank-place:
+	$(BANK_SYNC)
 	$(BANK_FLOW) place
 
 CHECK_BANK = $(BANK_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -51,39 +60,33 @@ bank-timing: bank-place
 bank-clean:
 	rm -rf build/btb_bank
 
-# Restart a stage whose hooks are newer than its database
-# The flow tracks a stage's input database, but not the scripts that it sources.
-bank_restart = if [ -f $(BANK_RESULTS)/$(1) ] && [ -n "$$(find $(2) -newer $(BANK_RESULTS)/$(1))" ]; then \
-  $(BANK_FLOW) $(3); fi
-
-BANK_CTS_HOOKS = flow/common/macro_clock_detach.tcl flow/common/post_cts.tcl flow/btb_bank/clock_tree.tcl \
-                 flow/btb_bank/scan_reorder.tcl flow/common/scan.tcl
-BANK_ROUTE_HOOKS = flow/btb_bank/global_route.tcl
-
 bank-cts: bank-place
-	$(call bank_restart,4_cts.odb,$(BANK_CTS_HOOKS),clean_cts)
+	$(BANK_SYNC)
 	$(BANK_FLOW) cts
 
 bank-grt: bank-cts
-	$(call bank_restart,5_1_grt.odb,$(BANK_ROUTE_HOOKS),clean_route)
+	$(BANK_SYNC)
 	$(BANK_FLOW) grt
 
 bank-route: bank-grt
+	$(BANK_SYNC)
 	$(BANK_FLOW) route
 
 bank-final: bank-route
+	$(BANK_SYNC)
 	$(BANK_FLOW) finish
 
 bank-gds: bank-final
 
 # Views for the top
 # Each Liberty view is written in a session with its own corner alone.
-BANK_VIEWS = $(BANK_RESULTS)/btb_bank.lef $(BANK_RESULTS)/btb_bank_slow.lib $(BANK_RESULTS)/btb_bank_fast.lib \
-             $(BANK_RESULTS)/btb_bank_typ.lib
+# The routed views also record the registers' mean clock arrival at each corner.
+BANK_VIEW_OUTPUTS = $(addprefix $(BANK_RESULTS)/,btb_bank.lef btb_bank_slow.lib btb_bank_fast.lib btb_bank_typ.lib \
+                      btb_bank_clock_slow.txt btb_bank_clock_fast.txt btb_bank_clock_typ.txt)
 
-bank-views: bank-final $(BANK_VIEWS)
+bank-views: bank-final $(BANK_VIEW_OUTPUTS)
 
-$(BANK_VIEWS) &: $(BANK_RESULTS)/6_final.odb flow/btb_bank/views.tcl constraints/btb_bank.func.sdc
+$(BANK_VIEW_OUTPUTS) &: $(BANK_RESULTS)/6_final.odb flow/btb_bank/views.tcl constraints/btb_bank.func.sdc
 	for corner in slow fast typ; do \
 	  VIEW_CORNER=$$corner $(BANK_FLOW) run RUN_SCRIPT=flow/btb_bank/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    || exit 1; \
@@ -107,13 +110,18 @@ bank-final-timing: bank-final
 	done
 
 # Top level
+TOP_SYNC = BANK_VIEWS=$(TOP_BANK_VIEWS) python3 scripts/stage_sync.py top
+
 top-synth:
+	$(TOP_SYNC)
 	$(TOP_FLOW) synth
 
 top-floorplan:
+	$(TOP_SYNC)
 	$(TOP_FLOW) floorplan
 
 top-place:
+	$(TOP_SYNC)
 	$(TOP_FLOW) place
 
 # Floorplan check on a known bad input
@@ -136,7 +144,7 @@ ci:
 	$(MAKE) bank-check
 	$(MAKE) check-floorplan-test
 	signoff run signoff/btb_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff_ci_bank_early
-	$(MAKE) top-synth
+	$(MAKE) top-synth TOP_BANK_VIEWS=build/btb_bank_views
 	signoff run signoff/btb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D bank_views=build/btb_bank_views \
 	  -j $(NUM_CORES) --out build/signoff_ci_top_early
 
@@ -151,3 +159,7 @@ fourstate:
 
 # Top-level targets
 include flow/btb_top/top.mk
+
+# Own checks
+include scripts/check_physical.mk
+include scripts/power_sources.mk

@@ -85,4 +85,4 @@ export REPAIR_FREED_CELLS = SDFH*_ASAP7_75t_* HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export POST_GLOBAL_ROUTE_TCL = flow/btb_bank/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/scan_hold.tcl

@@ -54,9 +54,10 @@ proc bank_port_bits {block base} {
   return $names
 }
 
-# Place the groups on the south edge from its centre eastward
-# The south edge faces the spine in the R0 orientation. Clock, reset and scan sit at the edge's centre,
-# and the interfaces follow toward the die's centre line on every second free track.
+# Place the groups at the east end of the south edge
+# The south edge faces the spine in the R0 orientation, and its east end lies at the die's centre line in
+# every orientation. Clock, reset and scan come first, and the interfaces follow toward the inner corner
+# on every second free track, so that the window ends 0.6 um short of the corner.
 set groups {
   {2 {scan_in scan_en rst_n}}
   {2 {clk}}
@@ -69,10 +70,22 @@ set groups {
       demote_target demote_usefulness}}
 }
 
-set centre [expr {([$die xMin] + [$die xMax]) / 2 - 2 * $dbu}]
-set track 0
-while {[lindex $tracks $track] < $centre} {
-  incr track
+set needed 0
+foreach group $groups {
+  lassign $group gap bases
+  incr needed [expr {2 * $gap}]
+  foreach base $bases {
+    incr needed [expr {2 * [llength [bank_port_bits $block $base]]}]
+  }
+}
+set inner_end [expr {[$die xMax] - round(0.6 * $dbu)}]
+set last 0
+while {$last + 1 < [llength $tracks] && [lindex $tracks [expr {$last + 1}]] <= $inner_end} {
+  incr last
+}
+set track [expr {$last - $needed + 2}]
+if {$track < 0} {
+  utl::error FLW 9003 "pins: the south edge is too short for $needed tracks"
 }
 
 set placed {}
@@ -85,6 +98,9 @@ foreach group $groups {
         utl::error FLW 9003 "pins: the south edge is full at $name"
       }
       set x [expr {double([lindex $tracks $track]) / $dbu}]
+      if {![dict size $placed]} {
+        set first_x $x
+      }
       place_pin -pin_name $name -layer M5 -location [list $x 0.096] -pin_size {0.024 0.192} \
         -force_to_die_boundary
       dict set placed $name 1
@@ -92,8 +108,7 @@ foreach group $groups {
     }
   }
 }
-puts "pins: placed [dict size $placed] ports from [format %.2f [expr {double($centre) / $dbu}]] to\
-  [format %.2f [expr {double([lindex $tracks $track]) / $dbu}]] um"
+puts "pins: placed [dict size $placed] ports from [format %.2f $first_x] to [format %.2f $x] um"
 
 # Check that no port was left out
 foreach bterm [$block getBTerms] {

@@ -10,11 +10,3 @@ scan_stitch_chains {
   {clk scan_in[1] scan_out[1]}
 } 10 BUFx2_ASAP7_75t_L $::env(REPORTS_DIR)/scan_chains.txt
 
-# Escape the port index in the scan buffers' names
-# scan.tcl names them after the port, as scan_in[0].scan_buffer. Read back from the database, a bare
-# index is taken for a bus bit, so the extracted parasitics of their nets are not annotated.
-foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-  if {[regexp {^(scan_(?:in|out))\[([0-9]+)\](\.scan(?:_buffer)?)$} [$object getName] -> port index suffix]} {
-    $object rename "$port\\\[$index\\\]$suffix"
-  }
-}

@@ -30,18 +30,5 @@ $root setPlacementStatus FIRM
 lassign [$root getLocation] root_x root_y
 puts [format "clock: root buffer at %.2f %.2f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-# Take the register files' clock pins off the tree
-# The tree builder puts memories on a macro tree of their own, which arrives far from the registers'
-# tree. Each register file's clock pins are taken off before the tree is built and joined to the
-# nearest register leaf after it. The banks stay on the tree, which allows for their insertion delay.
-set ::detached_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
-  foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] eq "NULL"} continue
-    lappend ::detached_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
-puts "clock: detached [llength $::detached_clock_pins] register file clock pins"
+# Take the banks' and register files' clock pins off the tree
+source flow/common/macro_clock_detach.tcl

@@ -31,8 +31,9 @@ export FLOW_SDC         = flow/btb_top/btb_top.sdc
 
 # Libraries
 # The register files have a typical view only, which the constraints derate by 10%. The bank's views
-# are written by bank_views.tcl from the placed bank, one corner a file.
-export BANK_VIEWS       = build/btb_bank_views
+# are written by flow/btb_bank/views.tcl, one corner a session, from the routed bank or, to start the
+# top early, from the placed one.
+export BANK_VIEWS      ?= build/btb_bank/results/asap7/btb_bank/base
 export ASAP7_USE_VT     = LVT RVT SLVT
 export CORNER           = WC
 export MACRO_LEFS       = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BANK_VIEWS)/btb_bank.lef
@@ -43,6 +44,7 @@ export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_VIEWS)/btb_bank_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_VIEWS)/btb_bank_fast.lib
 export GDS_ALLOW_EMPTY  = fakeregfile.*
+export ADDITIONAL_GDS   = build/btb_bank/results/asap7/btb_bank/base/6_final.gds
 export LAYER_PARASITICS_FILE = flow/common/wire_rc.tcl
 
 # Synthesis
@@ -75,10 +77,29 @@ export PRE_RESIZE_TCL   = flow/btb_top/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 
 # Clock tree and repair
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = flow/btb_top/clock_prepare.tcl
 export POST_CTS_TCL     = flow/btb_top/clock_finish.tcl
+export CLOCK_PAD_CELL   = BUFx4_ASAP7_75t_L
+export CLOCK_ROOT_NET   = clock_root_net
+
+# Clock each bank's pin its registers' mean insertion delay ahead of the top's registers, as its views
+# give it at SS.
+export CLOCK_BLOCK_LATENCY = btb_bank $(BANK_VIEWS)/btb_bank_clock_slow.txt
+
+# Clock the register files 60 ps ahead of the registers at SS, as the bank does its memories. Their
+# inputs need 50 ps of hold.
+export MEMORY_CLOCK_LEAD = 60
+
+# Repair hold with 15 ps in hand and the scan inputs with 6 ps, and setup with 20 ps, as in the bank
 export HOLD_SLACK_MARGIN = 15
+export SCAN_HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 20
+
+# Free the scan flops and the delay cells for repair after the tree
+export REPAIR_FREED_CELLS = SDFH*_ASAP7_75t_* HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* \
+                            HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # Routing
 # Signals stay on M1 to M7. The bank's abstract blocks M1 to M5 and the floorplan M6 over each bank,
@@ -86,6 +107,7 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = flow/btb_top/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/scan_hold.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/btb_top/layer_rc.tcl

@@ -21,14 +21,14 @@ set east_centre [expr {([$east xMin] + [$east xMax]) / 2.0 / $dbu}]
 # orientations. The floorplan sets the banks ten strap pitches apart.
 set m7_width 0.544
 set m7_pitch [expr {($east_centre - $west_centre) / 10}]
-set m7_offset [expr {fmod($west_centre - $m7_width / 2, $m7_pitch)}]
+set m7_offset [expr {fmod($west_centre, $m7_pitch)}]
 puts [format "pdn: M7 straps %.3f um wide, pitch %.3f um, VSS on x = %.3f and %.3f um" \
   $m7_width $m7_pitch $west_centre $east_centre]
 
 # Build the core grid
 # M1 and M2 follow the rows in the spine and the channels, M5 and M6 strap them there, M7 runs over the
 # whole die and takes the banks' M6 pins, and M8 and M9 spread the supply from the bumps. The M9
-# straps carry VDD at x = 2.5 + 10k um and VSS at x = 7.5 + 10k um, under the bump pads.
+# straps alternate between the rails every 5 um, so each 16 um bump pad covers two straps of its own.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -11,15 +11,14 @@ TOP_RESULTS = build/btb_top/results/asap7/btb_top/base
 BANK_VIEWS_DIR = build/btb_bank_views
 BANK_VIEW_FILES = $(BANK_VIEWS_DIR)/btb_bank.lef $(BANK_VIEWS_DIR)/btb_bank_slow.lib \
                   $(BANK_VIEWS_DIR)/btb_bank_fast.lib $(BANK_VIEWS_DIR)/btb_bank_typ.lib
-BANK_VIEW_FLOW = BANK_DB=$(abspath $(BANK_RESULTS)/3_place.odb) VIEWS_DIR=$(BANK_VIEWS_DIR) \
-  $(ORFS) DESIGN_CONFIG=flow/btb_bank/config.mk WORK_HOME=$(BANK_VIEWS_DIR)/work run \
-  RUN_SCRIPT=flow/btb_top/bank_views.tcl
+BANK_VIEW_FLOW = VIEW_STAGE=placed VIEWS_DIR=$(abspath $(BANK_VIEWS_DIR)) $(BANK_FLOW) run \
+  RUN_SCRIPT=flow/btb_bank/views.tcl
 
 .PHONY: top-bank-views top-check top-early top-image top-timing top-congestion top-clean
 
 top-bank-views: $(BANK_VIEW_FILES)
 
-$(BANK_VIEW_FILES) &: $(BANK_RESULTS)/3_place.odb flow/btb_top/bank_views.tcl constraints/btb_bank.func.sdc
+$(BANK_VIEW_FILES) &: $(BANK_RESULTS)/3_place.odb flow/btb_bank/views.tcl constraints/btb_bank.func.sdc
 	for corner in slow fast typ; do \
 	  VIEW_CORNER=$$corner $(BANK_VIEW_FLOW) RUN_LOG_NAME_STEM=bank_views_$$corner || exit 1; \
 	done
@@ -28,7 +27,39 @@ $(BANK_RESULTS)/3_place.odb:
 	$(MAKE) bank-place
 
 # The top reads the bank's views from synthesis on
-top-synth top-floorplan top-place: $(BANK_VIEW_FILES)
+TOP_BANK_VIEW_FILES = $(addprefix $(TOP_BANK_VIEWS)/,btb_bank.lef btb_bank_slow.lib btb_bank_fast.lib btb_bank_typ.lib)
+top-synth top-floorplan top-place: $(TOP_BANK_VIEW_FILES)
+
+# Clock tree to GDS
+# The tree places each bank's clock pin by the registers' mean clock arrival that the routed bank's
+# views record, and the GDS takes the routed bank's.
+.PHONY: top-cts top-grt top-route top-final top-gds top-signoff top-route-image
+top-cts: top-place $(TOP_BANK_VIEWS)/btb_bank_clock_slow.txt
+	$(TOP_SYNC)
+	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_SYNC)
+	$(TOP_FLOW) grt
+
+top-route: top-grt
+	$(TOP_SYNC)
+	$(TOP_FLOW) route
+
+top-final: top-route $(BANK_RESULTS)/6_final.gds
+	$(TOP_SYNC)
+	$(TOP_FLOW) finish
+
+top-gds: top-final
+
+top-signoff: top-final
+	signoff run signoff/btb_top.toml -j $(NUM_CORES) --out build/signoff/btb_top
+
+# Draw the routed top in 64 colours
+top-route-image: top-final
+	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_FILE=runs/btb_top_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/btb_top/place_image.tcl
+	convert runs/btb_top_route.png -colors 64 PNG8:runs/btb_top_route.png
 
 # Checks and reports on the placed top
 top-check: top-place

@@ -187,6 +187,110 @@ dict for {group sinks} $::clock_groups {
     [group_mean $group] [dict get $before $group]]
 }
 
+if {![info exists ::detached_clock_pins]} {
+  set ::detached_clock_pins {}
+}
+
+# Clock the hardened blocks ahead of the registers
+# A block's views time its ports against its clock pin, and its port budgets hold when its own registers
+# are clocked with the top's. Each block pin therefore gets a branch from the root net that arrives its
+# registers' mean insertion delay ahead of the top's registers. Where the branch can't be that early,
+# the whole register tree is first delayed at the root.
+set block_latency {}
+if {[info exists ::env(CLOCK_BLOCK_LATENCY)]} {
+  foreach {master latency_file} $::env(CLOCK_BLOCK_LATENCY) {
+    set channel [open $latency_file]
+    dict set block_latency $master [string trim [read $channel]]
+    close $channel
+  }
+}
+set block_pins {}
+foreach entry $::detached_clock_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $block_latency $master]} {
+    lappend block_pins [list [$inst findITerm $pin_name] [dict get $block_latency $master]]
+  }
+}
+if {[llength $block_pins]} {
+  set root_net [$block findNet $::env(CLOCK_ROOT_NET)]
+  if {$root_net eq "NULL"} {
+    utl::error FLW 9013 "clock: no root net $::env(CLOCK_ROOT_NET)"
+  }
+  set root_driver [$root_net getFirstOutput]
+  set root_arrival [slow_arrival $root_driver]
+  lassign [$root_driver getAvgXY] found root_x root_y
+
+  # Delay the register tree where a block can't be early enough
+  set shortfall 0.0
+  foreach entry $block_pins {
+    lassign $entry pin latency
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set distance [expr {double(abs($pin_x - $root_x) + abs($pin_y - $root_y)) / $dbu}]
+    set earliest [expr {$root_arrival + 25.0 + 0.8 * $distance + 10.0}]
+    set shortfall [expr {max($shortfall, $earliest - ($target - $latency))}]
+  }
+  if {$shortfall > 0} {
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [pin_name $iterm]
+      }
+    }
+    incr ::clock_pads
+    insert_buffer -buffer_cell $::env(CLOCK_PAD_CELL) -load_pins [get_pins $loads] \
+      -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+      -buffer_name clock_pad_$::clock_pads -net_name clock_pad_net_$::clock_pads
+    set trunk [$block findInst clock_pad_$::clock_pads]
+    estimate_parasitics -placement
+    set count [expr {int(round($shortfall / $pad_delay)) - 1}]
+    if {$count > 0} {
+      clock_pad [$trunk findITerm A] $count
+    }
+    estimate_parasitics -placement
+    set old_target $target
+    set target 0.0
+    dict for {group sinks} $::clock_groups {
+      set target [expr {max($target, [group_mean $group])}]
+    }
+    puts [format "clock: register tree delayed by %.1f ps at the root for %.1f ps short" \
+      [expr {$target - $old_target}] $shortfall]
+  }
+
+  # Hang each block on the root net through a buffer beside its pin
+  foreach entry $block_pins {
+    lassign $entry pin latency
+    $pin connect $root_net
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr ::clock_pads
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins [get_pins [pin_name $pin]] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name block_clock_$::clock_pads -net_name block_clock_net_$::clock_pads
+  }
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 60
+  estimate_parasitics -placement
+  for {set round 1} {$round <= 3} {incr round} {
+    set added 0
+    foreach entry $block_pins {
+      lassign $entry pin latency
+      set count [expr {int(round(($target - $latency - [slow_arrival $pin]) / $pad_delay))}]
+      if {$count > 0} {
+        clock_pad $pin $count
+        incr added $count
+      }
+    }
+    estimate_parasitics -placement
+    if {!$added} break
+  }
+  foreach entry $block_pins {
+    lassign $entry pin latency
+    puts [format "clock: %s arrives at %.1f ps, its registers at %.1f ps, target %.1f ps" [pin_name $pin] \
+      [slow_arrival $pin] [expr {[slow_arrival $pin] + $latency}] $target]
+  }
+}
+
 # Tell whether a net hangs below the port through buffers alone
 # A net behind a clock gate would gate the memory's clock too, so only the free tree counts.
 proc ungated_from {net port} {
@@ -213,7 +317,7 @@ proc ungated_from {net port} {
 set memory_target [expr {$target - $::env(MEMORY_CLOCK_LEAD)}]
 set tree {}
 foreach net [$block getNets] {
-  if {[string match clock_pad_net* [$net getName]]} continue
+  if {[string match clock_pad_net* [$net getName]] || [string match block_clock_net* [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} continue
   if {![ungated_from $net clk]} continue
@@ -223,13 +327,13 @@ foreach net [$block getNets] {
   }
   lappend tree [list $net [slow_arrival $driver] $places]
 }
-if {![info exists ::detached_clock_pins]} {
-  set ::detached_clock_pins {}
-}
 set memory_pins {}
 set taps {}
 foreach entry $::detached_clock_pins {
-  set pin [[$block findInst [lindex $entry 0]] findITerm clk]
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {[dict exists $block_latency [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm $pin_name]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   foreach candidate $tree {
@@ -253,12 +357,12 @@ foreach entry $::detached_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 9011 "clock: no free tree net reaches [lindex $entry 0] early enough"
+    utl::error FLW 9011 "clock: no free tree net reaches $inst_name/$pin_name early enough"
   }
   $pin connect $best
   lappend memory_pins $pin
   dict set taps $pin $best_tap
-  puts [format "clock: %s/clk from %s, %.1f um away" [lindex $entry 0] [$best getName] $best_distance]
+  puts [format "clock: %s/%s from %s, %.1f um away" $inst_name $pin_name [$best getName] $best_distance]
 }
 estimate_parasitics -placement
 foreach pin $memory_pins {

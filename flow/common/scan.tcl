@@ -291,6 +291,13 @@ proc scan_stitch_chains {chains column_width_um buffer_cell report_file} {
   close $report
 }
 
+# Name a scan port's buffer and net without brackets
+# A name such as scan_in[0].scan_buffer is read back from a netlist or SPEF as a bus bit, which leaves
+# its net unannotated.
+proc scan_port_stem {bterm} {
+  return [string map {[ _ ] {}} [$bterm getName]]
+}
+
 # Buffer a scan port
 # The chains are stitched after the flow has buffered its ports, so each scan port gets its own buffer.
 proc scan_port_buffer {block bterm name} {
@@ -315,9 +322,10 @@ proc scan_connect {block in_bterm out_bterm ordered} {
   if {[llength [$port_net getITerms]]} {
     scan_fail "[$in_bterm getName] already drives cells"
   }
-  set buffer [scan_port_buffer $block $in_bterm "[$in_bterm getName].scan_buffer"]
+  set stem [scan_port_stem $in_bterm]
+  set buffer [scan_port_buffer $block $in_bterm "${stem}_buffer"]
   [$buffer findITerm A] connect $port_net
-  set previous [odb::dbNet_create $block "[$in_bterm getName].scan"]
+  set previous [odb::dbNet_create $block "${stem}_chain"]
   [$buffer findITerm Y] connect $previous
 
   foreach inst $ordered {
@@ -354,10 +362,10 @@ proc scan_connect {block in_bterm out_bterm ordered} {
     }
   } else {
     $out_bterm disconnect
-    set port_net [odb::dbNet_create $block "[$out_bterm getName].scan"]
+    set port_net [odb::dbNet_create $block "[scan_port_stem $out_bterm]_chain"]
     $out_bterm connect $port_net
   }
-  set buffer [scan_port_buffer $block $out_bterm "[$out_bterm getName].scan_buffer"]
+  set buffer [scan_port_buffer $block $out_bterm "[scan_port_stem $out_bterm]_buffer"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
 }

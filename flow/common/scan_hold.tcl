@@ -1,4 +1,4 @@
-# btb_bank after global routing
+# Scan hold after global routing
 
 # Repair the scan inputs' hold with their own margin
 # The stage constraints set the scan flops' SI checks aside, so the flow's repair above kept the functional

@@ -1,4 +1,4 @@
-# btb_bank scan chains by clock leaf
+# Scan chains by clock leaf
 
 source flow/common/scan.tcl
 
@@ -18,7 +18,7 @@ proc chain_next {start visited} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI" && ![dict exists $visited [$inst getName]]} {
         lappend found $iterm
-      } elseif {[string match "scan_out*.scan_buffer" [$inst getName]]} {
+      } elseif {[string match "scan_out_*_buffer" [$inst getName]]} {
         lappend found $iterm
       } elseif {[string match BUF* [[$inst getMaster] getName]]} {
         set output [$inst findITerm Y]
@@ -34,11 +34,37 @@ proc chain_next {start visited} {
   return [lindex $found 0]
 }
 
+# Tell whether a net reaches a hardened block's pin through buffers
+proc scan_reaches_block {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return 1
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # Read each chain from its input buffer to its output buffer
+# A chain that runs through a hardened block keeps the block's own order.
 set chains {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} continue
-  set start [$block findInst "scan_in\\\[$index\\\].scan_buffer"]
+  set start [$block findInst "scan_in_${index}_buffer"]
+  if {$start eq "NULL" && [scan_reaches_block [$bterm getNet]]} {
+    puts "scan: chain $index runs through a block"
+    continue
+  }
   if {$start eq "NULL"} {
     scan_fail "no buffer on [$bterm getName]"
   }
