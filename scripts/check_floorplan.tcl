@@ -34,7 +34,8 @@ proc um {value} {
 }
 
 # Targets of each level
-# die: planned width and height in um; pins: port pattern and edge, first match wins.
+# die: planned width and height in um; pins: port pattern and edge, first match wins;
+# scan_chains: scan input, scan output and the clock port of the chain's flops.
 set targets {
   btb_bank {
     die {96.0 175.0}
@@ -44,7 +45,7 @@ set targets {
     pins {{* south}}
     clock_pin clk
     clock_window 10.0
-    scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+    scan_chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}}
   }
   btb_top {
     die {205.0 410.0}
@@ -54,7 +55,7 @@ set targets {
     pins {{fetch_* north} {fill_in_* west} {fill_out_* east} {* south}}
     clock_pin clk
     clock_window 10.0
-    scan_chains {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]} {scan_in[10] scan_out[10]}}
+    scan_chains {{scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] clk} {scan_in[10] scan_out[10] pclk}}
   }
 }
 
@@ -107,26 +108,36 @@ verdict {$::env(MAX_ROUTING_LAYER) eq $top_layer} \
   "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER) is the specification's $top_layer"
 set top_level [layer_level $top_layer]
 set supply_level [layer_level $top_supply_layer]
-set high_wires 0
+set high_nets {}
+
+# Read routed wires through the decoder, because a wire gives Tcl no list of its shapes
+set decoder [odb::dbWireDecoder]
+set segment_opcodes {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT RECT} {
+  lappend segment_opcodes [set odb::dbWireDecoder_$name]
+}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         set layer [$box getTechLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
-          incr high_wires
+          dict set high_nets $net 1
         }
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high_wires
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in $segment_opcodes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+        dict set high_nets $net 1
+        break
       }
     }
   }
 }
-verdict {$high_wires == 0} "no wire above $top_layer ($top_supply_layer for supplies): $high_wires found"
+verdict {[dict size $high_nets] == 0} \
+  "no wire above $top_layer ($top_supply_layer for supplies): found on [dict size $high_nets] nets"
 
 # Die, core and utilization
 puts "check: die and utilization"
@@ -143,6 +154,7 @@ set macros {}
 set macro_area 0.0
 set cell_area 0.0
 set cells 0
+set fill_cells 0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -153,6 +165,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    incr fill_cells
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cells
@@ -170,6 +184,9 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set free_density [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
 puts [format "check: %d cells, %.0f um2 of cells, %.0f um2 of macros, core %.0f um2, utilization %.1f%%" \
   $cells $cell_area $macro_area $core_area [expr {100 * $utilization}]]
+if {$fill_cells} {
+  puts "check: $fill_cells fill and decap cells left out"
+}
 verdict {$free_density <= [dict get $target max_free_density]} \
   [format "cells fill %.1f%% of the rows, at most %.0f%%" [expr {100 * $free_density}] \
   [expr {100 * [dict get $target max_free_density]}]]
@@ -192,6 +209,12 @@ proc on_track {layer x y} {
   return [expr {$x in [$track_grid getGridX]}]
 }
 
+set macro_boxes {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  dict set macro_boxes $macro [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
@@ -211,6 +234,7 @@ foreach macro $macros {
 
   # Find the pins' edge and their tracks
   set pins_box {}
+  set pin_points {}
   set off_track 0
   foreach iterm [$macro getITerms] {
     if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
@@ -220,6 +244,7 @@ foreach macro $macros {
     if {![on_track $layer $x $y]} {
       incr off_track
     }
+    lappend pin_points [list $x $y]
     if {![llength $pins_box]} {
       set pins_box [list $x $y $x $y]
     }
@@ -247,33 +272,46 @@ foreach macro $macros {
     continue
   }
 
-  # Measure the open core in front of the pin edge
+  # Measure the open core in front of each pin
+  # A block's ports can take part of its edge only, so whatever stands beside them does not count.
   switch $side {
-    west {set channel [expr {[$box xMin] - [$core xMin]}]}
-    east {set channel [expr {[$core xMax] - [$box xMax]}]}
-    south {set channel [expr {[$box yMin] - [$core yMin]}]}
-    north {set channel [expr {[$core yMax] - [$box yMax]}]}
+    west {set edge_channel [expr {[$box xMin] - [$core xMin]}]}
+    east {set edge_channel [expr {[$core xMax] - [$box xMax]}]}
+    south {set edge_channel [expr {[$box yMin] - [$core yMin]}]}
+    north {set edge_channel [expr {[$core yMax] - [$box yMax]}]}
   }
-  foreach other $macros {
-    if {$other eq $macro} continue
-    set other_box [$other getBBox]
-    if {$side in {west east}} {
-      if {[$other_box yMin] >= [$box yMax] || [$other_box yMax] <= [$box yMin]} continue
-    } elseif {[$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin]} {
-      continue
+  set min_channel [expr {[dict get $target min_channel] * $dbu}]
+  set channel $edge_channel
+  set narrow 0
+  foreach point $pin_points {
+    lassign $point x y
+    set open $edge_channel
+    foreach other $macros {
+      if {$other eq $macro} continue
+      lassign [dict get $macro_boxes $other] other_x0 other_y0 other_x1 other_y1
+      if {$side in {west east}} {
+        if {$other_y0 >= $y || $other_y1 <= $y} continue
+      } elseif {$other_x0 >= $x || $other_x1 <= $x} {
+        continue
+      }
+      switch $side {
+        west {set gap [expr {[$box xMin] - $other_x1}]}
+        east {set gap [expr {$other_x0 - [$box xMax]}]}
+        south {set gap [expr {[$box yMin] - $other_y1}]}
+        north {set gap [expr {$other_y0 - [$box yMax]}]}
+      }
+      if {$gap >= 0 && $gap < $open} {
+        set open $gap
+      }
     }
-    switch $side {
-      west {set gap [expr {[$box xMin] - [$other_box xMax]}]}
-      east {set gap [expr {[$other_box xMin] - [$box xMax]}]}
-      south {set gap [expr {[$box yMin] - [$other_box yMax]}]}
-      north {set gap [expr {[$other_box yMin] - [$box yMax]}]}
+    if {$open < $min_channel} {
+      incr narrow
     }
-    if {$gap >= 0 && $gap < $channel} {
-      set channel $gap
-    }
+    set channel [expr {min($channel, $open)}]
   }
   verdict {[um $channel] >= [dict get $target min_channel]} \
-    [format "%s (%s) faces %s onto %.1f um of open core" $name [$macro getOrient] $side [um $channel]]
+    [format "%s (%s) faces %s onto %.1f um of open core, %d of %d pins nearer than %.1f um" $name \
+    [$macro getOrient] $side [um $channel] $narrow [llength $pin_points] [dict get $target min_channel]]
 }
 
 set in_halo 0
@@ -407,13 +445,57 @@ proc chain_loads {net scan_outputs} {
   return $found
 }
 
+# Find the clock port behind a clock net, through buffers, inverters and clock gates
+set clock_ports {}
+proc clock_port {net} {
+  global clock_ports
+  set path {}
+  set port ""
+  while {$port eq ""} {
+    if {$net eq "NULL" || [llength $path] > 100} {
+      set port none
+      break
+    }
+    if {[dict exists $clock_ports $net]} {
+      set port [dict get $clock_ports $net]
+      break
+    }
+    lappend path $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port [$bterm getName]
+      }
+    }
+    if {$port ne ""} break
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set port none
+    } elseif {[regexp {^ICG} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[passes_signal $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      set port none
+    }
+  }
+  foreach visited $path {
+    dict set clock_ports $visited $port
+  }
+  return $port
+}
+
 set lengths {}
 set scan_outputs {}
 foreach chain [dict get $target scan_chains] {
   lappend scan_outputs [lindex $chain 1]
 }
 foreach chain [dict get $target scan_chains] {
-  lassign $chain scan_in scan_out
+  lassign $chain scan_in scan_out clock
   set bterm [$block findBTerm $scan_in]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     miss "chain $scan_in: no port or net"
@@ -421,6 +503,7 @@ foreach chain [dict get $target scan_chains] {
   }
   set net [$bterm getNet]
   set length 0
+  set foreign 0
   set ending ""
   set last ""
   while {1} {
@@ -440,6 +523,9 @@ foreach chain [dict get $target scan_chains] {
     }
     dict set scan_flops $object 1
     incr length
+    if {[clock_port [[$object findITerm CLK] getNet]] ne $clock} {
+      incr foreign
+    }
     set last $object
     set net [[$object findITerm QN] getNet]
     if {$net eq "NULL"} {
@@ -447,11 +533,15 @@ foreach chain [dict get $target scan_chains] {
       break
     }
   }
-  verdict {$ending eq $scan_out && $length > 0} "chain $scan_in -> $ending, $length flops"
+  set flops "$length flops on $clock"
+  if {$foreign} {
+    set flops "$length flops, $foreign of them not on $clock"
+  }
+  verdict {$ending eq $scan_out && $length > 0 && $foreign == 0} "chain $scan_in -> $ending, $flops"
   if {$last ne ""} {
     verdict {![string match "*first_stage*" [$last getName]]} "chain $scan_in ends on [$last getName]"
   }
-  lappend lengths $length
+  dict lappend lengths $clock $length
 }
 
 set loose 0
@@ -461,10 +551,16 @@ dict for {inst used} $scan_flops {
   }
 }
 verdict {$loose == 0} "every scan flop in a chain: $loose outside"
-if {[llength $lengths]} {
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set longest [tcl::mathfunc::max {*}$lengths]
-  verdict {$longest - $shortest <= max(2, $longest / 10)} "chains balanced: $shortest to $longest flops"
+
+# Balance the chains of each clock against each other
+dict for {clock domain_lengths} $lengths {
+  if {[llength $domain_lengths] < 2} {
+    puts "check: one chain on $clock, nothing to balance"
+    continue
+  }
+  set shortest [tcl::mathfunc::min {*}$domain_lengths]
+  set longest [tcl::mathfunc::max {*}$domain_lengths]
+  verdict {$longest - $shortest <= max(2, $longest / 10)} "chains on $clock balanced: $shortest to $longest flops"
 }
 
 set unconnected_enable 0
