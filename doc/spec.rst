@@ -445,37 +445,94 @@ cell sees the top's drop at the via that feeds its bank plus the bank's own drop
 is 2.5 mW for each 256x128 and 1 mW for each smaller macro, which gives 13.5 mW for each bank's macros and 10 mW for the
 first level.
 
-Each bank has M1 followpins and straps on M5 and M6, and its supply pins are its M6 straps. The straps are placed
-symmetric about both centre lines of the bank, VDD onto VDD, so that the four orientations present the same pins.
+Each bank has M1 followpins and straps on M5 and M6, and its supply pins are its M6 straps (0.288 um wide at a 5.4 um pitch
+for each rail, running across the bank). The top adds M7 straps over the whole die, 0.544 um wide at a tenth of the bank
+pitch (10.8 um), with VSS on each bank's vertical centre line and VDD halfway between. They cross the bank's M6 pins with a
+via at each crossing. Above them run M8 and M9 straps, 1.6 um wide at a 10 um pitch, VDD and VSS alternating. In the spine
+and channels the top has its own followpins and M5 and M6 straps.
 
-The top adds M7 straps over each bank, crossing the bank's M6 supply pins with a via at each crossing, and M8 and M9 straps
-over the whole die. In the spine and channels it has its own followpins and M5 and M6 straps. The M7 straps over a bank are
-also symmetric about the bank's centre lines, so one set of crossings serves all four placements.
+Sign-off feeds each rail only at the points that the real supply reaches, never over whole straps or pins, because a grid
+fed over its top straps shows almost no drop. ``make power-sources`` writes these points, in the form of ``[power]
+sources``, into ``signoff/btb_top.sources.toml`` and ``signoff/btb_bank.sources.toml``. Each level's sign-off configuration
+includes its own file. The script, ``scripts/power_sources.tcl``, reads the strap and pin positions from the databases and
+stops with an error if a rail has no straps or pins on the expected layer, if a pad or point misses its own rail's wires,
+or if a rail ends up with no points. ``make power-sources-test`` runs it on spoiled inputs (``tests/cases/power_sources``).
 
-Power enters at bumps on a 50 um grid for each rail, each a 16 um pad on the M9 straps. The M9 straps alternate VDD and VSS
-every 5 um, which puts two straps of a pad's own rail under every pad.
+Bumps
+~~~~~
 
-.. list-table:: Bumps and feed points (um)
+Power enters at bumps on a 50 um grid for each rail, each a 16 um pad over the M9 straps. A pad is centred on a strap of the
+other rail, so that the two straps of its own rail, 5 um either side, lie wholly under it (their outer edges are 5.8 um from
+the centre, and the pad reaches 8 um). The two rails' pads are interleaved, 5 um apart in x and 25 um apart in y, and the
+whole array is centred on the die. On the die as built (208.44 by 416.88 um) four columns fit, because 3 x 50 + 5 + 16 =
+171 um, and a fifth would need 221 um. Eight rows fit, because 7 x 50 + 25 + 16 = 391 um.
+
+.. list-table:: Bumps on the built grid (um, i = 0 to 3, j = 0 to 7)
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 12 22 22 22 22
 
    * - Rail
-     - Pad centres
      - Own M9 straps
+     - Pad centre x
+     - Pad centre y
+     - Pads
    * - VDD
-     - x = 27.5 + 50i (i = 0 to 3), y = 17.5 + 50j (j = 0 to 7)
-     - x = 2.5 + 10k
+     - x = 6.7 + 10k
+     - 31.7 + 50i
+     - 20.9 + 50j
+     - 32
    * - VSS
-     - x = 32.5 + 50i (i = 0 to 3), y = 42.5 + 50j (j = 0 to 7)
-     - x = 7.5 + 10k
+     - x = 1.7 + 10k
+     - 26.7 + 50i
+     - 45.9 + 50j
+     - 32
 
-Each rail has 32 pads. A pad is given to sign-off as six feed points, on each of its two straps (5 um either side of its
-centre) at its centre row and 6 um above and below, never as the whole straps. The cell power is not known before the
-workload run. With the macros' 64 mW and, as an assumption, as much again in cells, each pad carries about 6 mA.
+Each pad is given to sign-off as six points, three along each of its two straps, at the pad's centre row and 6 um above and
+below. Each point then stands for about 5.3 um of the 16 um of strap under the pad. That is 192 points per rail. A single
+point per bump would spend most of the top's share in the spreading resistance of the thin M9 (design review, finding B3).
+The cell power is not known before the workload run. The previous bank's sign-off measured 31.3 mW at the typical
+corner, so the four banks and the first level's macros draw at least 135 mW, about 6 mA per pad at 0.7 V.
+
+Landing points in the bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank is fed only where the top's M7 straps land on its M6 pins, at the top's vias, and never along the pins' whole
+length. A point stands at each crossing of a strap with a pin of the same rail, at the strap's centre line and the pin's
+centre line, in the bank's own coordinates. Of the top's straps, 9 VSS straps (the centre line and four pitches either side)
+and 8 VDD straps fall wholly on the pins, which span 1.08 to 95.04 um in x. With 33 VSS and 32 VDD pins, one placement gives
+297 VSS and 256 VDD points.
+
+The straps are symmetric about the bank's vertical centre line, and they run across the bank's whole height. Flipping a
+bank top to bottom (MX) then moves no crossing along its pin, and flipping it left to right (MY, R180) maps the set onto
+itself, so one set of points serves all four placements. The script does not take this for granted. It measures how far
+the top's VSS strap stands from the centre line, works out the points of every placement with that shift, checks each
+point against a via of the top in that placement, and writes the union of the placements' sets. The grid as built puts the
+strap centres on the centre lines (0.000 um off), so every placement lands on the same 297 VSS and 256 VDD points. An
+earlier grid stood half a strap west of the centre lines, and the table below shows what its two sets read on the previous
+routed bank.
+
+.. list-table:: Static drop of the previous routed bank by feed (sign-off's ir check, % of the supply)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Feed
+     - VDD
+     - VSS
+   * - Whole M6 pins
+     - 0.46
+     - 0.26
+   * - Union of the landing points
+     - 0.49
+     - 0.41
+   * - Landing points of R0 and MX
+     - 0.49
+     - 0.46
+   * - Landing points of MY and R180
+     - 0.50
+     - 0.41
 
 The two analyses are joined by one rule. The top's analysis loads each bank's M6 pins with that bank's signed-off power,
-which is sign-off's default for a hardened block (its own run's power). The bank's analysis feeds its M6 pins only at the
-points where the top's vias land, and never along their whole length.
+which is sign-off's default for a hardened block (its own run's power). The bank's analysis is fed at the landing points.
 
 SLVT cells stay at or below 35% of the cells at each level.
 

@@ -1,6 +1,6 @@
 # Dollarbird-BTB second-level bank: sign-off configuration
 
-include = "signoff/btb_bank.limits.toml"
+include = ["signoff/btb_bank.limits.toml", "signoff/btb_bank.sources.toml"]
 design = "designs/btb_bank.json"
 patience = 2
 
