@@ -163,3 +163,4 @@ include flow/btb_top/top.mk
 # Own checks
 include scripts/check_physical.mk
 include scripts/power_sources.mk
+include scripts/flat_timing.mk
