@@ -93,7 +93,7 @@ $(BANK_VIEW_OUTPUTS) &: $(BANK_RESULTS)/6_final.odb flow/btb_bank/views.tcl cons
 	done
 
 bank-signoff: bank-views
-	signoff run signoff/btb_bank.toml -j $(NUM_CORES) --out build/signoff_bank
+	signoff run signoff/btb_bank.toml -j $(NUM_CORES) --out build/signoff/btb_bank
 
 # Draw the routed bank in 64 colours, which keeps the picture under 150 kB
 bank-route-image: bank-final
@@ -148,9 +148,18 @@ ci:
 	signoff run signoff/btb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D bank_views=build/btb_bank_views \
 	  -j $(NUM_CORES) --out build/signoff_ci_top_early
 
-signoff:
-	signoff run signoff/btb_bank.toml
-	signoff run signoff/btb_top.toml
+# Sign-off of both levels from a clean build, then the project's own checks
+# Every check runs, and the target fails at the end if any failed.
+SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check flat-timing scan-shift
+
+signoff: bank-signoff top-signoff
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check passed"
 
 # Four-state reset check
 .PHONY: fourstate
@@ -164,3 +173,4 @@ include flow/btb_top/top.mk
 include scripts/check_physical.mk
 include scripts/power_sources.mk
 include scripts/flat_timing.mk
+include scripts/scan_shift.mk
