@@ -150,7 +150,8 @@ ci:
 
 # Sign-off of both levels from a clean build, then the project's own checks
 # Every check runs, and the target fails at the end if any failed.
-SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check flat-timing scan-shift
+SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check flat-timing scan-shift \
+                 check-physical-test power-sources-test flat-timing-cases scan-shift-cases
 
 signoff: bank-signoff top-signoff
 	@failed=""; \

@@ -291,9 +291,9 @@ through one register stage inside the outline and leaves as ``fill_out_*``. The 
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, 205 um wide and 410 um high, sized at 54% utilization (see Die area below). A spine 60 um high
-runs from the west edge to the east edge through the middle. Banks 0 and 1 sit north of it and banks 2 and 3 south of it,
-each 96 by 175 um, with a plain channel of at most 12 um between the two banks of a row.
+The die is a 2:1 rectangle, 208.44 um wide and 416.88 um high (86,894 um2), sized from the frozen synthesis (see Die area
+below). A spine 65.9 um high runs from the west edge to the east edge through the middle. Banks 0 and 1 sit north of it and
+banks 2 and 3 south of it, each 96.12 by 175.5 um, with a plain channel of 11.88 um between the two banks of a row.
 
 ::
 
@@ -321,41 +321,42 @@ each 96 by 175 um, with a plain channel of at most 12 um between the two banks o
      - y
      - Orientation
    * - ``u_bank0``
-     - 0.4 to 96.4
-     - 235 to 410
+     - 2.16 to 98.28
+     - 241.38 to 416.88
      - R0
    * - ``u_bank1``
-     - 108.3 to 204.3
-     - 235 to 410
+     - 110.16 to 206.28
+     - 241.38 to 416.88
      - MY
    * - ``u_bank2``
-     - 0.4 to 96.4
-     - 0 to 175
+     - 2.16 to 98.28
+     - 0 to 175.5
      - MX
    * - ``u_bank3``
-     - 108.3 to 204.3
-     - 0 to 175
+     - 110.16 to 206.28
+     - 0 to 175.5
      - R180
    * - spine
-     - 0 to 205
-     - 175 to 235
+     - 0 to 208.44
+     - 175.5 to 241.38
      -
 
-The bank origins are snapped to multiples of 0.192 um, the common pitch of M5 and M7, so that every copy's pins lie on the
-top's tracks. The bank's width (96 um) is 2,000 M5 pitches and 1,500 M7 pitches, so a mirrored copy stays on track too.
-The channel between the banks of a row is then 11.9 um.
+The banks of a row stand 108.0 um apart, a multiple of 0.48 um, and ``place_macro`` puts every copy's pins on the top's
+M5 tracks in all four orientations. The floorplan stops if any macro pin is off its track.
 
-Inside a bank the six macros stand in two rows of three columns, with a 2 um margin at the outer edge, 3 um between the rows
-and 2 um at the spine-facing edge. The macros' pins are all on one 84 um side, on M4. The inner column faces a 25.8 um channel
-at the bank's inner side, which holds the port registers, the write queue and the compare. The middle and outer columns are
-mirrored so that their pins face one shared 18 um channel. The tag macro stands in the inner column next to the spine, and
-the 256x32 fills half of the outer column's far slot. The bank's 335 signal ports lie on M5 along the inner 33 um of its
-spine-facing edge. In R0 these are the east end of the south edge, so in the four orientations every bank presents its
-ports at the spine's centre.
+Inside a bank the six memories stand in two rows of three columns, 1.1 um from the core's north and south edges. Every
+memory has its pins on its west edge, on M4. The west column faces a 14 um channel along the bank's outer edge, and the
+middle column is mirrored to face the east column across a 29.8 um channel, which holds most of the bank's logic. The east
+column stands at the core's inner edge. Its south slot holds the half-height replacement memory at the top of the slot,
+which leaves a 42 by 16.7 um area beside the port window for the port registers. The tag memory stands in the middle
+column's north slot. The bank's 335 signal ports lie on M5 at the inner end of its spine-facing edge, on every second free
+track from 58.2 to 95.5 um in R0 (37.3 um). In the four orientations every bank therefore presents its ports at the spine's
+centre.
 
 The spine holds the ten first-level macros along its north side in two groups of five, the lookup copy west of the centre
-and the victim copy east of it, each group about 62 um long and mirrored in pairs so that pin edges face shared channels.
-The central 78 um of the north side stays open for the ports of banks 0 and 1 and for the lookup and result pipeline. The
+and the victim copy east of it, each group 59.8 um long and mirrored in pairs so that pin edges face shared 8.2 um channels.
+The central 88.8 um of the north side stays open for the ports of banks 0 and 1 and for the lookup and result pipeline, so
+that both port windows (60.4 to 97.6 um and 110.8 to 148.0 um at the top) face open core. The
 southern half holds the fill corridor, the coalescing buffer, the fill tracker, allocation, APB and the ports of banks 2 and
 3. The fill bus runs along the spine on M4 and M6, clear of the macros' M1 to M4 blockage, and its register sits near the
 centre.

@@ -108,8 +108,8 @@ foreach name $banks {
 set regfile_master [[$block findInst [lindex $lookup_copy 0]] getMaster]
 set regfile_width [expr {double([$regfile_master getWidth]) / $dbu}]
 set regfile_height [expr {double([$regfile_master getHeight]) / $dbu}]
-set regfile_channel 8.0
-set back_gap 0.54
+set regfile_channel 8.2
+set back_gap 0.27
 set edge_gap 1.08
 set regfile_y [snap_down [expr {$north_y - 1.0 - $regfile_height}] 0.048]
 
