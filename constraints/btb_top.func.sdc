@@ -87,8 +87,8 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[10]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[10]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[10]}]
 
-# Scan enable, to the flops of both clocks
+# Scan enable, on the core clock
+# The APB clock's scan flops see it through the one-period bound between the clocks. A 4 ns delay on the
+# APB clock as well would meet that bound at every core scan flop once the flow releases scan_en.
 set_input_delay {*}$core -max 444 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$apb -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$apb -min 0 -add_delay [get_ports scan_en]

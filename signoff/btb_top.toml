@@ -1,6 +1,6 @@
 # Dollarbird-BTB top level: sign-off configuration
 
-include = "signoff/btb_top.limits.toml"
+include = ["signoff/btb_top.limits.toml", "signoff/btb_top.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -43,3 +43,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.control_q"]
+gated_by = ["u_reset.core_rst_n"]
+reason = "control enables into the core clock; the synchronizers reset with the core logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q"]
+reason = "counter read request into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge_q"]
+reason = "counter read acknowledge into the APB clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.counter_hold_q", "u_apb.reset_flag_q"]
+reason = "held by the core side while the acknowledge is high; the APB side samples them only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.select_q"]
+reason = "counter select held by the APB side for the whole request; the core side copies the counter only after the synchronized request"

@@ -6,8 +6,9 @@ source constraints/btb_top.func.sdc
 # The flow repairs one set of constraints, so scan_en stays free and shift paths get their hold repair too.
 unset_case_analysis [get_ports scan_en]
 
-# Time scan_en on the core clock alone
-# Released, its 4 ns APB budget would meet the one-period bound into the core clock at every scan flop
-# and clock gate, and steer repair toward paths that no mode times. The APB flops still see it through
-# that bound.
-unset_input_delay -clock pclk [get_ports scan_en]
+
+# Bound scan_en by the shift period
+# Released, scan_en reaches 7,800 scan enables through a 200 um buffer tree, which can't settle in one
+# core period. It changes only while the chains shift at 10 ns, as the shift mode times it, so the
+# flow gives it half that period and still repairs its hold.
+set_max_delay 5000 -from [get_ports scan_en]

@@ -260,8 +260,11 @@ if {[llength $block_pins]} {
 
   # Hang each block on the root net through a buffer beside its pin
   foreach entry $block_pins {
+    [lindex $entry 0] connect $root_net
+  }
+  estimate_parasitics -placement
+  foreach entry $block_pins {
     lassign $entry pin latency
-    $pin connect $root_net
     lassign [$pin getAvgXY] found pin_x pin_y
     incr ::clock_pads
     insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins [get_pins [pin_name $pin]] \
