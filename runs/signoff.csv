@@ -4,15 +4,15 @@ btb_bank,bench_level1_latency_cycles,4
 btb_bank,bench_level2_latency_cycles,7
 btb_bank,bench_queue_drops,193
 btb_bank,bench_queue_peak,12
-btb_bank,cell_area_um2,1883.75
+btb_bank,cell_area_um2,1865.38
 btb_bank,core_area_um2,16287
 btb_bank,die_area_um2,16869.1
 btb_bank,excepted_endpoints,0
 btb_bank,exceptions,2
-btb_bank,hold_slack_ns,0.004416
+btb_bank,hold_slack_ns,0.004797
 btb_bank,period_ns,1.111
-btb_bank,power_mw,31.33
-btb_bank,setup_slack_ns,0.020919
+btb_bank,power_mw,31.2161
+btb_bank,setup_slack_ns,0.008373
 btb_bank,synth_cells,10392
 btb_bank,timed_endpoints,11966
-btb_bank,wire_length_um,132215
+btb_bank,wire_length_um,130197
