@@ -703,8 +703,13 @@ a 2:1 die.
      - 208.44 by 416.88
 
 The spine bound sets the die, because the top came out larger and the banks smaller than planned. The chosen die gives a flat
-utilization of 49.2% and fills the spine's rows to 53.8% at synthesis. These are the figures of the first synthesis, and the
-outline is frozen at RTL freeze by the same script.
+utilization of 49.2% and fills the spine's rows to 53.8% at synthesis.
+
+The outline is fixed at RTL freeze (commit ``c8e04e0``, the last change to ``rtl/``), from the frozen synthesis of 10,392 bank
+cells and 35,563 top cells, which gives the figures above: a 2:1 die of 208.44 by 416.88 um, 86,894 um2. Note that this
+outline holds the starting utilization of 54% in the spine, where every cell of the top is placed, and not over the whole die.
+A die at 54% of all cells and macros (198.9 by 397.7 um) would leave a 46.7 um spine, too low for the register files and the
+fill corridor.
 
 Bank outline
 ~~~~~~~~~~~~

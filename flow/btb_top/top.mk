@@ -88,3 +88,8 @@ top-congestion: top-place
 
 top-clean:
 	rm -rf build/btb_top $(BANK_VIEWS_DIR)
+
+# Bank port paths after the tree, by placement
+top-port-paths: top-cts
+	PORT_PATHS_DB=$(abspath $(TOP_RESULTS)/4_cts.odb) \
+	  $(TOP_FLOW) run RUN_SCRIPT=scripts/bank_port_paths.tcl RUN_LOG_NAME_STEM=port_paths
