@@ -44,7 +44,7 @@ set targets {
     min_channel 8.0
     pins {{* south}}
     clock_pin clk
-    clock_window 10.0
+    clock_anchor window
     scan_chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}}
   }
   btb_top {
@@ -54,6 +54,7 @@ set targets {
     min_channel 8.0
     pins {{fetch_* north} {fill_in_* west} {fill_out_* east} {* south}}
     clock_pin clk
+    clock_anchor centre
     clock_window 10.0
     scan_chains {{scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] clk} {scan_in[10] scan_out[10] pclk}}
   }
@@ -392,8 +393,30 @@ if {$clock eq "NULL"} {
   miss "no clock port [dict get $target clock_pin]"
 } else {
   set clock_box [$clock getBBox]
-  set offset [um [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
-  verdict {$offset <= [dict get $target clock_window]} [format "clock port %.1f um from the edge's centre" $offset]
+  set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+  if {[dict get $target clock_anchor] eq "centre"} {
+    set offset [um [expr {abs($clock_x - ([$die xMin] + [$die xMax]) / 2)}]]
+    verdict {$offset <= [dict get $target clock_window]} [format "clock port %.1f um from the edge's centre" $offset]
+  } else {
+    # Keep the clock inside the signal ports' window, where the bank's tree starts
+    set window_min ""
+    set window_max ""
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND} || $bterm eq $clock} continue
+      set box [$bterm getBBox]
+      if {[$box yMin] != [[$clock getBBox] yMin]} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$window_min eq "" || $x < $window_min} {
+        set window_min $x
+      }
+      if {$window_max eq "" || $x > $window_max} {
+        set window_max $x
+      }
+    }
+    verdict {$window_min ne "" && $clock_x >= $window_min && $clock_x <= $window_max} \
+      [format "clock port at %.1f um, inside the port window from %.1f to %.1f um" [um $clock_x] \
+        [um [expr {$window_min eq "" ? 0 : $window_min}]] [um [expr {$window_max eq "" ? 0 : $window_max}]]]
+  }
 }
 
 # Scan: every flop a scan flop, every chain whole
