@@ -32,7 +32,7 @@ SETTING_STAGES = {
     "place": ["PLACE_DENSITY", "POST_GLOBAL_PLACE_TCL", "PRE_RESIZE_TCL", "POST_DETAIL_PLACE_TCL"],
     "cts": ["CTS_*", "CLOCK_*", "SKIP_CTS_REPAIR_TIMING", "PRE_CTS_TCL", "POST_CTS_TCL", "*_SLACK_MARGIN",
             "REPAIR_FREED_CELLS", "MEMORY_CLOCK_LEAD", "FLOW_SDC"],
-    "grt": ["FASTROUTE_TCL", "POST_GLOBAL_ROUTE_TCL"],
+    "grt": ["FASTROUTE_TCL", "PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL"],
     "finish": ["ADDITIONAL_GDS", "GDS_ALLOW_EMPTY", "PRE_FINAL_REPORT_TCL"],
 }
 
@@ -75,7 +75,8 @@ LEVELS = {
             ("cts", ["flow/btb_top/clock_prepare.tcl", "flow/btb_top/clock_finish.tcl",
                      "$BANK_VIEWS/btb_bank_slow.lib", "$BANK_VIEWS/btb_bank_fast.lib",
                      "$BANK_VIEWS/btb_bank_clock_slow.txt"] + COMMON_CTS, ["4_*"]),
-            ("grt", ["flow/btb_top/fastroute.tcl", "flow/common/scan_hold.tcl"], ["5_1_*", "route.guide"]),
+            ("grt", ["flow/btb_top/fastroute.tcl", "flow/btb_top/global_route_layers.tcl",
+                     "flow/common/scan_hold.tcl"], ["5_1_*", "route.guide"]),
             ("route", [], ["5_2_*", "5_3_*", "5_route*", "updated_clks.sdc", "output_guide.mod"]),
             ("finish", ["flow/btb_top/layer_rc.tcl", "build/btb_bank/results/asap7/btb_bank/base/6_final.gds"],
              ["6_*"]),
@@ -114,8 +115,9 @@ def stage_hash(previous, inputs, settings, bank_views):
         paths = expand(pattern, bank_views)
         if not paths:
             digest.update(f"missing {pattern}".encode())
+        # Name the bank's views by pattern, so that the placed and the routed bank's equal views match
         for path in paths:
-            digest.update(path.encode())
+            digest.update((pattern if "$BANK_VIEWS" in pattern else path).encode())
             with open(path, "rb") as handle:
                 digest.update(hashlib.sha1(handle.read()).digest())
     return digest.hexdigest()

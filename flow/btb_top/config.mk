@@ -107,6 +107,7 @@ export REPAIR_FREED_CELLS = SDFH*_ASAP7_75t_* HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = flow/btb_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/btb_top/global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/scan_hold.tcl
 
 # Final report

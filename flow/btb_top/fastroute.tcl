@@ -1,9 +1,7 @@
 # btb_top global routing layers
 
-# Reserve 15% of each layer below M7
-# With a quarter reserved, the routed top kept about 1,000 of horizontal overflow around the victim
-# register files and the edge pins after 15 rounds, falling by 8 in the last five.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M6 0.15
+# Reserve a quarter of each layer below M7
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M6 0.25
 
 # Leave M7 whole
 # Over the banks M7 is the only layer, and the north and south pins stand there at every second
