@@ -4,3 +4,4 @@ btb_top_place,btb_top,3_place,50.0,0,-15.8,1336,,5891,37519,ac7544b
 btb_bank_place,btb_bank,3_place,109.0,0,-14.1,0,,1692,10728,d54f78d
 btb_bank_route,btb_bank,6_final,20.9,0,4.4,0,0,1878,11969,d54f78d
 btb_bank_route,btb_bank,6_final,8.4,0,4.8,0,0,1865,11924,6eadc53
+btb_top_cts,btb_top,4_cts,1.2,0,10.9,11,,,,cd338f0 (flow estimates; overflow from the 15-round global route)

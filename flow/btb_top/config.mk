@@ -108,7 +108,17 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = flow/btb_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/btb_top/global_route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/common/scan_hold.tcl
+
+# Leave the last overflow to the detailed router
+# With 15% reserved, global routing reached 11 of overflow after 15 rounds and kept it to the 30th. Each
+# is an edge pin's net over a bank (fetch_lookup, fetch_result, retire_record) that the router gave
+# a sideways step where a bank leaves no horizontal layer.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Repair nothing after global routing
+# The incremental route that follows each repair has no way to allow the last overflow, and it stops
+# with GRT-0232. Timing rests on the repair after the tree, and the scan inputs' hold on its 6 ps pass.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/btb_top/layer_rc.tcl

@@ -7,76 +7,85 @@ second-level hits move back up. The top level `btb_top` holds the first level (t
 path, the APB registers and a 576-bit fill-bus register stage. The hardened partition `btb_bank` holds one second-level bank
 of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four times.
 
-![btb_top after global placement](runs/btb_top_place.png)
+![btb_top after placement](runs/btb_top_place.png)
 
 ## Targets and results
 
-Figures from the runs named, at the commit given. Timing before the clock tree is with ideal clocks and placement
-parasitics; every figure that rests on the register files or on the bank's memories is an estimate, because their
-Liberty views are typical-only (derated 10%).
+Figures from the runs named. Every figure that rests on the register files or on the bank's memories is an estimate,
+because their Liberty views are typical-only (derated 10%). Sign-off figures come from `signoff run`, the others from the
+project's own scripts.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 849 | bench `+test=workload` | 130ae2a |
-| First-level lookup to result, uncontended | at most 5 cycles | 4 | bench `+test=latency` | 130ae2a |
-| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | bench `+test=latency` | 130ae2a |
-| Mutants caught (all / control logic) | 85% / 70% | 90% / 70% | `make ci` (signoff mutants) | d54f78d |
-| Line and branch coverage | 90% / 90% | 100% / 100% | `make ci` (signoff coverage) | d54f78d |
-| `btb_bank` setup at SS, routed, extracted | 0 ps | +20.9 ps | `signoff run signoff/btb_bank.toml` | d54f78d |
-| `btb_bank` hold at FF, routed, extracted | 0 ps | +4.4 ps | `signoff run signoff/btb_bank.toml` | d54f78d |
-| `btb_bank` static IR drop per rail | 1% (of 3%) | 0.46% VDD, 0.26% VSS (fed over its M6 pins) | `signoff run signoff/btb_bank.toml` | d54f78d |
-| `btb_bank` DRC and LVS | clean | 0 violations, LVS pass | `signoff run signoff/btb_bank.toml` | d54f78d |
-| `btb_top` setup at SS, placed | within 56 ps of met | +50.0 ps | runs/btb_top_place.rst | ac7544b |
-| `btb_top` global-route overflow, placed | 0 | 1,336 | runs/btb_top_place.rst | ac7544b |
-| Starting utilization, 2:1 die | 54% | 49.2% flat, 53.8% of the spine; 208.44 by 416.88 um | runs/btb_top_place.rst | ac7544b |
-| Channel between banks | at most 12 um | 11.88 um | runs/btb_top_place.rst | ac7544b |
-| SLVT share | at most 35% of cells | bank 11.6% (placed, depth 8), top 6.2% (placed) | runs/btb_bank_place.rst, runs/btb_top_place.rst | 20f8f62, ac7544b |
-| Cells (planned) | bank 20,000, top 16,000 | bank 10,392, top 35,563 (synthesis) | doc/spec.rst, Sizes and margins | ac7544b |
-| `btb_top` static IR drop, flat timing, DRC, LVS | 2% top; met at SS and FF | not run yet | | |
+| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 849 | `signoff run signoff/btb_bank.toml` (bench `+test=workload`) | c1dbaff |
+| First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | c1dbaff |
+| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | c1dbaff |
+| Mutants caught (all / control logic) | 85% / 70% | 93% / 80% | same run (mutants) | c1dbaff |
+| Line and branch coverage over all runs | 90% / 90% | 100% / 100% | same run (coverage), and `make ci` | c1dbaff |
+| `btb_bank` setup at SS, routed, extracted | met | +8.4 ps | same run | c1dbaff |
+| `btb_bank` hold at FF, routed, extracted | met | +4.8 ps | same run | c1dbaff |
+| `btb_bank` static IR drop | 1% (of 3%) | 0.50%, fed at the top's 256 VDD and 297 VSS landing points | same run (ir) | c1dbaff |
+| `btb_bank` DRC, LVS, routing | clean | 0, pass, 0 | same run | c1dbaff |
+| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | same run | c1dbaff |
+| `btb_bank` SLVT share | at most 35% | 11.7% of logic cells (7.8% of area) | `make bank-physical` | c1dbaff |
+| Outline, 2:1 | 54% starting utilization | 208.44 by 416.88 um, 86,894 um2; 53.8% of the spine, 49.2% flat | `flow/btb_top/die.tcl` at synthesis | c8e04e0 (RTL freeze) |
+| Channel between the banks of a row | at most 12 um | 11.88 um | `make top-check`, `make top-physical` | 7d7ceb0 |
+| Floorplan and scan targets on the placed top | every check | 77 of 77 | `make top-check` | 7d7ceb0 |
+| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 (1.5 x 32,000) | bank 10,392, top 35,563 | synthesis | c8e04e0 |
 
 ## Status
 
-The trial netlist is complete: the specification and review table, both Murphi models, the reference model, the whole
-RTL at full size (34 macros, four banks), the testbench with mutants and coverage in CI, the four-state reset check,
-constraints for both levels and modes, and both levels placed on their designed floorplans within the timing target. The
-bank has also been routed to GDS with its views. Its whole sign-off run passes 27 checks (six have nothing to judge),
-and that run's figures are recorded in `runs/signoff.csv`; the only failure left in it was the stale pending row for
-`record`, now removed, so the bank is expected to give SIGNOFF PASS on its next run, which has not been made yet. That run first failed gate-level simulation: from a random start, an acknowledge flop of the APB handshake could
-power up high and clear the report of the power-up reset. `btb_apb` was corrected, and the bank's gatesim now passes.
+Both levels are built from a clean checkout by `make`: the bank to GDS with its views, then the top on its designed
+floorplan with the four banks as hard macros. RTL freeze is declared at commit `c8e04e0`, the last change to `rtl/`. From
+there an RTL change needs a reason from a report, a review or a failing test, and the outline stays as stated in the
+specification (section Die area): a 2:1 die of 208.44 by 416.88 um (86,894 um2), from the frozen synthesis.
+
+The bank is signed off: `signoff run signoff/btb_bank.toml` gives SIGNOFF PASS with 28 checks (frozen, antenna, rebuilt,
+levels, goals and faults have nothing to judge), with its drop analysis fed only at the landing points of the top's grid.
+Its scan chains pass the shift simulation, and its SLVT share and channels pass the physical check.
+
+The top is built through the clock tree on its designed floorplan and the routed bank's views, and is being routed; see
+`runs/btb_top_route.rst`. Its placed database passes all 77 floorplan and scan checks, and every bank port path has at
+least 348 ps of slack after the tree.
 
 The design is not signed off. Open:
 
-- `btb_top` has not been taken past placement: clock tree, routing, GDS, its sign-off run, flat timing across both levels,
-  and the scan shift simulation are still to come. Its placed global route leaves 1,336 overflow, half of it where the
-  port windows of banks 0 and 1 face the inner register files.
-- The bank's IR analysis feeds whole M6 pins; the specification asks for feed points where the top's vias land, and the
-  top's analysis must load each bank with its own power. Neither is set up yet.
-- The write queue, at the largest allowed depth of 12, fills in the workload run and drops 193 of about 3,600 demotions.
-- The first synthesis came out far from the plan's sizes (bank 10,392 cells against 20,000, top 35,563 against 16,000).
-  The plan is corrected in the specification; nothing is padded.
-- The flow SDC of the top times `scan_en` on `pclk` once scan is released, which shows the flow's repair false misses
-  of about 3.4 ns. Sign-off's modes are not affected.
-- RTL freeze has not been declared.
+- `btb_top`: detailed routing, GDS, its whole sign-off run in both modes, flat timing across both levels at SS and FF
+  in both modes, the scan shift simulation of its routed netlist and its physical check are not finished at this commit.
+- Global routing of the top leaves 11 of overflow on edge-pin nets over the banks to the detailed router, and the
+  flow's repair after global routing is skipped because its incremental route stops on that overflow.
+- The outline holds 54% in the spine (53.8%) but 49.2% over the whole die; a die at 54% flat would leave too low a spine.
+- The top synthesized to 35,563 cells against the 16,000 planned (its limit is 1.5 times 32,000); the fill tracker's
+  16 entries hold whole entries where the compare needs only set, tag and context.
+- The bank's write queue, at the largest allowed depth of 12, fills in the workload run and drops 193 of about 3,600
+  demotions. The bank's worst setup path (queue head pointer into a memory's write data) has 8.4 ps.
+- Mutant survivors that the bank's run lists (clock gate polarity, way-match priority, queue accept) have no better test
+  yet; the control bar is met at 80%.
 
-No sign-off item is pending for the bank. The top has had no whole sign-off run yet, so its misses are not listed.
+`signoff/pending` holds no row: the bank's run has no miss, and the top's run has not been made at this commit.
 
 ## Building
 
-The project needs the tools of this machine: `signoff` (the sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME`
-with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, and `rumur` (Debian package) for
-the protocol models. The build folder is `build/`.
+The project needs the tools of this machine: `signoff` (the sign-off command, which alone signs off), OpenROAD-flow-scripts
+in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog 13,
+Python 3, and `rumur` (Debian package) for the protocol models. The build folder is `build/`. Flow runs use 8 threads
+(`NUM_CORES` in the Makefile), which makes them repeat exactly. `scripts/stage_sync.py` runs before each flow stage: it
+keeps the results of every stage whose inputs are unchanged by content, and removes those from the first changed stage on.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks, the bank through placement, floorplan check, early sign-off of both levels |
-| `make bench` | The testbench on the RTL, through `signoff run --only design,bench` |
-| `make fourstate` | Four-state reset check in Icarus |
-| `make model` | Murphi models of entry movement and of the allocation and queue pipelines (outside CI) |
-| `make bank-place`, `make top-place` | Each level through placement |
-| `make bank-final`, `make bank-views` | The bank to GDS and its LEF, Liberty and GDS for the top |
-| `make signoff` | Sign-off of both levels |
+| `make ci` | The test command: function checks, coverage and mutants, four-state check, the bank through placement, floorplan check and its bad inputs, early sign-off of both levels |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then every own check and bad-input test |
+| `make bench`, `make fourstate`, `make model` | The testbench through `signoff run --only design,bench`, the four-state reset check, the Murphi models |
+| `make bank-views`, `make bank-signoff` | The bank to GDS with its LEF, Liberty and clock figures for the top, and its sign-off |
+| `make top-place`, `make top-cts`, `make top-final`, `make top-signoff` | The top through each stage, and its sign-off |
+| `make top-check`, `make bank-physical`, `make top-physical` | Floorplan and scan targets on the placed top; SLVT share, utilization and channels on the final databases |
+| `make flat-timing` | Flat timing of both levels in `sta` with each level's extracted parasitics, `func` and `shift` at SS and FF |
+| `make scan-shift` | Scan shift simulation through every chain of the bank and of the top |
+| `make power-sources` | The bump and landing feed points for sign-off's drop analysis |
 
-`.ci/run` installs what the checks use and calls `make ci`.
+`.ci/run` installs what the checks use and calls `make ci`. `.ci/run` in a fresh clone of commit cd338f0 with an empty
+`HOME` passed (`ci: 1 passed, 0 failed`).
 
 ## Layout of the repository
 
@@ -86,10 +95,10 @@ the protocol models. The build folder is `build/`.
 | `macros/` | Behavioural model of the `fakeregfile_64x64` register file |
 | `model/` | Reference model for the testbench and the Murphi models |
 | `tb/` | Self-checking top-level testbench (twelve runs) |
-| `tests/` | Four-state check and the floorplan check's bad inputs |
+| `tests/` | Four-state check, scan shift simulation, and bad inputs for every own check (`tests/cases`) |
 | `constraints/` | SDC for each level in `func` and `shift` |
-| `flow/` | ORFS configuration and hook scripts of each level |
-| `scripts/` | Floorplan check, timing reports, pictures |
-| `signoff/` | Sign-off configurations, the specification's limits, pending items |
+| `flow/` | ORFS configuration and hook scripts of each level, and hooks both share |
+| `scripts/` | Floorplan, physical, flat timing and port path checks, feed points, stage dates, pictures |
+| `signoff/` | Sign-off configurations, the specification's limits, feed points |
 | `doc/` | Specification, interface, integration notes, review table |
-| `runs/` | Run table, run records and pictures |
+| `runs/` | Run table, sign-off figures, run records, pictures and report excerpts |
