@@ -100,13 +100,20 @@ the router gave a sideways step where no horizontal layer is open::
 Global routing now stops after 15 rounds and leaves those to the detailed router
 (``-allow_congestion``).
 
-**GRT-0232 after the repair.** The flow's repair after global routing ends with an incremental route,
-which can't allow the last overflow::
+**GRT-0232 and GRT-0116 after the repair.** The flow's repair after global routing ends with an
+incremental route, and so does its power recovery. Neither allows the last overflow::
 
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The top skips that repair (``SKIP_INCREMENTAL_REPAIR``), and its scan hold pass after global routing,
-for the same reason. Timing then rests on the repair after the tree.
+Skipping the repair (``SKIP_INCREMENTAL_REPAIR``) still met GRT-0116 at the power recovery's route,
+which the flow runs in every case. The hook before global routing now wraps ``global_route`` so that
+every call allows congestion. With that, the repair after global routing ran (146 hold buffers, hold
++15.0 ps in the flow), and the flow stopped at its next estimate after antenna repair::
+
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Antenna repair, which the kit's rules do not need, is now skipped at global routing.
 
 **Stages removed by content.** ``scripts/stage_sync.py`` removes a stage's results when its inputs
 change. A change to a hook that both levels share (``post_cts.tcl``) removed the bank's results from

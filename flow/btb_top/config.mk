@@ -112,13 +112,15 @@ export PRE_GLOBAL_ROUTE_TCL = flow/btb_top/global_route_layers.tcl
 # Leave the last overflow to the detailed router
 # With 15% reserved, global routing reached 11 of overflow after 15 rounds and kept it to the 30th. Each
 # is an edge pin's net over a bank (fetch_lookup, fetch_result, retire_record) that the router gave
-# a sideways step where a bank leaves no horizontal layer.
+# a sideways step where a bank leaves no horizontal layer. global_route_layers.tcl allows it in the
+# flow's incremental routes too.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+export POST_GLOBAL_ROUTE_TCL = flow/common/scan_hold.tcl
 
-# Repair nothing after global routing
-# The incremental route that follows each repair has no way to allow the last overflow, and it stops
-# with GRT-0232. Timing rests on the repair after the tree, and the scan inputs' hold on its 6 ps pass.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Skip antenna repair, which the kit's rules don't need
+# After it ran on the congested global route, the flow's next parasitics estimate found no global
+# route (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/btb_top/layer_rc.tcl
