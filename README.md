@@ -17,17 +17,17 @@ project's own scripts.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 849 | `signoff run signoff/btb_bank.toml` (bench `+test=workload`) | c1dbaff |
-| First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | c1dbaff |
-| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | c1dbaff |
-| Mutants caught (all / control logic) | 85% / 70% | 93% / 80% | same run (mutants) | c1dbaff |
-| Line and branch coverage over all runs | 90% / 90% | 100% / 100% | same run (coverage), and `make ci` | c1dbaff |
-| `btb_bank` setup at SS, routed, extracted | met | +8.4 ps | same run | c1dbaff |
-| `btb_bank` hold at FF, routed, extracted | met | +4.8 ps | same run | c1dbaff |
-| `btb_bank` static IR drop | 1% (of 3%) | 0.50%, fed at the top's 256 VDD and 297 VSS landing points | same run (ir) | c1dbaff |
-| `btb_bank` DRC, LVS, routing | clean | 0, pass, 0 | same run | c1dbaff |
-| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | same run | c1dbaff |
-| `btb_bank` SLVT share | at most 35% | 11.7% of logic cells (7.8% of area) | `make bank-physical` | c1dbaff |
+| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 849 | `signoff run signoff/btb_bank.toml` (bench `+test=workload`) | b08f283 |
+| First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | b08f283 |
+| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | b08f283 |
+| Mutants caught (all / control logic) | 85% / 70% | 93% / 80% | same run (mutants) | b08f283 |
+| Line and branch coverage over all runs | 90% / 90% | 100% / 100% | same run (coverage), and `make ci` | b08f283 |
+| `btb_bank` setup at SS, routed, extracted | met | +8.4 ps | same run | b08f283 |
+| `btb_bank` hold at FF, routed, extracted | met | +4.8 ps | same run | b08f283 |
+| `btb_bank` static IR drop | 1% (of 3%) | 0.50%, fed at the top's 256 VDD and 297 VSS landing points | same run (ir) | b08f283 |
+| `btb_bank` DRC, LVS, routing | clean | 0, pass, 0 | same run | b08f283 |
+| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | same run | b08f283 |
+| `btb_bank` SLVT share | at most 35% | 11.7% of logic cells (7.8% of area) | `make bank-physical` | b08f283 |
 | Outline, 2:1 | 54% starting utilization | 208.44 by 416.88 um, 86,894 um2; 53.8% of the spine, 49.2% flat | `flow/btb_top/die.tcl` at synthesis | c8e04e0 (RTL freeze) |
 | Channel between the banks of a row | at most 12 um | 11.88 um | `make top-check`, `make top-physical` | 7d7ceb0 |
 | Floorplan and scan targets on the placed top | every check | 77 of 77 | `make top-check` | 7d7ceb0 |
@@ -52,8 +52,8 @@ The design is not signed off. Open:
 
 - `btb_top`: detailed routing, GDS, its whole sign-off run in both modes, flat timing across both levels at SS and FF
   in both modes, the scan shift simulation of its routed netlist and its physical check are not finished at this commit.
-- Global routing of the top leaves 11 of overflow on edge-pin nets over the banks to the detailed router, and the
-  flow's repair after global routing is skipped because its incremental route stops on that overflow.
+- Global routing of the top leaves 11 of overflow on edge-pin nets over the banks, where no horizontal layer is open.
+  The flow's incremental routes are made to allow it, and the detailed router must take those nets.
 - The outline holds 54% in the spine (53.8%) but 49.2% over the whole die; a die at 54% flat would leave too low a spine.
 - The top synthesized to 35,563 cells against the 16,000 planned (its limit is 1.5 times 32,000); the fill tracker's
   16 entries hold whole entries where the compare needs only set, tag and context.
