@@ -113,7 +113,9 @@ every call allows congestion. With that, the repair after global routing ran (14
 
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-Antenna repair, which the kit's rules do not need, is now skipped at global routing.
+Antenna repair, which the kit's rules do not need, is now skipped at global routing. The stage then
+completed: after its repair the flow read +26.3 ps of setup, +15.0 ps of functional hold and +5.5 ps on
+the scan inputs (37 scan endpoints repaired with their own 6 ps margin), with the 11 overflows left.
 
 **Stages removed by content.** ``scripts/stage_sync.py`` removes a stage's results when its inputs
 change. A change to a hook that both levels share (``post_cts.tcl``) removed the bank's results from

@@ -5,3 +5,4 @@ btb_bank_place,btb_bank,3_place,109.0,0,-14.1,0,,1692,10728,d54f78d
 btb_bank_route,btb_bank,6_final,20.9,0,4.4,0,0,1878,11969,d54f78d
 btb_bank_route,btb_bank,6_final,8.4,0,4.8,0,0,1865,11924,6eadc53
 btb_top_cts,btb_top,4_cts,1.2,0,10.9,11,,,,cd338f0 (flow estimates; overflow from the 15-round global route)
+btb_top_grt,btb_top,5_1_grt,26.3,0,5.5,11,,,,ae60699 (flow estimates; hold 5.5 on scan inputs, 15.0 functional)
