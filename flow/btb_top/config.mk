@@ -43,7 +43,8 @@ export ADDITIONAL_LIBS  = $(MACRO_LIBS) $(BANK_VIEWS)/btb_bank_slow.lib
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_VIEWS)/btb_bank_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BANK_VIEWS)/btb_bank_fast.lib
-export GDS_ALLOW_EMPTY  = fakeregfile.*
+# The bank's GDS carries its memories as empty cells, as the kit gives them no layout.
+export GDS_ALLOW_EMPTY  = (fakeregfile|fakeram).*
 export ADDITIONAL_GDS   = build/btb_bank/results/asap7/btb_bank/base/6_final.gds
 export LAYER_PARASITICS_FILE = flow/common/wire_rc.tcl
 
