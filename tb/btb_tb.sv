@@ -1712,7 +1712,7 @@ module btb_tb;
     longint last_edge;
     counters_t counters;
     int rate;
-    watchdog_ns = 20000;
+    watchdog_ns = 60000;
     power_up();
     note("busy_bank: training the loop blocks of bank 0");
     for (int i = 0; i < 4; i++) begin
@@ -1766,6 +1766,12 @@ module btb_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       one_place_left(int'(counters.queue_peak), bank);
     end
+    note("busy_bank: a core reset, then a full queue from every place of its ring in bank 0");
+    core_reset(4);
+    step(10);
+    model.clear();
+    expect_error_read();
+    full_queue_ring(int'(counters.queue_peak));
   endtask
 
   // Fill a busy bank's queue to one place short of full, then let a promotion send an invalidate and a
@@ -1812,6 +1818,133 @@ module btb_tb;
     foreach (fillers[j]) begin
       probe(fillers[j], 2'd0);
     end
+  endtask
+
+  // Place of the head in bank 0's queue ring. Every accepted operation leaves the ring once, and every
+  // block since the last core reset lies in bank 0.
+  function automatic int ring_head(input int depth, input int drops);
+    return int'((model.demotions + model.promotions - 32'(drops)) % depth);
+  endfunction
+
+  // Fill bank 0's queue once from every place of its ring: demotions up to two places short of full, a
+  // promotion whose invalidate and demotion take the last two places, and a promotion whose invalidate
+  // and demotion are both dropped. Then every queued block must be found, and exactly two drops counted.
+  task automatic full_queue_ring(input int depth);
+    bit covered [int];
+    int drops;
+    int first_set;
+    int second_set;
+    int filler_set;
+    int spare_set;
+    logic [31:0] counted;
+    first_set = 4;
+    second_set = 8;
+    filler_set = 12;
+    spare_set = 16;
+    drops = 0;
+    while (covered.size() < depth) begin
+      block_t promoted [2];
+      block_t victim [2];
+      block_t kept [2];
+      block_t queued [$];
+      block_t checked [$];
+      int head;
+      int target;
+      int sets [2];
+      btb_sequential::level2_way_t saved_ways [2][L2_WAYS];
+      logic [2:0] saved_plru [2];
+      logic [31:0] drops_before;
+      logic [31:0] value;
+
+      // put one promoted block of each pair in the bank, its victim next in line in the first level
+      for (int k = 0; k < 2; k++) begin
+        int set_index;
+        set_index = (k == 0) ? first_set : second_set;
+        promoted[k] = fresh_block(low_bits_for(0, set_index, $urandom_range(0, 15)));
+        victim[k] = fresh_block(low_bits_for(0, set_index, $urandom_range(0, 15)));
+        kept[k] = fresh_block(low_bits_for(0, set_index, $urandom_range(0, 15)));
+        train_one(make_record(promoted[k], 2'd0, 1), 30);
+        train_one(make_record(victim[k], 2'd0, 2), 30);
+        train_one(make_record(kept[k], 2'd0, 3), 30);
+      end
+
+      // fill the filler set, so that every later filler demotes one block
+      for (int j = 0; j < 2; j++) begin
+        queued.push_back(fresh_block(low_bits_for(0, filler_set, $urandom_range(0, 15))));
+        train_one(make_record(queued[j], 2'd0, 6), 30);
+      end
+
+      // move the head to the nearest place not yet covered
+      head = ring_head(depth, drops);
+      target = -1;
+      for (int distance = 0; distance < depth && target < 0; distance++) begin
+        if (!covered.exists((head + distance) % depth)) begin
+          target = (head + distance) % depth;
+        end
+      end
+      while (head != target) begin
+        train_one(make_record(fresh_block(low_bits_for(0, spare_set, $urandom_range(0, 15))), 2'd0, 7), 30);
+        head = ring_head(depth, drops);
+      end
+      covered[target] = 1'b1;
+      note($sformatf("busy_bank: bank 0 queue filled from place %0d of %0d", target, depth));
+
+      // queue demotions in the busy bank, then the first promotion's pair
+      read_value(REG_QUEUE_DROPS, drops_before);
+      occupy_bank(promoted[0], 1);
+      step(10);
+      for (int j = 0; j < depth - 2; j++) begin
+        block_t filler;
+        filler = fresh_block(low_bits_for(0, filler_set, j % 16));
+        queued.push_back(filler);
+        train(make_pair(filler, 2'd0, 4, 5), 20);
+      end
+      void'(predicted_lookup(promoted[0], 2'd0));
+      step(40);
+
+      // The second pair meets a full queue, so the bank keeps the promoted block and never gets the
+      // victim. Undo both in the model.
+      sets[0] = bank_set(promoted[1]);
+      sets[1] = bank_set(victim[1]);
+      for (int k = 0; k < 2; k++) begin
+        saved_ways[k] = model.level2[0][sets[k]];
+        saved_plru[k] = model.plru[0][sets[k]];
+      end
+      void'(predicted_lookup(promoted[1], 2'd0));
+      for (int k = 1; k >= 0; k--) begin
+        model.level2[0][sets[k]] = saved_ways[k];
+        model.plru[0][sets[k]] = saved_plru[k];
+      end
+      step(40);
+      release_bank(100);
+
+      // check the drops and every block of the round
+      read_value(REG_QUEUE_DROPS, value);
+      drops += 2;
+      if (value - drops_before != 2) begin
+        fail($sformatf("full queue from place %0d: %0d queue drops, expected the second invalidate and demotion",
+                       target, value - drops_before));
+      end
+      set_control(4'b1011);
+      checked = queued;
+      for (int k = 0; k < 2; k++) begin
+        checked.push_back(promoted[k]);
+        checked.push_back(victim[k]);
+        checked.push_back(kept[k]);
+      end
+      foreach (checked[i]) begin
+        void'(predicted_lookup(checked[i], 2'd0));
+        step(2);
+      end
+      wait_quiet(12);
+      set_control(4'b1111);
+    end
+    read_value(REG_QUEUE_DROPS, counted);
+    if (counted != 32'(drops)) begin
+      fail($sformatf("%0d queue drops counted over the ring, expected %0d", counted, drops));
+    end
+    check_model_counters("busy_bank ring");
+    check_observed_counters("busy_bank ring");
   endtask
 
   // fill-bus stage
