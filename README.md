@@ -20,7 +20,7 @@ project's own scripts.
 | Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 849 | `signoff run signoff/btb_bank.toml` (bench `+test=workload`) | b08f283 |
 | First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | b08f283 |
 | Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | b08f283 |
-| Mutants caught (all / control logic) | 85% / 70% | 93% / 80% | same run (mutants) | b08f283 |
+| Mutants caught (all / control logic) | 85% / 70% | 93% / 100% | `signoff run signoff/btb_bank.toml --only mutants` | e639676 |
 | Line and branch coverage over all runs | 90% / 90% | 100% / 100% | same run (coverage), and `make ci` | b08f283 |
 | `btb_bank` setup at SS, routed, extracted | met | +8.4 ps | same run | b08f283 |
 | `btb_bank` hold at FF, routed, extracted | met | +4.8 ps | same run | b08f283 |
@@ -59,8 +59,11 @@ The design is not signed off. Open:
   16 entries hold whole entries where the compare needs only set, tag and context.
 - The bank's write queue, at the largest allowed depth of 12, fills in the workload run and drops 193 of about 3,600
   demotions. The bank's worst setup path (queue head pointer into a memory's write data) has 8.4 ps.
-- Mutant survivors that the bank's run lists (clock gate polarity, way-match priority, queue accept) have no better test
-  yet; the control bar is met at 80%.
+- Two of the bank's 30 mutants survive. Both are argued equivalent, not proven by a tool: the way-match priority
+  (`btb_bank_lookup.sv:135`) differs only when two ways of a set match one lookup, which the update unit never allows,
+  and an inverted clock on one write-queue entry's gate (`btb_clock_gate.sv:10`) loads stable values half a cycle early
+  into a slot that nothing reads before the next edge. The control mutants are all caught (20 of 20, with the
+  busy-bank run that fills the write queue from every ring place).
 
 `signoff/pending` holds no row: the bank's run has no miss, and the top's run has not been made at this commit.
 
