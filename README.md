@@ -50,8 +50,10 @@ least 348 ps of slack after the tree.
 
 The design is not signed off. Open:
 
-- `btb_top`: detailed routing, GDS, its whole sign-off run in both modes, flat timing across both levels at SS and FF
-  in both modes, the scan shift simulation of its routed netlist and its physical check are not finished at this commit.
+- `btb_top`: detailed routing did not converge in this build. Its first pass left 49,667 violations, nearly all on M2 to
+  M4 in the spine, and its second was still at about 33,000 (`runs/btb_top_route.rst`). GDS, the top's whole sign-off
+  run in both modes, flat timing across both levels at SS and FF in both modes, the scan shift simulation of its routed
+  netlist and its physical check on a final database are therefore not done.
 - Global routing of the top leaves 11 of overflow on edge-pin nets over the banks, where no horizontal layer is open.
   The flow's incremental routes are made to allow it, and the detailed router must take those nets.
 - The outline holds 54% in the spine (53.8%) but 49.2% over the whole die; a die at 54% flat would leave too low a spine.
