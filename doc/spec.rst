@@ -399,11 +399,16 @@ Clocking
 --------
 
 Each level has one clock tree from ``clk``. The top's pin is at the south centre, and its root buffer sits in the spine's
-centre, from which the tree reaches the top's registers, the ten register files and the four bank clock pins at nearly equal
-distances. Each bank builds its own tree from its clock pin in its port window. SRAM clock pins join the register tree, and
-there is no separate macro tree. The top balances its registers against the bank's insertion delay as the bank's Liberty
-gives it, so that the registers on both sides of a bank port see the same clock. ``pclk`` has its own small tree in the APB
-logic, from its pin at the south centre.
+centre. Each bank builds its own tree from its clock pin in its port window, and clocks its memories 60 ps ahead of its
+registers at SS, because their inputs need 50 ps of hold. SRAM and register-file clock pins join the register tree, and
+there is no separate macro tree.
+
+The top builds its register tree from the root buffer, with the bank and register-file clock pins taken off it. Each bank
+pin then gets a branch of its own from the root net that arrives the bank registers' mean insertion delay ahead of the
+top's registers, so that the registers on both sides of a bank port see the same clock. The bank's views record that
+delay for each corner (280.9 ps at SS). If a branch could not be that early, the whole register tree would be delayed at
+the root. The register files are clocked 60 ps ahead of the top's registers, as the bank clocks its memories. ``pclk`` has
+its own small tree in the APB logic, from its pin at the south centre.
 
 Scan
 ----
