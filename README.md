@@ -51,7 +51,7 @@ least 348 ps of slack after the tree.
 The design is not signed off. Open:
 
 - `btb_top`: detailed routing did not converge in this build. Its first pass left 49,667 violations, nearly all on M2 to
-  M4 in the spine, and its second was still at about 33,000 (`runs/btb_top_route.rst`). GDS, the top's whole sign-off
+  M4 in the spine, and its second left 18,052 (`runs/btb_top_route.rst`). GDS, the top's whole sign-off
   run in both modes, flat timing across both levels at SS and FF in both modes, the scan shift simulation of its routed
   netlist and its physical check on a final database are therefore not done.
 - Global routing of the top leaves 11 of overflow on edge-pin nets over the banks, where no horizontal layer is open.
@@ -89,7 +89,7 @@ keeps the results of every stage whose inputs are unchanged by content, and remo
 | `make scan-shift` | Scan shift simulation through every chain of the bank and of the top |
 | `make power-sources` | The bump and landing feed points for sign-off's drop analysis |
 
-`.ci/run` installs what the checks use and calls `make ci`. `.ci/run` in a fresh clone of commit cd338f0 with an empty
+`.ci/run` installs what the checks use and calls `make ci`. `.ci/run` in a fresh clone of commit 6ee63ef with an empty
 `HOME` passed (`ci: 1 passed, 0 failed`).
 
 ## Layout of the repository
