@@ -146,7 +146,7 @@ threads and left 49,667 violations, nearly all on M2 to M4 in the spine::
    Short                0   4955    348   2280     54   2142    101    744     31    624     14     20
    eolKeepOut           0   8241      0   3701      0   4316      0    822      0    223      0      0
 
-The second pass, 48 minutes long, left 18,052. For comparison, the bank's
+The second pass, 56 minutes long, left 18,052. For comparison, the bank's
 first pass left about 1,300. The global route's 15% reserve lets it fill M2 to M4 in the spine more
 than the detailed router can realize, with every cell of the top in a 65.9 um spine at 58% of its
 rows. The next run should reserve more of the lower layers again and relieve the spine, for example by
