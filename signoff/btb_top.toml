@@ -44,6 +44,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and stitched after global placement"
 
+# inputs that the interface leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the only writable register, CONTROL, takes write data bits 3:0; the rest are ignored (interface, APB registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["retire_record[0]", "retire_record[1]", "retire_record[101]", "retire_record[102]", "retire_record[103]", "retire_record[104]", "retire_record[105]", "retire_record[106]", "retire_record[107]", "retire_record[108]", "retire_record[109]", "retire_record[110]", "retire_record[111]", "retire_record[112]", "retire_record[113]", "retire_record[213]", "retire_record[214]", "retire_record[215]", "retire_record[216]", "retire_record[217]", "retire_record[218]", "retire_record[219]", "retire_record[220]", "retire_record[221]", "retire_record[222]", "retire_record[223]"]
+reason = "address bits 1:0 and the reserved bits 111:101 of each 112-bit retire record are ignored (interface, Retire)"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -68,5 +79,5 @@ reason = "held by the core side while the acknowledge is high; the APB side samp
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.select_q"]
+from = ["u_apb.counter_select"]
 reason = "counter select held by the APB side for the whole request; the core side copies the counter only after the synchronized request"

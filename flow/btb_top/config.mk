@@ -123,5 +123,13 @@ export POST_GLOBAL_ROUTE_TCL = flow/common/scan_hold.tcl
 # route (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
 
+# Bound detailed routing
+# Unbounded, the first two passes took 37 and 56 minutes at 8 threads and left 49,667 and 18,052
+# violations. Seven passes end within a session, and whatever they leave is listed.
+export DETAILED_ROUTE_END_ITERATION = 7
+
+# Skip antenna repair after detailed routing too: each round is another detailed route.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/btb_top/layer_rc.tcl
