@@ -174,4 +174,5 @@ include flow/btb_top/top.mk
 include scripts/check_physical.mk
 include scripts/power_sources.mk
 include scripts/flat_timing.mk
+include scripts/handoff.mk
 include scripts/scan_shift.mk

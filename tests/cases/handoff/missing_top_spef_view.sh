@@ -1,0 +1,4 @@
+# Top's fast parasitics not copied
+# step: check
+# expect: FAIL btb_top_fast.spef is missing
+rm "$views/btb_top_fast.spef"
