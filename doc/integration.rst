@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Dollarbird-BTB comes to you as one hard block, ``btb_top``, 205 by 410 um, with its four second-level banks already placed
+Dollarbird-BTB comes to you as one hard block, ``btb_top``, 208.44 by 416.88 um, with its four second-level banks already placed
 inside. It uses every metal layer up to M9, so nothing of yours may route over it. This note lists what you must provide
 around it, the views that you receive, and what you must keep so that its sign-off stays valid.
 
@@ -77,7 +77,7 @@ the edge (y from 175 to 235 um). The fill bus has one register stage inside the 
 Timing corners
 --------------
 
-The block is timed at SS (0.63 V, 100 C) with maximum RC and 5% OCV for setup and hold, and at FF with minimum RC for hold,
+The block is timed at SS (0.63 V, 100 C) and 5% OCV for setup and hold, and at FF for hold,
 in both functional and scan-shift modes. The kit's memory models are typical-only, so sign-off derates them by 10%, and
 every timing figure that includes a memory is an estimate.
 
@@ -108,7 +108,7 @@ Views
      - Final netlists, the top with the banks as instances
    * - SPEF
      - ``btb_top_slow.spef``, ``btb_top_fast.spef``, and the same for ``btb_bank``
-     - Extracted parasitics at maximum and minimum RC
+     - Extracted parasitics at each corner. The kit has one RC set, so both files carry the same values
    * - SDC
      - ``btb_top_func.sdc``, ``btb_top_shift.sdc``
      - Constraints of the two modes

@@ -75,8 +75,52 @@ write_timing_model -library_name btb_top_$corner -cell_name btb_top $views/btb_t
 puts "views: wrote $views/btb_top_$corner.lib"
 
 # Write the abstract
-# Every layer that the top uses is blocked over the whole outline.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/btb_top.lef
-  puts "views: wrote $views/btb_top.lef"
+  set lef_file $views/btb_top.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Block M1 to M7 over the outline, keep M8 and M9, drop the rest
+  # The bloated boxes reach a few nanometres past the outline, and the implant layers are no concern
+  # of the integrator's router.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [format "RECT  0 0 %.3f %.3f ;" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set blocked_layers {M1 M2 M3 M4 M5 M6 M7}
+  set kept_layers {M8 M9}
+
+  set channel [open $lef_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set in_obstruction 0
+  set layer ""
+  set widened {}
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      if {$layer ni $blocked_layers && $layer ni $kept_layers} continue
+    } elseif {$in_obstruction && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      if {$layer in $kept_layers} {
+        lappend result $line
+        continue
+      }
+      if {$layer ni $blocked_layers || $layer in $widened} continue
+      set line "$indent$outline"
+      lappend widened $layer
+    }
+    lappend result $line
+  }
+  foreach layer $blocked_layers {
+    if {$layer ni $widened} {
+      utl::error FLW 9052 "views: the abstract has no $layer obstruction to widen"
+    }
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $result "\n"]
+  close $channel
+  puts "views: wrote $lef_file, $blocked_layers blocked over the outline"
 }
