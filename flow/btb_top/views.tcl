@@ -79,15 +79,14 @@ if {$corner eq "slow"} {
   set lef_file $views/btb_top.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
-  # Block M1 to M7 over the outline, keep M8 and M9, drop the rest
+  # Block M1 to M9 over the outline, and nothing else
   # The bloated boxes reach a few nanometres past the outline, and the implant layers are no concern
   # of the integrator's router.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set outline [format "RECT  0 0 %.3f %.3f ;" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-  set blocked_layers {M1 M2 M3 M4 M5 M6 M7}
-  set kept_layers {M8 M9}
+  set blocked_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
   set channel [open $lef_file]
   set lines [split [read $channel] "\n"]
@@ -102,12 +101,8 @@ if {$corner eq "slow"} {
     } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
       set in_obstruction 0
     } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
-      if {$layer ni $blocked_layers && $layer ni $kept_layers} continue
+      if {$layer ni $blocked_layers} continue
     } elseif {$in_obstruction && [regexp {^(\s*)RECT\s} $line -> indent]} {
-      if {$layer in $kept_layers} {
-        lappend result $line
-        continue
-      }
       if {$layer ni $blocked_layers || $layer in $widened} continue
       set line "$indent$outline"
       lappend widened $layer
