@@ -150,11 +150,14 @@ ci:
 
 # Sign-off of both levels from a clean build, then the project's own checks
 # Every check runs, and the target fails at the end if any failed.
-SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check flat-timing scan-shift \
-                 check-physical-test power-sources-test flat-timing-cases scan-shift-cases
+SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check flat-timing scan-shift handoff \
+                 check-physical-test power-sources-test flat-timing-cases scan-shift-cases handoff-cases
 
-signoff: bank-signoff top-signoff
+# Run both levels' sign-off side by side, and go on to the own checks when one fails
+signoff: bank-views top-final
 	@failed=""; \
+	echo "signoff: running bank-signoff and top-signoff"; \
+	$(MAKE) --no-print-directory -k -j2 bank-signoff top-signoff || failed=" signoff-runs"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
