@@ -182,6 +182,16 @@ def main():
             changed = index
             print(f"stage_sync: {sys.argv[1]} {stage} {'changed' if stamps.get(stage) else 'new'}")
 
+    # Date the reports and logs after every result
+    # The flow's report targets depend on the results, so a report older than its dated result would
+    # run the final report again and write the GDS and the views anew, with fresh dates that the other
+    # level's flow then takes for changes.
+    after = base + 10 * (len(level["stages"]) + 1)
+    for folder in ("reports", "logs"):
+        for path in glob.glob(os.path.join(work, folder, "**/*"), recursive=True):
+            if os.path.isfile(path):
+                os.utime(path, (after, after))
+
     # Remove the results from the first changed stage on
     if changed is not None:
         removed = 0
