@@ -72,9 +72,12 @@ bank-route: bank-grt
 	$(BANK_SYNC)
 	$(BANK_FLOW) route
 
+# Run the last stage only when stage_sync has removed its results
+# The flow merges the GDS again on every call, with a new date inside, which the top and sign-off take
+# for a new layout.
 bank-final: bank-route
 	$(BANK_SYNC)
-	$(BANK_FLOW) finish
+	test -f $(BANK_RESULTS)/6_final.gds || $(BANK_FLOW) finish
 
 bank-gds: bank-final
 
@@ -153,12 +156,10 @@ ci:
 SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check flat-timing scan-shift handoff \
                  check-physical-test power-sources-test flat-timing-cases scan-shift-cases handoff-cases
 
-# Run both levels' sign-off side by side, and go on to the own checks when one fails
+# Run the bank's sign-off before the top's, whose levels check reads it, and go on when one fails
 signoff: bank-views top-final
 	@failed=""; \
-	echo "signoff: running bank-signoff and top-signoff"; \
-	$(MAKE) --no-print-directory -k -j2 bank-signoff top-signoff || failed=" signoff-runs"; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in bank-signoff top-signoff $(SIGNOFF_CHECKS); do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -124,8 +124,8 @@ export POST_GLOBAL_ROUTE_TCL = flow/common/scan_hold.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # Bound detailed routing
-# Unbounded, the first two passes took 37 and 56 minutes at 8 threads and left 49,667 and 18,052
-# violations. Seven passes end within a session, and whatever they leave is listed.
+# The router stops after its eighth pass (iteration 7), about 3 hours 10 minutes at 8 threads, and
+# whatever the passes leave is listed.
 export DETAILED_ROUTE_END_ITERATION = 7
 
 # Skip antenna repair after detailed routing too: each round is another detailed route.

@@ -48,7 +48,7 @@ top-route: top-grt
 
 top-final: top-route $(BANK_RESULTS)/6_final.gds
 	$(TOP_SYNC)
-	$(TOP_FLOW) finish
+	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_FLOW) finish
 
 top-gds: top-final
 
