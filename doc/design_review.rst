@@ -150,5 +150,5 @@ S1 to S6 from the second.
      - medium
      - The top's analysis loads each bank's M6 pins with that bank's signed-off power, which is sign-off's default for a
        hardened block. The bank's analysis feeds M6 only at the points where the top's vias land.
-     - ``signoff run ... ir`` of ``btb_bank`` with those feed points, then of ``btb_top`` after the banks' own runs. Not run
-       yet, because it needs a routed bank.
+     - ``signoff run ... ir`` of ``btb_bank`` with those feed points (0.50%), then of ``btb_top`` after the banks' own
+       runs

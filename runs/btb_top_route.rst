@@ -139,25 +139,179 @@ same sign-off figures).
 Detailed routing
 ----------------
 
-Detailed routing of the top did not finish within the session. Its first pass took 37 minutes at 8
-threads and left 49,667 violations, nearly all on M2 to M4 in the spine::
+The first build's detailed routing, unbounded, did not finish within its session. Its first pass took
+37 minutes at 8 threads and left 49,667 violations, nearly all on M2 to M4 in the spine::
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
    Short                0   4955    348   2280     54   2142    101    744     31    624     14     20
    eolKeepOut           0   8241      0   3701      0   4316      0    822      0    223      0      0
 
-The second pass, 56 minutes long, left 18,052. For comparison, the bank's
-first pass left about 1,300. The global route's 15% reserve lets it fill M2 to M4 in the spine more
-than the detailed router can realize, with every cell of the top in a 65.9 um spine at 58% of its
-rows. The next run should reserve more of the lower layers again and relieve the spine, for example by
-giving the channels between the banks rows for logic that has no port there, before it is routed
-again.
+The second pass, 56 minutes long, left 18,052. For comparison, the bank's first pass left about 1,300.
+Every cell of the top stands in the 65.9 um spine at 58% of its rows, and the global route's 15% reserve
+lets it fill M2 to M4 there more than the detailed router can realize. The route is now bounded at
+seven passes (``DETAILED_ROUTE_END_ITERATION``), so that the top reaches a routed database whatever the
+passes leave, and antenna repair after it is skipped as at global routing.
+
+Layer reserve
+-------------
+
+The global route was repeated on the routed-ready database (``5_1_grt.odb``) in scratch sessions with
+other reserves, to find how far M2 and M3 can be relieved. Horizontal capacity binds: the spine runs
+208 um east to west, and over the register files and the banks only M6 and no horizontal layer are
+open. The overflow after 5, 10, 15 and 20 rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reserve on M2 / M3 / M4 / M5 / M6
+     - Overflow after 5 / 10 / 15 / 20 rounds
+     - M2 demand (of resource)
+   * - 0.15 on each (the build)
+     - 203 / 75 / 11 / -
+     - 202,243 (40.7%)
+   * - 0.4 / 0.3 / 0.25 / 0.15 / 0.1
+     - 1,008 / 289 / 46 / 18
+     - 152,992 (43.3%)
+   * - 0.5 / 0.4 / 0.3 / 0.15 / 0.05
+     - 9,158 / 5,283 / 5,926 / stopped
+     - -
+   * - 0.6 / 0.5 / 0.35 / 0.2 / 0.1
+     - 21,739 / 15,026 / 18,672 / stopped
+     - -
+
+With the second set, the overflow that remains lies at the banks' port windows and over the east
+register files (``u_victim.read_data`` nets at x = 148 to 165 um, capacity 7 to 8 a cell edge on M6),
+and on the edge pins' steps over the banks. A wire moved from M2 to M5, M6 and M7 (M5 demand 141,720
+to 184,587). Its guides were then given to a first detailed-routing pass in a scratch session at 6
+threads, on the same netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guides
+     - Violations after the first pass
+     - M2 shorts, M2 end-of-line keep-out
+   * - 0.15 on each
+     - 49,667
+     - 4,955, 8,241
+   * - 0.4 / 0.3 / 0.25 / 0.15 / 0.1
+     - 40,183
+     - 2,250, 5,349
+
+The lighter M2 cut the first pass's violations by a fifth and M2's by about 40%, while M6 shorts rose
+from 624 to 1,057. In the flow, where global routing follows pin access, the same set made the router
+take the non-default rule off one clock net after another (``GRT-0273``) and start its rounds again;
+that build was stopped after 40 minutes of global routing, and is not the build recorded here.
+
+Routed top
+----------
+
+The build recorded here routed the 0.15 guides with the pass bound (commit 1d8aa42), at 8 threads. The
+router ran eight passes (iterations 0 to 7) in 3 hours 10 minutes, and the count fell fastest from the
+fourth pass on::
+
+   [INFO DRT-0199]   Number of violations = 49667.
+   [INFO DRT-0199]   Number of violations = 18052.
+   [INFO DRT-0199]   Number of violations = 15676.
+   [INFO DRT-0199]   Number of violations = 3828.
+   [INFO DRT-0199]   Number of violations = 1833.
+   [INFO DRT-0199]   Number of violations = 1132.
+   [INFO DRT-0199]   Number of violations = 834.
+   [INFO DRT-0199]   Number of violations = 654.
+
+The last pass left 654, of which 251 shorts (102 on M6, most of them edge-pin nets over the banks
+against the supply straps) and 183 end-of-line keep-outs on M2 to M4. A further detailed route on the
+routed database, in a scratch session at 6 threads, rose from 571 to 752 in its first 14 minutes and was
+stopped. The GDS was then merged with the bank's.
+
+Sign-off of the routed top
+--------------------------
+
+``make signoff`` ran both levels' sign-off. The bank gave SIGNOFF PASS with 28 checks again. The top::
+
+   SIGNOFF FAIL btb_top (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, clocks,
+   electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - setup -81.3 ps at SS (280 endpoints, -8.67 ns), hold +2.8 ps at FF
+     - fill tracker compare into its queue write pointer; no repair after detailed routing
+   * - electrical
+     - 792 pins over the 320 ps slew limit at SS (worst 525 ps)
+     - routed wires longer than estimated; no repair after detailed routing
+   * - clocks
+     - clock slew 61.2 ps at TT against 60 ps, 6 of 7,764 pins
+     - one leaf of the register tree
+   * - routing, lvs, drc
+     - 609 router violations, 173 shorts, 44 shorted nets in the GDS, 141 DRC markers in 10 rules
+     - the bounded route's leftovers, and the M5 strap at x = 0.3 um beside the west fill pins
+   * - ir
+     - 4.17% on VDD, 3.46% on VSS, against 2%
+     - the west register files, which reach the grid from M4 through M5 only
+   * - levels
+     - no bank run on the GDS read
+     - ``make signoff`` merged the bank's GDS again while the top's run started
+   * - record
+     - no row in ``runs/signoff.csv``
+     - first run of the top
+
+Hold, port budgets, crossings, equivalence, gate-level simulation, bench, coverage and mutants passed.
+Power on the workload is 80.3 mW, the register tree's mean arrival 612 ps at SS and its skew 108 ps.
+
+**GDS merged again by make.** The flow merges the GDS on every call of its last stage, with a new
+date inside. In ``make signoff`` the bank's GDS was merged once before the runs and once more from each
+sign-off target, and the top's run read a GDS that the bank's run had not judged. Earlier in the same
+run a bank report older than its dated result made the flow write the bank's final database and views
+again, and the top's flow took the new dates for changes and began again from synthesis. That run was
+stopped before it reached the routed stages, and ``stage_sync.py`` now dates the reports and logs after
+the results. ``make`` runs each level's last stage only when ``stage_sync.py`` has removed its results,
+and runs the bank's sign-off before the top's.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both levels' final netlists and sign-off's parasitics, each bank's SPEF by
+instance. Its first form stopped after the first failing run, so the other three were run on their own
+targets; it now runs all four and fails at the end. Excerpts are in ``runs/flat_timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func, SS
+     - -85.3 (285 endpoints, 281 at the top)
+     - -2.1 (``retire_record[17]`` input)
+   * - func, FF
+     - +204.7
+     - +2.8
+   * - shift, SS
+     - +1,121.6
+     - -2.1 (the same input)
+   * - shift, FF
+     - +1,485.6
+     - +2.8
+
+Each bank has one failing endpoint at SS, its write queue's demote payload register
+(``u_queue.demote_arrival_payload[4]``), reached from the top's ``u_allocate.demote_offset[2]`` with -68.8
+to -85.3 ps. The top's sign-off, which times the bank by its Liberty view, does not show these paths,
+so the bank's input budget for the demote port does not hold on the routed top. The hold miss is on an
+input port, where flat timing takes the port budget's reference from every register of both levels and
+sign-off from the top's alone.
 
 What is open
 ------------
 
-* Detailed routing, GDS, the whole sign-off run of the top, flat timing and the top's scan shift
-  simulation on the routed netlist are recorded in the README with the commit that made them.
-* The repair after global routing is skipped, so the routed top's timing is that of the tree step
-  plus routing.
-* The top's clock tree is about 615 ps long at SS, against the bank's 293 ps.
+* Repair of setup and slew on the routed top, by a scripted ECO stage on the routed database, and the
+  leftover routing violations with it.
+* Denser M5 over the register files for the top's IR drop, and the west fill pins clear of the edge
+  strap; both need the floorplan stage again.
+* The lighter M2 guides (0.4 / 0.3 / 0.25 / 0.15 / 0.1) routed with a fifth fewer violations in the
+  first pass, but the flow's global route with them did not end within 40 minutes.
+* The top's clock tree is about 612 ps long at SS, against the bank's 293 ps.

@@ -24,7 +24,13 @@ FLAT_TIMING_SETTINGS = FLOW_HOME=$(FLOW_HOME) FLAT_TIMING_DEVELOPMENT=0 FLAT_TIM
 
 .PHONY: flat-timing flat-timing-cases $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
 
-flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
+# Run every mode and corner, and fail at the end if one failed
+flat-timing:
+	@failed=""; \
+	for run in $(FLAT_TIMING_RUNS); do \
+	  $(MAKE) --no-print-directory flat-timing-$$run || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat-timing: failed:$$failed"; exit 1; fi
 
 $(addprefix flat-timing-,$(FLAT_TIMING_RUNS)): flat-timing-%:
 	$(FLAT_TIMING_SETTINGS) scripts/flat_timing.sh $(subst _, ,$*)
