@@ -89,7 +89,8 @@ S1 to S6 from the second.
      - high
      - The register files stand in one row along the spine's north side, and the fill corridor runs in the southern half on
        M4 and M6.
-     - global route of ``btb_top`` (``runs/``), no overflow
+     - global route of ``btb_top`` (``runs/btb_top_route.rst``), no overflow. It leaves 11, on edge-pin nets over the
+       banks and not on the fill bus, which is listed as open
    * - B3
      - One feed point for each bump at a 50 um pitch showed about 2% drop, the whole of the top's share.
      - medium

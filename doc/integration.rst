@@ -84,8 +84,9 @@ every timing figure that includes a memory is an estimate.
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout, after the full flow of both levels. They appear in
-``build/handoff/``.
+``make handoff`` writes the views from the finished levels and from sign-off's extraction, so run ``make signoff``
+first. They appear in ``build/handoff/``. The views of the current build come from a top that is not signed off (see the
+README).
 
 .. list-table::
    :header-rows: 1
