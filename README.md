@@ -53,6 +53,11 @@ The bank is signed off: `signoff run signoff/btb_bank.toml` gives SIGNOFF PASS w
 levels, goals and faults have nothing to judge), with its drop analysis fed only at the landing points of the top's grid.
 Its scan chains pass the shift simulation, and its SLVT share and channels pass the physical check.
 
+`make signoff` ran once on the existing build at commit 1f7dd99 and ended with `signoff: failed: signoff-runs
+flat-timing`: the bank's run passed and the top's failed, and of the own checks only flat timing failed (func and shift at
+SS). The four-state check, both physical checks, the floorplan check, scan shift at both levels, the hand-off views and
+every bad-input case passed.
+
 The design is not signed off. The top's detailed route is bounded at eight passes and left 654 violations, and its
 sign-off run fails (`runs/btb_top_route.rst`). Every miss stands in `signoff/pending` with its figure. Open:
 
