@@ -261,7 +261,17 @@ Sign-off of the routed top
      - first run of the top
 
 Hold, port budgets, crossings, equivalence, gate-level simulation, bench, coverage and mutants passed.
-Power on the workload is 80.3 mW, the register tree's mean arrival 612 ps at SS and its skew 108 ps.
+The register tree's mean arrival is 612 ps at SS and its skew 108 ps.
+
+A second run of the top with ``--record`` (commit 8038143), with ``signoff/pending`` written, read the
+bank's finished run. Its levels check then passed and power counted the four banks (205.2 mW, 80.3 mW
+without them), and the drop rose to 4.24% on VDD and 3.67% on VSS with the banks' load::
+
+   SIGNOFF FAIL btb_top (not signed off): 21 passed; failed: levels, record; open: routing, ir, drc,
+   lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Levels and record failed only on their pending rows, under which nothing failed any more. The rows are
+removed, and the run's figures are in ``runs/signoff.csv``.
 
 **GDS merged again by make.** The flow merges the GDS on every call of its last stage, with a new
 date inside. In ``make signoff`` the bank's GDS was merged once before the runs and once more from each

@@ -27,10 +27,10 @@ project's own scripts. The runs of commit 1f7dd99 are those of one `make signoff
 | `btb_bank` static IR drop | 1% (of 3%) | 0.50%, fed at the top's 256 VDD and 297 VSS landing points | same run (ir) | 1f7dd99 |
 | `btb_bank` DRC, LVS, routing | clean | 0, pass, 0 | same run | 1f7dd99 |
 | `btb_bank` SLVT share | at most 35% | 11.7% of logic cells (7.8% of area) | `make bank-physical` | 1f7dd99 |
-| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed, 9 failed | `signoff run signoff/btb_top.toml` in `make signoff` | 1f7dd99 |
+| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed, 7 open (every miss listed), and 2 pending rows that no longer failed | `signoff run signoff/btb_top.toml --record` | 8038143 |
 | `btb_top` setup at SS, hold at FF | met | -81.3 ps (280 endpoints), +2.8 ps | same run (slack) | 1f7dd99 |
 | `btb_top` slew | 320 ps | 792 pins over at SS, worst 525 ps | same run (electrical) | 1f7dd99 |
-| `btb_top` static IR drop | 2% (of 3%) | 4.17% VDD, 3.46% VSS | same run (ir) | 1f7dd99 |
+| `btb_top` static IR drop | 2% (of 3%) | 4.24% VDD, 3.67% VSS, with the banks' load | `signoff run signoff/btb_top.toml --record` (ir) | 8038143 |
 | `btb_top` DRC, LVS, routing | clean | 141 markers, 44 shorted nets, 609 router violations | same run (drc, lvs, routing) | 1f7dd99 |
 | `btb_top` SLVT share | at most 35% | 6.1% of logic cells (4.1% of area) | `make top-physical` | 1f7dd99 |
 | Flat timing, func | met at SS and FF | SS setup -85.3 ps, hold -2.1 ps; FF +204.7 ps, +2.8 ps | `make flat-timing` (`runs/flat_timing`) | 1f7dd99 |
@@ -69,9 +69,7 @@ sign-off run fails (`runs/btb_top_route.rst`). Every miss stands in `signoff/pen
   budget differs from the top's own.
 - `btb_top` routing, LVS and DRC: the bounded route's leftovers, and spacing between the west fill pins and the M5 strap
   at the die's edge.
-- `btb_top` IR drop 4.17% against 2%, at the west register files, which reach the grid through M4 and M5 only.
-- `btb_top` levels and record: the first run read a bank GDS that `make` had merged again (now fixed), and the top has no
-  row in `runs/signoff.csv` yet.
+- `btb_top` IR drop 4.24% against 2%, at the west register files, which reach the grid through M4 and M5 only.
 - Global routing of the top leaves 11 of overflow on edge-pin nets over the banks, where no horizontal layer is open.
 - The outline holds 54% in the spine (53.8%) but 49.2% over the whole die; a die at 54% flat would leave too low a spine.
 - The top synthesized to 35,528 cells against the 16,000 planned (its limit is 1.5 times 32,000); the fill tracker's
