@@ -103,7 +103,7 @@ keeps the results of every stage whose inputs are unchanged by content, and remo
 | `make scan-shift` | Scan shift simulation through every chain of the bank and of the top |
 | `make power-sources` | The bump and landing feed points for sign-off's drop analysis |
 
-`.ci/run` installs what the checks use and calls `make ci`. `.ci/run` in a fresh clone of commit 6ee63ef with an empty
+`.ci/run` installs what the checks use and calls `make ci`. `.ci/run` in a fresh clone of commit 07c109f with an empty
 `HOME` passed (`ci: 1 passed, 0 failed`).
 
 ## Layout of the repository
