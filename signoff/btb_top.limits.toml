@@ -114,3 +114,19 @@ max = 5
 [[goal]]
 figure = "bench_max_level2_latency_cycles"
 max = 7
+
+# outline, fixed at RTL freeze: a 2:1 die at 54% starting utilization over every cell of both
+# levels and all 34 macros (42,709 um2 at the frozen synthesis), in whole sites and rows
+[[goal]]
+figure = "die_width_um"
+min = 198.985
+max = 198.995
+
+[[goal]]
+figure = "die_height_um"
+min = 397.975
+max = 397.985
+
+[[goal]]
+figure = "die_area_um2"
+max = 79194.1
