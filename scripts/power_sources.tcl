@@ -332,12 +332,12 @@ if {$mode eq "landings"} {
   set centres [lsort -real -unique $centres]
 
   # Space the straps as the top's grid does
-  # The top puts ten strap pitches between the centre lines of the west and the east banks, with the
-  # ground strap on each centre line and the power strap halfway between.
+  # The top puts eighteen strap pitches between the centre lines of the west and the east banks, with
+  # the ground strap on each centre line and the power strap halfway between.
   if {[info exists ::env(STRAP_PITCH)] && $::env(STRAP_PITCH) ne ""} {
     set pitch [setting STRAP_PITCH 0]
   } elseif {[llength $centres] > 1} {
-    set pitch [expr {([lindex $centres end] - [lindex $centres 0]) / 10}]
+    set pitch [expr {([lindex $centres end] - [lindex $centres 0]) / 18}]
   } else {
     fail "one column of banks in [$top getName] gives no strap pitch; set STRAP_PITCH"
   }

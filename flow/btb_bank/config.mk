@@ -39,8 +39,11 @@ export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
 
 # Floorplan
-export DIE_AREA         = 0 0 96.12 175.5
-export CORE_AREA        = 1.08 1.08 95.04 174.42
+# The bank is sized to its content (specification, Bank outline): 72.036 um for three memory columns,
+# their two pin channels and the cells at about 40% of the free rows, and 181.44 um for two rows of
+# memories and a strip of rows along the port edge.
+export DIE_AREA         = 0 0 72.036 181.44
+export CORE_AREA        = 1.08 1.08 70.956 180.36
 export MACRO_PLACEMENT_TCL = flow/btb_bank/floorplan.tcl
 export PDN_TCL          = flow/btb_bank/pdn.tcl
 export POST_FLOORPLAN_TCL = flow/btb_bank/scan_swap.tcl
@@ -55,6 +58,12 @@ export MACRO_ROWS_HALO_Y = 1.62
 export PLACE_DENSITY    = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/btb_bank/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
+
+# Repair slew and capacitance with 20% in hand
+# Routed wires came out longer than placement's estimate, and a 91-load buffer in the bank reached 335 ps
+# at SS against the 320 ps limit.
+export SLEW_MARGIN      = 20
+export CAP_MARGIN       = 20
 
 # Clock tree and repair
 export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L

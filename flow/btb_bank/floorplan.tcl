@@ -31,16 +31,21 @@ if {[llength $tags] != 1 || [llength $targets] != 4 || [llength $replace] != 1} 
 }
 
 # Size the columns
+# The west channel serves one column's pins and the east channel two, so the east one is wider. The
+# memory rows stand at the north edge, leaving a strip of rows along the port edge in the south.
 set width 16.72
 set height 84.0
-set west_channel 14.04
+set west_channel 6.966
 set end_gap 1.08
+set row_gap 1.08
 set columns [list \
   [expr {$core_x0 + $west_channel}] \
   [expr {$core_x0 + $west_channel + $width}] \
   [expr {$core_x1 - $width}]]
-set south_y [expr {$core_y0 + $end_gap}]
 set north_y [expr {$core_y1 - $end_gap - $height}]
+set south_y [expr {$north_y - $row_gap - $height}]
+puts [format "floorplan: channels %.3f and %.3f um, port strip %.2f um" $west_channel \
+  [expr {[lindex $columns 2] - [lindex $columns 1] - $width}] [expr {$south_y - $core_y0}]]
 
 # Place each memory in its slot: name, column, row, orientation
 # A memory has all its pins on its west edge. The west column faces the west channel, and the middle
