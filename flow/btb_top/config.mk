@@ -57,7 +57,10 @@ export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
 
 # Floorplan
-# die.tcl sizes the die from both synthesized netlists before the floorplan is made.
+# The outline is the specification's (Die area): 198.99 x 397.98 um. die.tcl reports how both
+# synthesized netlists fill it.
+export DIE_AREA            = 0 0 198.99 397.98
+export CORE_AREA           = 0 0 198.99 397.98
 export PRE_FLOORPLAN_TCL   = flow/btb_top/die.tcl
 export BANK_NETLIST        = build/btb_bank/results/asap7/btb_bank/base/1_2_yosys.v
 export MACRO_PLACEMENT_TCL = flow/btb_top/floorplan.tcl
@@ -65,17 +68,20 @@ export PDN_TCL             = flow/btb_top/pdn.tcl
 export POST_FLOORPLAN_TCL  = flow/btb_top/scan_swap.tcl
 export POST_PDN_TCL        = flow/btb_top/pins.tcl
 
-# Cut the rows 1.08 um beside and 1.62 um above and below every macro, so that no cell sits in the
-# strips between the banks and the register files.
+# Cut the rows 1.08 um beside and 1.62 um above and below every macro
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.62
 
 # Placement
-# Every cell sits in the spine, whose rows the top's cells fill to about 58% after repair.
 export PLACE_DENSITY    = 0.65
 export POST_GLOBAL_PLACE_TCL = flow/btb_top/scan_stitch.tcl
-export PRE_RESIZE_TCL   = flow/btb_top/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
+
+# Repair slew and capacitance with 20% in hand
+# Routed wires came out longer than placement's estimate, and a 91-load buffer in the bank reached 335 ps
+# at SS against the 320 ps limit.
+export SLEW_MARGIN      = 20
+export CAP_MARGIN       = 20
 
 # Clock tree and repair
 export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
@@ -110,23 +116,13 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = flow/btb_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/btb_top/global_route_layers.tcl
 
-# Leave the last overflow to the detailed router
-# With 15% reserved, global routing reached 11 of overflow after 15 rounds and kept it to the 30th. Each
-# is an edge pin's net over a bank (fetch_lookup, fetch_result, retire_record) that the router gave
-# a sideways step where a bank leaves no horizontal layer. global_route_layers.tcl allows it in the
-# flow's incremental routes too.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/common/scan_hold.tcl
 
 # Skip antenna repair, which the kit's rules don't need
 # After it ran on the congested global route, the flow's next parasitics estimate found no global
 # route (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-
-# Bound detailed routing
-# The router stops after its eighth pass (iteration 7), about 3 hours 10 minutes at 8 threads, and
-# whatever the passes leave is listed.
-export DETAILED_ROUTE_END_ITERATION = 7
 
 # Skip antenna repair after detailed routing too: each round is another detailed route.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -1,11 +1,4 @@
-# btb_top die size
-
-# Bound the width
-# The die is twice as high as wide and takes the largest of three widths: every cell and macro of
-# both levels at 54% of the die, the top's own cells and register files at 54% of the spine that the
-# banks leave, and a 50 um spine, 30 um for the register files and 20 um for the fill corridor.
-set utilization 0.54
-set minimum_spine 50.0
+# btb_top outline report
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -84,33 +77,11 @@ puts [format "die: top %d cells, %.0f um2, and %d register files, %.0f um2" \
 puts [format "die: bank %d cells, %.0f um2, and %d memories, %.0f um2, in %.2f x %.2f um" \
   $bank_cells $bank_cell_area $bank_macros $bank_macro_area $bank_width $bank_height]
 
-# Work out the three widths
+# Report the outline's utilization
+# The outline is fixed (DIE_AREA): 198.99 x 397.98 um, from 42,709 um2 at 54% at the frozen synthesis.
+# This step only reports how the current netlists fill it.
+lassign $::env(DIE_AREA) x0 y0 x1 y1
+set die_area [expr {($x1 - $x0) * ($y1 - $y0)}]
 set flat_area [expr {$top_cell_area + $regfile_area + 4 * ($bank_cell_area + $bank_macro_area)}]
-set flat_width [expr {sqrt($flat_area / $utilization / 2)}]
-puts [format "die: flat %.0f um2 at %.0f%% needs %.0f um2, %.1f x %.1f um" \
-  $flat_area [expr {100 * $utilization}] [expr {$flat_area / $utilization}] $flat_width [expr {2 * $flat_width}]]
-
-# A spine of height h is (bank_height + h / 2) wide.
-set spine_area [expr {($top_cell_area + $regfile_area) / $utilization}]
-set spine [expr {-$bank_height + sqrt($bank_height * $bank_height + 2 * $spine_area)}]
-set spine_width [expr {$bank_height + $spine / 2}]
-puts [format "die: spine %.0f um2 at %.0f%% needs %.0f um2, a spine of %.1f um, %.1f x %.1f um" \
-  [expr {$top_cell_area + $regfile_area}] [expr {100 * $utilization}] $spine_area $spine \
-  $spine_width [expr {2 * $spine_width}]]
-
-set minimum_width [expr {$bank_height + $minimum_spine / 2}]
-puts [format "die: minimum spine %.0f um, %.1f x %.1f um" $minimum_spine $minimum_width [expr {2 * $minimum_width}]]
-
-# Round up and set the outline
-# A width in 0.27 um steps makes the height whole rows and the width whole sites, so the core fills
-# the die.
-set pitch 0.27
-set width [expr {max($flat_width, $spine_width, $minimum_width)}]
-set width [expr {ceil($width / $pitch - 1e-6) * $pitch}]
-set height [expr {2 * $width}]
-set die_area [expr {$width * $height}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
-puts [format "die: %.3f x %.3f um, spine %.2f um, flat utilization %.1f%%, spine utilization %.1f%%" \
-  $width $height [expr {$height - 2 * $bank_height}] [expr {100 * $flat_area / $die_area}] \
-  [expr {100 * ($top_cell_area + $regfile_area) / ($width * ($height - 2 * $bank_height))}]]
+puts [format "die: %.3f x %.3f um, %.1f um2; every cell and macro %.0f um2, %.1f%%" \
+  [expr {$x1 - $x0}] [expr {$y1 - $y0}] $die_area $flat_area [expr {100 * $flat_area / $die_area}]]

@@ -59,24 +59,13 @@ set bank_master [[$block findInst u_bank0] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 
-# Space the banks of a row
-# The two banks of a row stand 0.48 um multiples apart, so that the M7 straps over them, at a tenth of
-# that distance, are symmetric about both banks' centre lines. 0.48 um is also a multiple of the M5
-# pitch, so a mirrored copy keeps its pins on the tracks.
-set max_channel 12.0
-set bank_pitch [snap_down [expr {$bank_width + $max_channel}] 0.48]
-if {$bank_pitch + $bank_width > $die_width} {
-  set bank_pitch [snap_down [expr {$die_width - $bank_width}] 0.48]
-}
-set channel [expr {$bank_pitch - $bank_width}]
-set west_x [snap_down [expr {($die_width - $bank_pitch - $bank_width) / 2}] 0.048]
-set east_x [expr {$west_x + $bank_pitch}]
+# Place the banks in the corners
+# A bank's M5 pins stay on the tracks (0.012 um plus multiples of 0.048 um) in a mirrored copy only when
+# its east edge lies at 0.024 um plus a multiple of 0.048 um, so the east banks stand up to 0.048 um
+# short of the die's east edge.
+set west_x 0.0
+set east_x [expr {[snap_down [expr {$die_width - 0.024}] 0.048] + 0.024 - $bank_width}]
 set north_y [expr {$die_height - $bank_height}]
-puts [format "floorplan: banks %.2f x %.2f um, %.3f um apart, channel %.3f um" \
-  $bank_width $bank_height $bank_pitch $channel]
-
-# Place the banks
-# Every bank turns its port edge to the spine and its ports toward the die's centre line.
 set placements [list \
   [list u_bank0 $west_x $north_y R0] \
   [list u_bank1 $east_x $north_y MY] \
@@ -90,6 +79,14 @@ foreach placement $placements {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
 
+set column_west [expr {$west_x + $bank_width}]
+set column_east $east_x
+set spine_south $bank_height
+set spine_north $north_y
+puts [format "floorplan: banks %.3f x %.3f um, column %.3f um wide, spine %.3f um high, east gap %.3f um" \
+  $bank_width $bank_height [expr {$column_east - $column_west}] [expr {$spine_north - $spine_south}] \
+  [expr {$die_width - $east_x - $bank_width}]]
+
 # Block M6 over the banks
 # The bank routes on M1 to M6, but its abstract blocks M1 to M5 only, because the global router would
 # close M7 above an M6 obstruction of the macro. This obstruction of the top keeps its wires off M6
@@ -100,41 +97,37 @@ foreach name $banks {
   odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# Lay out the register files
-# The spine's north side holds the lookup copy west of the centre and the victim copy east of it,
-# leaving the centre open for the lookup pipeline and the ports of banks 0 and 1. A register file has
-# all its pins on its west edge, so the files stand in pairs whose pin edges face a shared channel,
-# and the fifth of each group faces the open centre.
+# Stack the register files beside the crossing
+# Each copy stands in the column next to the crossing, the lookup copy north of it and the victim copy
+# south. A register file has all its pins on its west edge. Three files on the column's west side are
+# mirrored to face east and two on its east side face west, so that all five face one channel in the
+# column's middle, where their logic is placed.
 set regfile_master [[$block findInst [lindex $lookup_copy 0]] getMaster]
 set regfile_width [expr {double([$regfile_master getWidth]) / $dbu}]
 set regfile_height [expr {double([$regfile_master getHeight]) / $dbu}]
-set regfile_channel 8.2
-set back_gap 0.27
-set edge_gap 1.08
-set regfile_y [snap_down [expr {$north_y - 1.0 - $regfile_height}] 0.048]
+set halo 1.08
+set crossing_gap 4.32
+set stack_pitch [expr {$regfile_height + 1.088}]
+set stack_west_x [expr {ceil(($column_west + $halo) / 0.054 - 1e-6) * 0.054}]
+set stack_east_x [snap_down [expr {$column_east - $halo - $regfile_width}] 0.054]
 
-# slot: offset from the group's outer end, orientation facing east and west of the die's centre
-set slots {}
-set offset $edge_gap
-foreach pair {0 1} {
-  lappend slots [list $offset MY R0]
-  set offset [expr {$offset + $regfile_width + $regfile_channel}]
-  lappend slots [list $offset R0 MY]
-  set offset [expr {$offset + $regfile_width + $back_gap}]
-}
-lappend slots [list $offset MY R0]
-set group_length [expr {$offset + $regfile_width}]
-set opening [expr {$die_width - 2 * $group_length}]
-
-foreach name $lookup_copy slot $slots {
-  lassign $slot offset west_orient east_orient
-  set x [snap_down $offset 0.054]
-  place_macro -macro_name $name -location [list $x $regfile_y] -orientation $west_orient
-}
-foreach name $victim_copy slot $slots {
-  lassign $slot offset west_orient east_orient
-  set x [snap_down [expr {$die_width - $offset - $regfile_width}] 0.054]
-  place_macro -macro_name $name -location [list $x $regfile_y] -orientation $east_orient
+# slot: side and level counted away from the crossing
+set slots {{west 0} {east 0} {west 1} {east 1} {west 2}}
+foreach copy [list $lookup_copy $victim_copy] direction {1 -1} {
+  foreach name $copy slot $slots {
+    lassign $slot side level
+    if {$direction > 0} {
+      set y [expr {$spine_north + $crossing_gap + $level * $stack_pitch}]
+      set y [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
+    } else {
+      set y [snap_down [expr {$spine_south - $crossing_gap - $regfile_height - $level * $stack_pitch}] 0.048]
+    }
+    if {$side eq "west"} {
+      place_macro -macro_name $name -location [list $stack_west_x $y] -orientation MY
+    } else {
+      place_macro -macro_name $name -location [list $stack_east_x $y] -orientation R0
+    }
+  }
 }
 foreach name [concat $lookup_copy $victim_copy] {
   set inst [$block findInst $name]
@@ -142,7 +135,8 @@ foreach name [concat $lookup_copy $victim_copy] {
   puts [format "floorplan: %-44s %-3s at %8.3f %8.3f" $name [$inst getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
 }
-puts [format "floorplan: register file groups %.2f um long, open centre %.2f um" $group_length $opening]
+puts [format "floorplan: register file channel %.3f um" \
+  [expr {$stack_east_x - $stack_west_x - $regfile_width}]]
 
 # Check that every macro pin lies on its track
 set off_track 0
@@ -155,12 +149,8 @@ if {$off_track} {
 puts "floorplan: every macro pin on its track"
 
 # Cut the rows around the macros
-# The tap cell step cuts them again with the same halo, but it left three rows of the channel between
-# two register files under bank 0, so every row piece that still meets a macro's halo is removed here.
-# The rows beside the banks go too, in the channels and along the die's edges. The north and south
-# pins stand over the banks, where only M7 runs, so a port buffer placed in a channel could be
-# reached from its pin only by a detour through the spine; without rows there, every cell is placed
-# in the spine.
+# The tap cell step cuts them again with the same halo, but it can leave thin row pieces between two
+# macros, so every row piece that still meets a macro's halo is removed here.
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
@@ -168,13 +158,8 @@ set keep_outs {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo_x * $dbu}]
-  set x1 [expr {[$box xMax] + $halo_x * $dbu}]
-  if {[[$inst getMaster] getName] eq "btb_bank"} {
-    set x0 [$die xMin]
-    set x1 [$die xMax]
-  }
-  lappend keep_outs [list $x0 [expr {[$box yMin] - $halo_y * $dbu}] $x1 [expr {[$box yMax] + $halo_y * $dbu}]]
+  lappend keep_outs [list [expr {[$box xMin] - $halo_x * $dbu}] [expr {[$box yMin] - $halo_y * $dbu}] \
+    [expr {[$box xMax] + $halo_x * $dbu}] [expr {[$box yMax] + $halo_y * $dbu}]]
 }
 set removed 0
 foreach row [$block getRows] {

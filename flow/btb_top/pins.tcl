@@ -10,8 +10,9 @@ set bank_height [$bank getDY]
 set spine_bottom [expr {[$die yMin] + $bank_height}]
 set centre [expr {([[[$block findInst u_bank0] getBBox] xMax] + [[[$block findInst u_bank1] getBBox] xMin]) / 2}]
 
-# List a layer's tracks between two bounds, clear of the supply straps on that layer
-proc free_tracks {layer_name low high} {
+# List a layer's tracks between two bounds, clear of the supply straps on that layer that reach the edge
+# at the given position
+proc free_tracks {layer_name low high edge} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
@@ -22,6 +23,8 @@ proc free_tracks {layer_name low high} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box getTechLayer] ne $layer} continue
+        if {$vertical && ($edge < [$box yMin] - $margin || $edge > [$box yMax] + $margin)} continue
+        if {!$vertical && ($edge < [$box xMin] - $margin || $edge > [$box xMax] + $margin)} continue
         if {$vertical} {
           lappend blocked [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
         } else {
@@ -117,52 +120,51 @@ proc nearest_track {tracks position} {
 }
 
 # Place the north edge
-# North and south pins are on M7, the only layer that crosses a bank, at every third free track. On
-# every second track the global router could not take all their wires straight over the banks and
-# sent some sideways on M6.
-set m7_tracks [free_tracks M7 [$die xMin] [$die xMax]]
+# North and south pins stand at the column's ends on M5, at every second free track, so that no pin
+# stands over a bank.
+set column_west [[[$block findInst u_bank0] getBBox] xMax]
+set column_east [[[$block findInst u_bank1] getBBox] xMin]
+set column_low [expr {$column_west + int(1.08 * $dbu)}]
+set column_high [expr {$column_east - int(1.08 * $dbu)}]
+set column_tracks [free_tracks M5 $column_low $column_high [$die yMax]]
 set fetch [port_bits {fetch_lookup_valid fetch_lookup fetch_result}]
-set middle [nearest_track $m7_tracks $centre]
-set first [expr {$middle - 3 * [llength $fetch] / 2}]
-place_run $fetch M7 $m7_tracks $first 1 3 north
+set middle [nearest_track $column_tracks $centre]
+set first [expr {$middle - [llength $fetch]}]
+place_run $fetch M5 $column_tracks $first 1 2 north
 puts [format "pins: north %d fetch pins around x = %.2f um" [llength $fetch] [expr {double($centre) / $dbu}]]
 
 # Place the south edge
 # Clocks and resets sit at the centre, retire runs west of them, scan and then APB east.
+set column_tracks [free_tracks M5 $column_low $column_high [$die yMin]]
+set middle [nearest_track $column_tracks $centre]
 set clocks [port_bits {rst_n clk pclk}]
-set next [place_run $clocks M7 $m7_tracks [expr {$middle - 3}] 1 3 south]
+set next [place_run $clocks M5 $column_tracks [expr {$middle - 2}] 1 2 south]
 set retire [port_bits {retire_ready retire_valid retire_record}]
-set west_end [place_run $retire M7 $m7_tracks [expr {$middle - 3 - 6}] -1 3 south]
+set west_end [place_run $retire M5 $column_tracks [expr {$middle - 2 - 4}] -1 2 south]
 set east_side [port_bits {scan_en scan_in scan_out presetn apb_psel apb_penable apb_pwrite apb_paddr
   apb_pwdata apb_prdata apb_pready apb_pslverr}]
-set east_end [place_run $east_side M7 $m7_tracks [expr {$next + 6}] 1 3 south]
+set east_end [place_run $east_side M5 $column_tracks [expr {$next + 4}] 1 2 south]
 puts [format "pins: south %d pins from x = %.2f to %.2f um" \
   [expr {[llength $clocks] + [llength $retire] + [llength $east_side]}] \
-  [expr {double([lindex $m7_tracks [expr {$west_end + 3}]]) / $dbu}] \
-  [expr {double([lindex $m7_tracks [expr {$east_end - 3}]]) / $dbu}]]
+  [expr {double([lindex $column_tracks [expr {$west_end + 2}]]) / $dbu}] \
+  [expr {double([lindex $column_tracks [expr {$east_end - 2}]]) / $dbu}]]
 
 # Place the fill bus
 # Each bit enters on the west edge and leaves on the east edge at the same height, so that the bus
-# runs straight through the spine. Both layers stay below the register files. They block M1 to M4, so over them M6 is the only
-# horizontal layer left for their own nets and for the ports of banks 0 and 1. M6 takes as many bits
-# as it has every-second tracks there, and M4 the rest.
-set regfile_bottom [$die yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    set regfile_bottom [expr {min($regfile_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-set edge_margin [expr {int(1.08 * $dbu)}]
+# runs straight through the spine on M4 and M6, from 0.54 um inside the banks' edges. M6 takes as many
+# bits as it has every-second tracks there, and M4 the rest.
+set spine_north [[[$block findInst u_bank0] getBBox] yMin]
+set edge_margin [expr {int(0.54 * $dbu)}]
 set low [expr {$spine_bottom + $edge_margin}]
-set high [expr {$regfile_bottom - $edge_margin}]
-set m6_tracks [free_tracks M6 $low $high]
-set m4_tracks [free_tracks M4 $low $high]
+set high [expr {$spine_north - $edge_margin}]
+set m6_tracks [free_tracks M6 $low $high [$die xMin]]
+set m4_tracks [free_tracks M4 $low $high [$die xMin]]
 set fill_in [port_bits {fill_in_data fill_in_ctrl}]
 set fill_out [port_bits {fill_out_data fill_out_ctrl}]
 set m6_count [expr {min([llength $fill_in], ([llength $m6_tracks] + 1) / 2)}]
 set m4_count [expr {[llength $fill_in] - $m6_count}]
 if {2 * $m4_count - 1 > [llength $m4_tracks]} {
-  utl::error FLW 9403 "pins: $m4_count fill bits need M4 tracks, [llength $m4_tracks] free below the register files"
+  utl::error FLW 9403 "pins: $m4_count fill bits need M4 tracks, [llength $m4_tracks] free in the spine"
 }
 
 # Centre each layer's run in its span

@@ -14,7 +14,7 @@ BANK_VIEW_FILES = $(BANK_VIEWS_DIR)/btb_bank.lef $(BANK_VIEWS_DIR)/btb_bank_slow
 BANK_VIEW_FLOW = VIEW_STAGE=placed VIEWS_DIR=$(abspath $(BANK_VIEWS_DIR)) $(BANK_FLOW) run \
   RUN_SCRIPT=flow/btb_bank/views.tcl
 
-.PHONY: top-bank-views top-check top-early top-image top-timing top-congestion top-clean
+.PHONY: top-bank-views top-check top-check-floorplan-test top-early top-image top-timing top-congestion top-clean
 
 top-bank-views: $(BANK_VIEW_FILES)
 
@@ -61,10 +61,26 @@ top-route-image: top-final
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/btb_top/place_image.tcl
 	convert runs/btb_top_route.png -colors 64 PNG8:runs/btb_top_route.png
 
+# Post-route ECO, as for the bank
+TOP_ECO_RESULTS = build/btb_top/results/asap7/btb_top/eco
+
+.PHONY: top-eco
+top-eco: top-final
+	rm -f $(TOP_ECO_RESULTS)/6_*
+	ECO_BASE_RESULTS=$(abspath $(TOP_RESULTS)) $(TOP_FLOW) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # Checks and reports on the placed top
+CHECK_TOP = $(TOP_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl
+
 top-check: top-place
-	CHECK_DB=$(abspath $(TOP_RESULTS)/3_place.odb) \
-	  $(TOP_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	CHECK_DB=$(abspath $(TOP_RESULTS)/3_place.odb) $(CHECK_TOP) RUN_LOG_NAME_STEM=check_floorplan
+
+# Floorplan check on the top's bad inputs
+top-check-floorplan-test: top-place
+	CASE_DIR=build/tests/btb_top tests/cases/run_check_cases.sh btb_top $(abspath $(TOP_RESULTS)/3_place.odb) \
+	  $(CHECK_TOP) RUN_LOG_NAME_STEM=check_floorplan_case
 
 top-early: top-place
 	signoff run signoff/btb_top.toml --early $(TOP_RESULTS)/3_place.odb -D bank_views=$(BANK_VIEWS_DIR) \
