@@ -127,9 +127,11 @@ top-place:
 	$(TOP_SYNC)
 	$(TOP_FLOW) place
 
-# Floorplan check on a known bad input
+# Floorplan check on known bad inputs
+# The cases log apart, so that they leave the check's own log as it was.
 check-floorplan-test: bank-place
-	tests/cases/run_check_cases.sh $(abspath $(BANK_RESULTS)/3_place.odb) $(CHECK_BANK)
+	tests/cases/run_check_cases.sh btb_bank $(abspath $(BANK_RESULTS)/3_place.odb) \
+	  $(BANK_FLOW) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_case
 
 # Models and bench
 model:

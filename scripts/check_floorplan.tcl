@@ -34,27 +34,46 @@ proc um {value} {
 }
 
 # Targets of each level
-# die: planned width and height in um; pins: port pattern and edge, first match wins;
-# scan_chains: scan input, scan output and the clock port of the chain's flops.
+# die: outline in um; min_channel: open core in front of a macro's pins; max_plain_channel: widest gap
+# between two macros with no rows between them; orients: allowed orientations by master; banks: name,
+# orientation and corner; register_files: name pattern, side of the spine and count; pins: port
+# pattern, edge and zone, first match wins; zone_margins: how far a zone's pins stay inside the banks' edges;
+# window_short: how far the south port window may end short of the east edge; fill_bus: port
+# patterns, pin layers and the M6 strap period; scan_chains: scan input, scan output and the clock
+# port of the chain's flops.
 set targets {
   btb_bank {
-    die {96.0 175.0}
-    die_tolerance 0.03
+    die {72.036 181.44}
+    min_routing_layer M2
     max_free_density 0.65
-    min_channel 8.0
+    min_channel 6.0
+    max_plain_channel 12.0
+    orients {{fakeram* {R0 MX MY R180}}}
     pins {{* south}}
+    window_short 0.6
     clock_pin clk
     clock_anchor window
     scan_chains {{scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk}}
   }
   btb_top {
-    die {205.0 410.0}
-    die_tolerance 0.03
+    die {198.99 397.98}
+    min_routing_layer M2
     max_free_density 0.65
     min_channel 8.0
-    pins {{fetch_* north} {fill_in_* west} {fill_out_* east} {* south}}
+    max_plain_channel 12.0
+    orients {{fakeregfile_64x64 {R0 MY}}}
+    banks {{u_bank0 R0 north west} {u_bank1 MY north east} {u_bank2 MX south west} {u_bank3 R180 south east}}
+    bank_master btb_bank
+    corner_tolerance 0.048
+    min_column 50.0
+    register_files {{*u_lookup* north 5} {*u_victim* south 5}}
+    pins {{fetch_* north column} {retire_* south column} {apb_* south column} {presetn south column}
+          {clk south column} {rst_n south column} {pclk south column} {scan_* south column}
+          {fill_in_* west spine} {fill_out_* east spine}}
+    zone_margins {column 1.08 spine 0.54}
+    fill_bus {{fill_in_* fill_out_*} {M6 M4} 5.4}
     clock_pin clk
-    clock_anchor centre
+    clock_anchor column
     clock_window 10.0
     scan_chains {{scan_in[8] scan_out[8] clk} {scan_in[9] scan_out[9] clk} {scan_in[10] scan_out[10] pclk}}
   }
@@ -105,8 +124,9 @@ proc layer_level {name} {
 
 # Routing layers
 puts "check: routing layers"
-verdict {$::env(MAX_ROUTING_LAYER) eq $top_layer} \
-  "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER) is the specification's $top_layer"
+set min_layer [dict get $target min_routing_layer]
+verdict {$::env(MIN_ROUTING_LAYER) eq $min_layer && $::env(MAX_ROUTING_LAYER) eq $top_layer} \
+  "routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), planned $min_layer to the specification's $top_layer"
 set top_level [layer_level $top_layer]
 set supply_level [layer_level $top_supply_layer]
 set high_nets {}
@@ -144,12 +164,12 @@ verdict {[dict size $high_nets] == 0} \
 puts "check: die and utilization"
 set die [$block getDieArea]
 set core [$block getCoreArea]
+set grid [$tech getManufacturingGrid]
 lassign [dict get $target die] plan_width plan_height
-set tolerance [dict get $target die_tolerance]
 set width [um [$die dx]]
 set height [um [$die dy]]
-verdict {abs($width - $plan_width) <= $tolerance * $plan_width && abs($height - $plan_height) <= $tolerance * $plan_height} \
-  [format "die %.2f x %.2f um against the planned %.0f x %.0f" $width $height $plan_width $plan_height]
+verdict {abs($width - $plan_width) < 0.5 * $grid / $dbu && abs($height - $plan_height) < 0.5 * $grid / $dbu} \
+  [format "die %.3f x %.3f um, planned %.3f x %.3f" $width $height $plan_width $plan_height]
 
 set macros {}
 set macro_area 0.0
@@ -180,6 +200,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
+verdict {$row_area > 0} "rows in the core: [llength [$block getRows]]"
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set free_density [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
@@ -192,11 +213,10 @@ verdict {$free_density <= [dict get $target max_free_density]} \
   [format "cells fill %.1f%% of the rows, at most %.0f%%" [expr {100 * $free_density}] \
   [expr {100 * [dict get $target max_free_density]}]]
 
-# Macros: inside the core, apart, on the grid, halos clear, pins toward a channel
+# Macros: inside the core, apart, on the grid, turned as planned, halos clear, pins toward a channel
 puts "check: macros"
 set halo_x [expr {int($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set halo_y [expr {int($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
-set grid [$tech getManufacturingGrid]
 
 # Tell whether a pin centre lies on a track of its layer
 proc on_track {layer x y} {
@@ -223,6 +243,15 @@ foreach macro $macros {
                     [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
   verdict {$inside && [$macro getPlacementStatus] in {FIRM LOCKED COVER}} "$name fixed inside the core"
   verdict {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0} "$name on the manufacturing grid"
+
+  set master_name [[$macro getMaster] getName]
+  foreach rule [dict get $target orients] {
+    lassign $rule pattern allowed
+    if {[string match $pattern $master_name]} {
+      verdict {[$macro getOrient] in $allowed} "$name turned [$macro getOrient], one of $allowed"
+      break
+    }
+  }
 
   foreach other $macros {
     if {$other eq $macro} continue
@@ -330,9 +359,362 @@ foreach inst [$block getInsts] {
 }
 verdict {$in_halo == 0} "no cell within the macro halos ($::env(MACRO_ROWS_HALO_X) x $::env(MACRO_ROWS_HALO_Y) um): $in_halo found"
 
-# Pins: edges, layers and the clock
+# Plain channels between macros
+# Each pair of macros that face each other is measured across the stretch where both overlap. Rows and
+# any third macro fill the gap, and the widest stretch that nothing fills is a plain channel. Gaps to
+# the die's edge are not counted.
+puts "check: plain channels"
+set fillers {}
+set row_height 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend fillers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$row_height == 0 || [$box dy] < $row_height} {
+    set row_height [$box dy]
+  }
+}
+
+# Take a third macro with its halo, where rows are cut by design
+foreach macro $macros {
+  lassign [dict get $macro_boxes $macro] x0 y0 x1 y1
+  lappend fillers [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}] $macro]
+}
+
+# Find the longest stretch of low to high that no interval covers
+proc longest_empty {intervals low high} {
+  set longest 0
+  set reached $low
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval start end
+    if {$start > $reached} {
+      set longest [expr {max($longest, $start - $reached)}]
+    }
+    set reached [expr {max($reached, $end)}]
+  }
+  return [expr {max($longest, $high - $reached)}]
+}
+
+set max_plain [expr {[dict get $target max_plain_channel] * $dbu}]
+set widest 0
+set widest_pair ""
+set wide_pairs 0
+set facing 0
+for {set first 0} {$first < [llength $macros]} {incr first} {
+  for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+    set macro_a [lindex $macros $first]
+    set macro_b [lindex $macros $second]
+    lassign [dict get $macro_boxes $macro_a] ax0 ay0 ax1 ay1
+    lassign [dict get $macro_boxes $macro_b] bx0 by0 bx1 by1
+
+    # Set the gap's direction: along runs from one macro to the other, across spans their overlap
+    set across0 [expr {max($ax0, $bx0)}]
+    set across1 [expr {min($ax1, $bx1)}]
+    if {$across1 > $across0 && ($ay1 < $by0 || $by1 < $ay0)} {
+      set vertical 1
+      set along0 [expr {min($ay1, $by1)}]
+      set along1 [expr {max($ay0, $by0)}]
+    } else {
+      set across0 [expr {max($ay0, $by0)}]
+      set across1 [expr {min($ay1, $by1)}]
+      if {!($across1 > $across0 && ($ax1 < $bx0 || $bx1 < $ax0))} continue
+      set vertical 0
+      set along0 [expr {min($ax1, $bx1)}]
+      set along1 [expr {max($ax0, $bx0)}]
+    }
+    incr facing
+
+    # Gather what fills the gap, as across and along intervals
+    set spans {}
+    set cuts [list $across0 $across1]
+    foreach filler $fillers {
+      lassign $filler x0 y0 x1 y1 owner
+      if {$owner eq $macro_a || $owner eq $macro_b} continue
+      if {$vertical} {
+        set span [list $x0 $x1 $y0 $y1 $owner]
+      } else {
+        set span [list $y0 $y1 $x0 $x1 $owner]
+      }
+      lassign $span c0 c1 a0 a1
+      if {$c1 <= $across0 || $c0 >= $across1 || $a1 <= $along0 || $a0 >= $along1} continue
+      lappend spans $span
+      lappend cuts [expr {max($c0, $across0)}] [expr {min($c1, $across1)}]
+    }
+
+    # Measure the emptiest slice between neighbouring cuts
+    # A slice that a third macro crosses belongs to the pairs on either side of it. A row cut at a
+    # halo's edge leaves a strip thinner than a row beside the halo, so thinner slices are skipped.
+    set cuts [lsort -integer -unique $cuts]
+    set gap 0
+    for {set index 1} {$index < [llength $cuts]} {incr index} {
+      set low [lindex $cuts [expr {$index - 1}]]
+      set high [lindex $cuts $index]
+      if {$high - $low < $row_height} continue
+      set covering {}
+      set crossed 0
+      foreach span $spans {
+        lassign $span c0 c1 a0 a1 owner
+        if {$c0 <= $low && $c1 >= $high} {
+          lappend covering [list $a0 $a1]
+          if {$owner ne ""} {
+            set crossed 1
+            break
+          }
+        }
+      }
+      if {$crossed} continue
+      set gap [expr {max($gap, [longest_empty $covering $along0 $along1])}]
+    }
+    if {$gap > $max_plain} {
+      incr wide_pairs
+      miss [format "plain channel %.2f um wide between %s and %s, at most %.0f um" [um $gap] \
+        [$macro_a getName] [$macro_b getName] [dict get $target max_plain_channel]]
+    }
+    if {$gap > $widest} {
+      set widest $gap
+      set widest_pair "[$macro_a getName] and [$macro_b getName]"
+    }
+  }
+}
+if {$wide_pairs == 0} {
+  pass [format "every plain channel between macros at most %.0f um: widest %.2f um, %s, of %d facing pairs" \
+    [dict get $target max_plain_channel] [um $widest] [expr {$widest_pair eq "" ? "none" : $widest_pair}] $facing]
+}
+
+# Partitions at the top: banks in the corners, the column, the spine and the register files
+if {[dict exists $target banks]} {
+  puts "check: partitions"
+  set tolerance [expr {round([dict get $target corner_tolerance] * $dbu)}]
+  set bank_boxes {}
+  foreach bank [dict get $target banks] {
+    lassign $bank name orient vertical horizontal
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne [dict get $target bank_master]} {
+      miss "no bank $name"
+      continue
+    }
+    set box [$inst getBBox]
+    dict set bank_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set offsets [list [expr {$vertical eq "north" ? [$die yMax] - [$box yMax] : [$box yMin] - [$die yMin]}] \
+      [expr {$horizontal eq "east" ? [$die xMax] - [$box xMax] : [$box xMin] - [$die xMin]}]]
+    verdict {[$inst getOrient] eq $orient && [lindex $offsets 0] >= 0 && [lindex $offsets 1] >= 0 &&
+             [lindex $offsets 0] <= $tolerance && [lindex $offsets 1] <= $tolerance} \
+      [format "%s %s in the %s-%s corner, %.3f and %.3f um from its edges, planned %s" $name [$inst getOrient] \
+        $vertical $horizontal [um [lindex $offsets 0]] [um [lindex $offsets 1]] $orient]
+  }
+  if {[dict size $bank_boxes] != [llength [dict get $target banks]]} {
+    abort "the column and the spine need every bank"
+  }
+
+  # Find the column and the spine between the banks
+  set die_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set die_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set column_west [$die xMin]
+  set column_east [$die xMax]
+  set spine_south [$die yMin]
+  set spine_north [$die yMax]
+  dict for {name box} $bank_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 <= $die_x} {
+      set column_west [expr {max($column_west, $x1)}]
+    } else {
+      set column_east [expr {min($column_east, $x0)}]
+    }
+    if {$y1 <= $die_y} {
+      set spine_south [expr {max($spine_south, $y1)}]
+    } else {
+      set spine_north [expr {min($spine_north, $y0)}]
+    }
+  }
+  set column_width [expr {$column_east - $column_west}]
+  set spine_height [expr {$spine_north - $spine_south}]
+  puts [format "check: column from x %.3f to %.3f um, spine from y %.3f to %.3f um" [um $column_west] \
+    [um $column_east] [um $spine_south] [um $spine_north]]
+  verdict {[um $column_width] >= [dict get $target min_column]} \
+    [format "column %.3f um wide, at least %.0f" [um $column_width] [dict get $target min_column]]
+
+  # Place each copy of the register files in the column beside the spine
+  foreach rule [dict get $target register_files] {
+    lassign $rule pattern side count
+    set found 0
+    set astray 0
+    foreach macro $macros {
+      if {![string match $pattern [$macro getName]]} continue
+      incr found
+      lassign [dict get $macro_boxes $macro] x0 y0 x1 y1
+      set in_column [expr {$x0 >= $column_west && $x1 <= $column_east}]
+      if {$side eq "north"} {
+        set beside [expr {$y0 >= $spine_north}]
+      } else {
+        set beside [expr {$y1 <= $spine_south}]
+      }
+      if {!$in_column || !$beside} {
+        incr astray
+        puts [format "check:   %s at %.3f %.3f um" [$macro getName] [um $x0] [um $y0]]
+      }
+    }
+    verdict {$found == $count && $astray == 0} \
+      "$found of $count register files $pattern in the column $side of the spine: $astray elsewhere"
+  }
+}
+
+# Spine height against the fill bus
+# The spine must hold the fill bus's pins at every second free track of its layers, between margins
+# inside the banks' edges, and may be at most one strap period higher than that needs.
+if {[dict exists $target fill_bus]} {
+  puts "check: spine and fill bus"
+  lassign [dict get $target fill_bus] patterns bus_layers strap_period
+  set margin [expr {round([dict get $target zone_margins spine] * $dbu)}]
+
+  # List a horizontal layer's tracks between two heights, clear of the supply straps that reach the
+  # west or the east edge on that layer
+  proc free_tracks {layer low high} {
+    set margin [expr {2 * [$layer getSpacing] + [$layer getWidth] / 2}]
+    set west [[$::block getDieArea] xMin]
+    set east [[$::block getDieArea] xMax]
+    set blocked {}
+    foreach net [$::block getNets] {
+      if {![$net isSpecial]} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box getTechLayer] ne $layer} continue
+          if {[$box xMin] - $margin > $west && [$box xMax] + $margin < $east} continue
+          lappend blocked [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+        }
+      }
+    }
+    set tracks {}
+    foreach position [[$::block findTrackGrid $layer] getGridY] {
+      if {$position < $low || $position > $high} continue
+      set free 1
+      foreach interval $blocked {
+        if {$position >= [lindex $interval 0] && $position <= [lindex $interval 1]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend tracks $position
+      }
+    }
+    return $tracks
+  }
+
+  # Count the bus's pins on each side
+  set bits 0
+  foreach pattern $patterns {
+    set count 0
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        incr count
+      }
+    }
+    puts "check: $count ports $pattern"
+    set bits [expr {max($bits, $count)}]
+  }
+
+  # Count the free tracks and what they hold
+  # The tracks are listed a strap period past the spine's edges as well, where the column's straps
+  # continue, so that a short spine can be told how much it lacks.
+  set low [expr {$spine_south + $margin}]
+  set high [expr {$spine_north - $margin}]
+  set reach [expr {round($strap_period * $dbu)}]
+  set positions {}
+  set capacity 0
+  set counts {}
+  foreach layer_name $bus_layers {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} {
+      abort "fill bus layer $layer_name is not a horizontal layer"
+    }
+    set inside 0
+    foreach position [free_tracks $layer [expr {$low - $reach}] [expr {$high + $reach}]] {
+      lappend positions [list $position $layer_name]
+      if {$position >= $low && $position <= $high} {
+        incr inside
+      }
+    }
+    lappend counts "$inside on $layer_name"
+    incr capacity [expr {($inside + 1) / 2}]
+  }
+  verdict {$capacity >= $bits} \
+    "spine holds $capacity bus pins a side at every second free track ([join $counts {, }]), for $bits"
+
+  # Find the least height that holds the bus, grown from either bank row
+  set least ""
+  foreach order {-increasing -decreasing} {
+    set taken {}
+    foreach position [lsort -integer -index 0 $order $positions] {
+      lassign $position y layer_name
+      if {($order eq "-increasing" && $y < $low) || ($order eq "-decreasing" && $y > $high)} continue
+      dict incr taken $layer_name
+      set held 0
+      dict for {name count} $taken {
+        incr held [expr {($count + 1) / 2}]
+      }
+      if {$held >= $bits} {
+        if {$order eq "-increasing"} {
+          set needed [expr {$y + $margin - $spine_south}]
+        } else {
+          set needed [expr {$spine_north - ($y - $margin)}]
+        }
+        if {$least eq "" || $needed < $least} {
+          set least $needed
+        }
+        break
+      }
+    }
+  }
+  if {$least eq ""} {
+    set least [expr {2 * $margin + ($high - $low) * double($bits) / max($capacity, 1)}]
+  }
+  set row_step [expr {$row_height > 0 ? $row_height : 1}]
+  set least_rows [expr {int(ceil(double($least) / $row_step))}]
+  set least [expr {$least_rows * $row_step}]
+  verdict {$spine_height >= $least && [um [expr {$spine_height - $least}]] <= $strap_period} \
+    [format "spine %.3f um high, the fill bus needs %.3f um (%d rows): %.3f um to spare, 0 to %.1f" \
+      [um $spine_height] [um $least] $least_rows [um [expr {$spine_height - $least}]] $strap_period]
+
+  # Read the bus's pins themselves: layers and span
+  set wrong_layer 0
+  set per_layer {}
+  set pins_low ""
+  set pins_high ""
+  foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer_name [[$box getTechLayer] getName]
+        dict incr per_layer $layer_name
+        if {$layer_name ni $bus_layers} {
+          incr wrong_layer
+        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$pins_low eq "" || $y < $pins_low} {
+          set pins_low $y
+        }
+        if {$pins_high eq "" || $y > $pins_high} {
+          set pins_high $y
+        }
+      }
+    }
+  }
+  if {$pins_low ne ""} {
+    puts [format "check: fill bus pins from y %.3f to %.3f um, %s" [um $pins_low] [um $pins_high] $per_layer]
+  }
+  verdict {$wrong_layer == 0} "every fill bus pin on [join $bus_layers { or }]: $wrong_layer elsewhere"
+}
+
+# Pins: edges, zones, layers and the clock
 puts "check: pins"
 set wrong_edge 0
+set wrong_zone 0
+set over_bank 0
 set wrong_layer 0
 set unplaced_pins 0
 set supply_pins 0
@@ -360,10 +742,12 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set edge ""
+  set zone ""
   foreach rule [dict get $target pins] {
-    lassign $rule pattern wanted
+    lassign $rule pattern wanted wanted_zone
     if {[string match $pattern $name]} {
       set edge $wanted
+      set zone $wanted_zone
       break
     }
   }
@@ -380,39 +764,97 @@ foreach bterm [$block getBTerms] {
   }
   if {$actual ne $edge} {
     incr wrong_edge
-    puts "check:   $name on the '$actual' edge, planned $edge"
+    puts "check:   $name on the '$actual' edge, planned '$edge'"
+  }
+
+  # Hold the pin to its zone, and clear of every bank along its edge
+  if {$actual in {north south}} {
+    set pin0 [$box xMin]
+    set pin1 [$box xMax]
+  } else {
+    set pin0 [$box yMin]
+    set pin1 [$box yMax]
+  }
+  set centre [expr {($pin0 + $pin1) / 2}]
+  if {$zone ne ""} {
+    if {$zone eq "column"} {
+      set zone0 $column_west
+      set zone1 $column_east
+    } else {
+      set zone0 $spine_south
+      set zone1 $spine_north
+    }
+    set zone_margin [expr {round([dict get $target zone_margins $zone] * $dbu)}]
+    if {$actual eq "" || $centre < $zone0 + $zone_margin || $centre > $zone1 - $zone_margin} {
+      incr wrong_zone
+      puts [format "check:   %s at %.3f um, outside the %s less %.2f um" $name [um $centre] $zone [um $zone_margin]]
+    }
+  }
+  if {[info exists bank_boxes] && $actual ne ""} {
+    dict for {bank bank_box} $bank_boxes {
+      lassign $bank_box x0 y0 x1 y1
+      if {$actual in {north south}} {
+        set over [expr {$pin0 < $x1 && $x0 < $pin1}]
+      } else {
+        set over [expr {$pin0 < $y1 && $y0 < $pin1}]
+      }
+      if {$over} {
+        incr over_bank
+        puts "check:   $name stands over $bank"
+        break
+      }
+    }
   }
 }
 verdict {$unplaced_pins == 0} "every port placed: $unplaced_pins unplaced"
 verdict {$wrong_edge == 0} "every port on its planned edge: $wrong_edge elsewhere"
+if {[info exists bank_boxes]} {
+  set margins {}
+  dict for {zone value} [dict get $target zone_margins] {
+    lappend margins "$zone $value"
+  }
+  verdict {$wrong_zone == 0} \
+    "every port within its zone, inside the banks' edges by [join $margins { and }] um: $wrong_zone outside"
+  verdict {$over_bank == 0} "no port stands over a bank: $over_bank found"
+}
 verdict {$wrong_layer == 0} "every port between $::env(MIN_ROUTING_LAYER) and $top_layer: $wrong_layer elsewhere"
 verdict {$supply_pins > 0} "supply pins on $top_supply_layer: $supply_pins shapes"
 
+# Find the port window on the south edge and how far it ends from the inner corner
+# The clock is left out, so that the window can hold it.
 set clock [$block findBTerm [dict get $target clock_pin]]
+set window_min ""
+set window_max ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || $bterm eq $clock} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} continue
+  set box [$bterm getBBox]
+  if {[$box yMin] != [$die yMin]} continue
+  if {$window_min eq "" || [$box xMin] < $window_min} {
+    set window_min [$box xMin]
+  }
+  if {$window_max eq "" || [$box xMax] > $window_max} {
+    set window_max [$box xMax]
+  }
+}
+if {[dict exists $target window_short]} {
+  set short [expr {$window_max eq "" ? [$die dx] : [$die xMax] - $window_max}]
+  verdict {$window_max ne "" && [um $short] <= [dict get $target window_short]} \
+    [format "port window from %.3f to %.3f um, %.3f um short of the east end, at most %.1f" \
+      [um [expr {$window_min eq "" ? 0 : $window_min}]] [um [expr {$window_max eq "" ? 0 : $window_max}]] \
+      [um $short] [dict get $target window_short]]
+}
+
 if {$clock eq "NULL"} {
   miss "no clock port [dict get $target clock_pin]"
 } else {
   set clock_box [$clock getBBox]
   set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
-  if {[dict get $target clock_anchor] eq "centre"} {
-    set offset [um [expr {abs($clock_x - ([$die xMin] + [$die xMax]) / 2)}]]
-    verdict {$offset <= [dict get $target clock_window]} [format "clock port %.1f um from the edge's centre" $offset]
+  if {[dict get $target clock_anchor] eq "column"} {
+    set offset [um [expr {abs($clock_x - ($column_west + $column_east) / 2)}]]
+    verdict {$offset <= [dict get $target clock_window]} [format "clock port %.1f um from the column's centre" $offset]
   } else {
-    # Keep the clock inside the signal ports' window, where the bank's tree starts
-    set window_min ""
-    set window_max ""
-    foreach bterm [$block getBTerms] {
-      if {[$bterm getSigType] in {POWER GROUND} || $bterm eq $clock} continue
-      set box [$bterm getBBox]
-      if {[$box yMin] != [[$clock getBBox] yMin]} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {$window_min eq "" || $x < $window_min} {
-        set window_min $x
-      }
-      if {$window_max eq "" || $x > $window_max} {
-        set window_max $x
-      }
-    }
+    # Keep the clock inside the port window, where the bank's tree starts
     verdict {$window_min ne "" && $clock_x >= $window_min && $clock_x <= $window_max} \
       [format "clock port at %.1f um, inside the port window from %.1f to %.1f um" [um $clock_x] \
         [um [expr {$window_min eq "" ? 0 : $window_min}]] [um [expr {$window_max eq "" ? 0 : $window_max}]]]

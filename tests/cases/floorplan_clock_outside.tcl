@@ -1,5 +1,6 @@
 # Floorplan case: clock outside the port window
 # Moves the clock port to the west end of the south edge, away from the bank's ports; the clock rule must miss.
+# level: btb_bank
 # expect: clock port at .* inside the port window
 
 read_db $::env(CASE_IN)

@@ -1,5 +1,6 @@
 # Floorplan case: foreign clock
 # Clocks the first flop of chain 1 from the rst_n port, as if it sat in another domain; its chain must miss.
+# level: btb_bank
 # expect: chain scan_in\[1\] -> .* not on clk
 
 read_db $::env(CASE_IN)

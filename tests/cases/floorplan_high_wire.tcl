@@ -1,5 +1,6 @@
 # Floorplan case: high wire
 # Routes one signal net on M7, above the bank's top layer; the check must find it.
+# level: btb_bank
 # expect: no wire above M6 .*: found on 1 nets
 
 read_db $::env(CASE_IN)

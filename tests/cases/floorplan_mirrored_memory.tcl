@@ -1,5 +1,6 @@
 # Floorplan case: mirrored memory
 # Turns the tag memory back to R0, so its pins face the west column's back; the check must miss its channel.
+# level: btb_bank
 # expect: u_tag.*faces west onto 0.0 um
 
 read_db $::env(CASE_IN)

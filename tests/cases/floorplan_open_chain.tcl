@@ -1,5 +1,6 @@
 # Floorplan case: open chain
 # Disconnects the scan input of one flop inside a chain; the check must find that chain open.
+# level: btb_bank
 # expect: chain scan_in\[[01]\] ->
 
 read_db $::env(CASE_IN)

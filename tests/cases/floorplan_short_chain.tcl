@@ -1,5 +1,6 @@
 # Floorplan case: short chain
 # Cuts the first 200 flops out of chain 0, so that the clk chains are no longer balanced.
+# level: btb_bank
 # expect: chains on clk balanced
 
 read_db $::env(CASE_IN)

@@ -1,15 +1,21 @@
 #!/usr/bin/env bash
 # Floorplan check cases
-# Usage: run_check_cases.sh PLACED_ODB CHECK_COMMAND...
-# Each case spoils a copy of the placed database, and the check must then fail with the case's miss.
-# CASE_DIR names the folder for the spoiled copies and logs (build/tests by default).
+# Usage: run_check_cases.sh LEVEL PLACED_ODB CHECK_COMMAND...
+# Each case of the level (its '# level:' line) spoils a copy of the placed database, and the check must
+# then fail with the case's miss. CASE_DIR names the folder for the spoiled copies and logs
+# (build/tests by default).
 set -u
-placed=$1
-shift
+level=$1
+placed=$2
+shift 2
 folder=${CASE_DIR:-build/tests}
 mkdir -p "$folder"
+folder=$(cd "$folder" && pwd)
 status=0
+cases=0
 for case in tests/cases/floorplan_*.tcl; do
+  [ "$(sed -n 's/^# level: //p' "$case")" = "$level" ] || continue
+  cases=$((cases + 1))
   name=$(basename "$case" .tcl)
   expected=$(sed -n 's/^# expect: //p' "$case")
   echo "case: $name"
@@ -19,7 +25,7 @@ for case in tests/cases/floorplan_*.tcl; do
     status=1
     continue
   fi
-  if CHECK_DB=$PWD/$folder/$name.odb "$@" > "$folder/$name.log" 2>&1; then
+  if CHECK_DB=$folder/$name.odb "$@" > "$folder/$name.log" 2>&1; then
     echo "case: FAIL $name passed the check"
     status=1
   elif grep -q "check: MISS.*$expected" "$folder/$name.log"; then
@@ -29,4 +35,8 @@ for case in tests/cases/floorplan_*.tcl; do
     status=1
   fi
 done
+if [ "$cases" -eq 0 ]; then
+  echo "case: FAIL no case for $level"
+  status=1
+fi
 exit $status
