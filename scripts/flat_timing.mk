@@ -2,7 +2,7 @@
 
 # Included by the root Makefile. Each run reads both levels' sign-off exports at one corner, in an sta session
 # of its own, so the four runs can go side by side (make -j4 flat-timing). Run sign-off of the bank and the top
-# first. The top's parasitics are required.
+# first. The top's parasitics are required. Each run also times the top through the bank's Liberty views.
 
 FLAT_TIMING_TOP ?= build/signoff/btb_top
 FLAT_TIMING_BANK ?= build/signoff/btb_bank
@@ -10,6 +10,8 @@ FLAT_TIMING_TOP_NETLIST ?= $(FLAT_TIMING_TOP)/layout/final.v
 FLAT_TIMING_BANK_NETLIST ?= $(FLAT_TIMING_BANK)/layout/final.v
 FLAT_TIMING_TOP_PARASITICS ?= $(FLAT_TIMING_TOP)/parasitics
 FLAT_TIMING_BANK_PARASITICS ?= $(FLAT_TIMING_BANK)/parasitics
+FLAT_TIMING_BANK_VIEWS ?= build/btb_bank/results/asap7/btb_bank/base
+FLAT_TIMING_CLOCK_LIMITS ?= scripts/flat_timing.limits
 FLAT_TIMING_REPORTS ?= runs/flat_timing
 FLAT_TIMING_WORK ?= build/flat_timing
 FLAT_TIMING_THREADS := $(if $(filter 1 2 3,$(NUM_CORES)),$(NUM_CORES),4)
@@ -20,6 +22,7 @@ FLAT_TIMING_SETTINGS = FLOW_HOME=$(FLOW_HOME) FLAT_TIMING_DEVELOPMENT=0 FLAT_TIM
   FLAT_TIMING_TOP_NETLIST=$(FLAT_TIMING_TOP_NETLIST) FLAT_TIMING_BANK_NETLIST=$(FLAT_TIMING_BANK_NETLIST) \
   FLAT_TIMING_TOP_PARASITICS=$(FLAT_TIMING_TOP_PARASITICS) FLAT_TIMING_BANK_PARASITICS=$(FLAT_TIMING_BANK_PARASITICS) \
   FLAT_TIMING_TOP_SPEF= FLAT_TIMING_BANK_SPEF= FLAT_TIMING_LIBERTY= \
+  FLAT_TIMING_BANK_VIEWS=$(FLAT_TIMING_BANK_VIEWS) FLAT_TIMING_CLOCK_LIMITS=$(FLAT_TIMING_CLOCK_LIMITS) \
   FLAT_TIMING_REPORTS=$(FLAT_TIMING_REPORTS) FLAT_TIMING_WORK=$(FLAT_TIMING_WORK)
 
 .PHONY: flat-timing flat-timing-cases $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))

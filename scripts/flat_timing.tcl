@@ -86,11 +86,21 @@ set bank_spef $::env(FLAT_TIMING_BANK_SPEF)
 set top_sdc $root/constraints/btb_top.$mode.sdc
 set bank_sdc $root/constraints/btb_bank.$mode.sdc
 set libraries $::env(FLAT_TIMING_LIBERTY)
+set bank_views $root/build/btb_bank/results/asap7/btb_bank/base
+if {[info exists ::env(FLAT_TIMING_BANK_VIEWS)] && $::env(FLAT_TIMING_BANK_VIEWS) ne ""} {
+  set bank_views $::env(FLAT_TIMING_BANK_VIEWS)
+}
+set bank_view [file normalize [file join $bank_views btb_bank_[expr {$corner eq "FF" ? "fast" : "slow"}].lib]]
+set limits_file $root/scripts/flat_timing.limits
+if {[info exists ::env(FLAT_TIMING_CLOCK_LIMITS)] && $::env(FLAT_TIMING_CLOCK_LIMITS) ne ""} {
+  set limits_file $::env(FLAT_TIMING_CLOCK_LIMITS)
+}
 note "top netlist $top_netlist, bank netlist $bank_netlist"
 note "top SPEF $top_spef, bank SPEF $bank_spef"
+note "bank view $bank_view, clock limits $limits_file"
 
 set inputs [list "top netlist" $top_netlist "bank netlist" $bank_netlist "bank SPEF" $bank_spef \
-  "top constraints" $top_sdc "bank constraints" $bank_sdc]
+  "top constraints" $top_sdc "bank constraints" $bank_sdc "bank view" $bank_view "clock limits" $limits_file]
 foreach library $libraries {
   lappend inputs Liberty $library
 }
@@ -106,6 +116,26 @@ foreach {what path} $inputs {
     stop "missing input: $what $path"
   }
 }
+
+# Read the clock limits
+set channel [open $limits_file]
+set limit_text [read $channel]
+close $channel
+set clock_limits {}
+foreach line [split $limit_text \n] {
+  set line [string trim [regsub {#.*$} $line {}]]
+  if {$line eq ""} continue
+  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+    stop "unreadable clock limit in $limits_file: $line"
+  }
+  dict set clock_limits {*}$line
+}
+foreach key {insertion top_skew bank_skew cross_skew} {
+  if {![dict exists $clock_limits $key]} {
+    stop "missing input: no $key limit in $limits_file"
+  }
+}
+note "clock limits: [join [lmap {key value} $clock_limits { list $key $value }] {, }] ps"
 
 # Check what the constraints source
 # The mode's constraints source the sign-off helper for their port budgets. It runs in plain sta, but it
@@ -157,6 +187,44 @@ foreach library $libraries {
   lappend read_libraries $copy
 }
 note "freed the rising arc of the clock gates in [llength [lsearch -all $read_libraries $work/*]] sequential libraries"
+
+# Time the top through the bank's Liberty view
+# A session of its own reads the top with each bank as its view, as the top's sign-off does, and gives the
+# worst path through each group of bank pins for the table below. Scan ports are timed in shift mode alone,
+# because functional mode holds scan_en low.
+if {$mode eq "func"} {
+  set port_groups {
+    lookup input {lookup_*} demote input {demote_*} invalidate input {invalidate_*} rst_n input {rst_n}
+    result output {result_*} event output {event_*}
+  }
+} else {
+  set port_groups {scan_in input {scan_in*} scan_out output {scan_out*}}
+}
+set view_table $work/${mode}_$corner.view.tsv
+set view_log $work/${mode}_$corner.view.log
+set threads [expr {[info exists ::env(FLAT_TIMING_THREADS)] ? $::env(FLAT_TIMING_THREADS) : 4}]
+set ::env(FLAT_TIMING_VIEW_LIBERTY) $read_libraries
+set ::env(FLAT_TIMING_BANK_VIEW) $bank_view
+set ::env(FLAT_TIMING_VIEW_TABLE) $view_table
+set ::env(FLAT_TIMING_PORT_GROUPS) $port_groups
+set ::env(FLAT_TIMING_TOP_SPEF) $top_spef
+note "timing the top through the bank's view, log $view_log"
+if {[catch {exec sta -no_init -no_splash -threads $threads -exit $root/scripts/flat_timing_view.tcl >& $view_log} error]
+    || ![file exists $view_table]} {
+  stop "the view session failed (log $view_log)"
+}
+set view_slack {}
+set channel [open $view_table]
+set view_lines [split [string trim [read $channel]] \n]
+close $channel
+if {[lindex $view_lines end] ne "end"} {
+  stop "missing report section: $view_table is cut short"
+}
+foreach line [lrange $view_lines 0 end-1] {
+  lassign [split $line \t] bank group side value
+  dict set view_slack $bank $group $side $value
+}
+note "read the view's worst slack at [expr {[llength $view_lines] - 1}] bank port groups and sides"
 
 # Read the libraries
 # The kit's SIMPLE libraries give timing groups on output pins, which OpenSTA skips with warning 1212.
@@ -411,6 +479,43 @@ foreach {check side} {setup max hold min} {
 }
 note "listed the worst setup and hold paths"
 
+# Find the worst flat path through each group of bank pins
+set port_rows {}
+foreach {group direction patterns} $port_groups {
+  foreach bank $banks {
+    set pins {}
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $bank/$pattern] {
+        if {[get_property $pin direction] eq $direction} {
+          lappend pins $pin
+        }
+      }
+    }
+    set row [list $group $bank $direction]
+    foreach {side check} {max setup min hold} {
+      set flat ""
+      if {[llength $pins]} {
+        set path [lindex [find_timing_paths -through $pins -path_delay $side -group_path_count 1] 0]
+        if {$path ne ""} {
+          set flat [get_property $path slack]
+        }
+      }
+      set view ""
+      if {[dict exists $view_slack $bank $group $side]} {
+        set view [dict get $view_slack $bank $group $side]
+      }
+      foreach {source value} [list "flat timing" $flat "the view" $view] {
+        if {![string is double -strict $value]} {
+          miss "missing report section: no $check path through the $group pins of $bank in $source"
+        }
+      }
+      lappend row $flat $view
+    }
+    lappend port_rows $row
+  }
+}
+note "found the worst path through [llength $port_rows] bank port groups, flat and through the view"
+
 # Measure clock arrival at both levels
 # Insertion delay is the early and late arrival of the rising edge at each clock pin, with the mode's
 # derates. The spread is between the latest and the earliest late arrival.
@@ -464,6 +569,39 @@ foreach where [concat top $banks] {
 }
 note "measured clock arrival at [llength $arrival_rows] groups of clock pins"
 
+# Hold the clock to its limits
+# Insertion delay is judged at SS alone. Skew is the spread of late arrival over a level's registers, and
+# across levels the larger of the top's latest against a bank's earliest register and the reverse.
+set limit_rows {}
+proc limit_check {what value limit} {
+  lappend ::limit_rows [list $what $value $limit]
+  if {$value > $limit} {
+    miss "clock limit: $what [ps $value] ps over the [ps $limit] ps limit"
+  }
+}
+foreach row [lsearch -all -inline -index 2 $arrival_rows registers] {
+  lassign $row name where kind count early late spread
+  dict set late_range $name $where [list [expr {$late - $spread}] $late]
+}
+dict for {name levels} $late_range {
+  if {$corner eq "SS"} {
+    limit_check "insertion delay, $name" [lindex [dict get $levels all] 1] [dict get $clock_limits insertion]
+  }
+  lassign [dict get $levels top] top_earliest top_latest
+  limit_check "skew within top, $name" [expr {$top_latest - $top_earliest}] [dict get $clock_limits top_skew]
+  foreach bank $banks {
+    if {![dict exists $levels $bank]} continue
+    lassign [dict get $levels $bank] bank_earliest bank_latest
+    limit_check "skew within $bank, $name" [expr {$bank_latest - $bank_earliest}] [dict get $clock_limits bank_skew]
+    limit_check "skew top to $bank, $name" [expr {max($top_latest - $bank_earliest, $bank_latest - $top_earliest)}] \
+      [dict get $clock_limits cross_skew]
+  }
+}
+if {![llength [lsearch -all -glob -index 0 $limit_rows "skew within u_bank*"]]} {
+  miss "missing report section: no bank registers for the clock limits"
+}
+note "checked [llength $limit_rows] clock limits"
+
 # Measure skew
 set skew_lines {}
 foreach check {setup hold} {
@@ -514,7 +652,8 @@ if {$top_unread} {
 }
 lappend lines "" "Inputs"
 foreach {what path} [list "top netlist" $top_netlist "bank netlist" $bank_netlist "top SPEF" \
-    [expr {$top_spef eq "" ? "none" : $top_spef}] "bank SPEF" $bank_spef constraints $top_sdc] {
+    [expr {$top_spef eq "" ? "none" : $top_spef}] "bank SPEF" $bank_spef constraints $top_sdc "bank view" $bank_view \
+    "clock limits" $limits_file] {
   lappend lines [format "  %-13s %s" $what $path]
 }
 lappend lines "" "Parasitics (unannotated drivers)"
@@ -540,11 +679,30 @@ dict for {where sides} $level_slack {
   }
   lappend lines $line
 }
+lappend lines "" "Worst slack through each group of bank pins, flat and through the bank's view (ps)"
+lappend lines [format "  %-10s %-8s %-6s %9s %9s %9s %9s %9s %9s" group bank pins "setup" "view" "view-flat" \
+  "hold" "view" "view-flat"]
+foreach row $port_rows {
+  lassign $row group bank direction flat_setup view_setup flat_hold view_hold
+  set line [format "  %-10s %-8s %-6s" $group $bank $direction]
+  foreach {flat view} [list $flat_setup $view_setup $flat_hold $view_hold] {
+    set both [expr {[string is double -strict $flat] && [string is double -strict $view]}]
+    append line [format " %9s %9s %9s" [expr {$flat eq "" ? "-" : [ps $flat]}] [expr {$view eq "" ? "-" : [ps $view]}] \
+      [expr {$both ? [ps [expr {$view - $flat}]] : "-"}]]
+  }
+  lappend lines $line
+}
 lappend lines "" "Clock arrival at clock pins (ps)"
 lappend lines [format "  %-5s %-8s %-9s %6s %10s %10s %8s" clock level kind pins "early min" "late max" spread]
 foreach row $arrival_rows {
   lassign $row name where kind count early late spread
   lappend lines [format "  %-5s %-8s %-9s %6d %10.1f %10.1f %8.1f" $name $where $kind $count $early $late $spread]
+}
+lappend lines "" "Clock limits (ps)"
+lappend lines [format "  %-34s %9s %9s" measure value limit]
+foreach row $limit_rows {
+  lassign $row what value limit
+  lappend lines [format "  %-34s %9.1f %9.1f  %s" $what $value $limit [expr {$value > $limit ? "over" : "within"}]]
 }
 lappend lines "" "Clock skew from report_clock_skew (ps)"
 foreach line $skew_lines {

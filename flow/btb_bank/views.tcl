@@ -91,8 +91,119 @@ if {$stage eq "final"} {
   puts [format "views: %d registers, mean clock arrival %.1f ps" $count [expr {$total / $count}]]
 }
 
-write_timing_model -library_name btb_bank_$corner -cell_name btb_bank $views/btb_bank_$corner.lib
-puts "views: wrote $views/btb_bank_$corner.lib"
+# Write the model
+set model_file $views/btb_bank_$corner.lib
+write_timing_model -library_name btb_bank_$corner -cell_name btb_bank $model_file
+
+# Measure the ports without derates and at a sharp input edge, as the model was written
+# write_timing_model leaves the derates out and writes each check as one number, taken at this session's
+# input transition, which is none. The top's nets reach the bank's pins with slow edges, and a hold
+# buffer behind a pin turns a slow edge into hundreds of picoseconds. The checks and the clock-to-output
+# arcs are corrected below by the difference between these measurements and the derated ones.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ne "clk"} {
+    lappend data_inputs $port
+  }
+}
+set channel [open $view_sdc]
+set derate_lines [regexp -all -inline -line {^\s*set_timing_derate\s.*$} [read $channel]]
+close $channel
+if {![llength $derate_lines]} {
+  utl::error FLW 9045 "views: $view_sdc gives no derates"
+}
+
+proc port_times {ports edges_of} {
+  set times {}
+  foreach port $ports {
+    set pin [sta::get_port_pin_error port $port]
+    foreach edge {rise fall} {
+      foreach side {max min} {
+        set slack [get_property $port slack_${side}_$edge]
+        set arrival [get_property $pin arrival_${side}_$edge]
+        if {![string is double -strict $slack] || ![string is double -strict $arrival]
+            || abs($slack) > 1e6 || abs($arrival) > 1e6} continue
+        if {$edges_of eq "inputs"} {
+          dict set times [get_full_name $port] $edge $side [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+        } else {
+          dict set times [get_full_name $port] $edge $side $arrival
+        }
+      }
+    }
+  }
+  return $times
+}
+
+unset_timing_derate
+set sharp_inputs [port_times $data_inputs inputs]
+set sharp_outputs [port_times [all_outputs] outputs]
+
+# Measure the ports with derates
+foreach line $derate_lines {
+  eval $line
+}
+set derated_inputs [port_times $data_inputs inputs]
+set derated_outputs [port_times [all_outputs] outputs]
+
+# Measure the input checks at the kit's slew limit
+# The setup checks are taken at 320 ps, the kit's max_transition and the edge of its tables, and the view
+# gives every input pin that limit, so that the top's slew check holds each pin to the edge its checks
+# assume. The hold checks keep the sharp edge, at which the bank's input paths are fastest.
+set input_transition 320
+set_input_transition $input_transition $data_inputs
+set slow_inputs [port_times $data_inputs inputs]
+set_input_transition 0 $data_inputs
+
+# Correct the checks and the clock-to-output arcs
+# A setup check grows by the loss of required time at the pin, a hold check by the gain. One clock-to-output
+# arc serves both of the top's checks, and the model writes it from the longest path, about 20 ps above
+# what the timer gives for that path at SS. The arc therefore takes the early derate, which brings the
+# top's hold check nearer flat timing and leaves its setup check on the safe side.
+proc shift {times_after times_before port edge side} {
+  if {![dict exists $times_after $port $edge $side] || ![dict exists $times_before $port $edge $side]} {
+    return 0.0
+  }
+  return [expr {[dict get $times_after $port $edge $side] - [dict get $times_before $port $edge $side]}]
+}
+set channel [open $model_file]
+set model [split [read $channel] "\n"]
+close $channel
+set corrected {}
+set pin_name ""
+set check ""
+set edge ""
+set largest 0.0
+set count 0
+foreach line $model {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name]} {
+    set check ""
+  } elseif {[regexp {^\s*timing_type : (\S+);} $line -> check]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge] || [regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+  } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail] && $edge ne ""} {
+    switch $check {
+      setup_rising {set delta [expr {-[shift $slow_inputs $sharp_inputs $pin_name $edge max]}]}
+      hold_rising {set delta [shift $derated_inputs $sharp_inputs $pin_name $edge min]}
+      rising_edge {set delta [shift $derated_outputs $sharp_outputs $pin_name $edge min]}
+      default {set delta 0.0}
+    }
+    if {$delta != 0.0} {
+      set values [lmap number [split $numbers ,] { format %.5f [expr {[string trim $number] + $delta}] }]
+      set line "$head[join $values ,]$tail"
+      set largest [expr {max($largest, abs($delta))}]
+      incr count
+    }
+    set edge ""
+  } elseif {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend corrected $line "${indent}max_transition : $input_transition;"
+    continue
+  }
+  lappend corrected $line
+}
+set channel [open $model_file w]
+puts $channel [join $corrected "\n"]
+close $channel
+puts [format "views: corrected %d arcs for derates and input slew, largest change %.1f ps" $count $largest]
+puts "views: wrote $model_file"
 
 if {$corner eq "typ"} {
   # Write the abstract
