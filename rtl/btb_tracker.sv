@@ -84,6 +84,9 @@ module btb_tracker
   logic [ENTRIES-1:0]               entry_valid;
   entry_t [ENTRIES-1:0]             entry;
   logic [ENTRIES-1:0][KEY_W-1:0]    entry_key;
+  logic [ENTRIES-1:0]               held_new;
+  logic [ENTRIES-1:0]               held_promote;
+  logic [ENTRIES-1:0]               held_next;
 
   logic [ENTRIES-1:0]               free;
   logic                             any_free;
@@ -100,12 +103,21 @@ module btb_tracker
 
   logic [ENTRIES-1:0]               new_match;
   logic [ENTRIES-1:0]               promote_match;
+  logic [ENTRIES-1:0]               new_match_q;
+  logic [ENTRIES-1:0]               promote_match_q;
+  logic                             promote_same_q;
   logic                             new_found;
   logic                             promote_found;
   logic                             new_go;
+  logic                             promote_room;
+  logic                             promote_go;
+  logic                             promote_full;
+  logic                             decide_new_valid;
+  logic                             decide_promote_valid;
+  logic [QUEUE_W-1:0]               decide_new_data;
+  logic [QUEUE_W-1:0]               decide_promote_data;
   logic                             new_insert;
   logic                             new_drop;
-  logic                             promote_room;
   logic                             promote_insert;
   logic                             promote_drop;
   logic [ENTRIES-1:0]               release_entry;
@@ -169,7 +181,7 @@ module btb_tracker
   assign candidate_promote_key = candidate_promote.key;
 
   // free entries, new blocks from the bottom and promotions from the top
-  assign free = ~entry_valid;
+  assign free = ~(entry_valid | held_new | held_promote);
 
   always_comb begin
     low_free = '0;
@@ -198,7 +210,7 @@ module btb_tracker
   // Count the free entries of the next cycle ahead, because new_ready feeds
   // the coalescing buffer's merge path and must come almost from a register.
   always_comb begin
-    free_any = ~entry_valid_next;
+    free_any = ~(entry_valid_next | held_next);
     free_two = '0;
     for (int level = 1; level <= INDEX_W; level++) begin
       for (int k = 0; k < ENTRIES / 2; k++) begin
@@ -220,21 +232,24 @@ module btb_tracker
     end
   end
 
-  // compare both candidates with every entry
+  // compare both candidates with every taken entry
+  // A held entry is compared too, so that the next cycle only has to mask the
+  // registered matches with the entries still valid then.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_match
-    assign new_match[i] = entry_valid[i] && entry_key[i] == candidate_new_key;
-    assign promote_match[i] = entry_valid[i] && entry_key[i] == candidate_promote_key;
+    assign new_match[i] = !free[i] && entry_key[i] == candidate_new_key;
+    assign promote_match[i] = !free[i] && entry_key[i] == candidate_promote_key;
   end
 
   // A new block goes ahead of a promotion of the same block in the same cycle.
-  assign new_found = |new_match;
-  assign promote_found = |promote_match || (candidate_new_valid && candidate_new_key == candidate_promote_key);
+  always_ff @(posedge clk) begin
+    new_match_q <= new_match;
+    promote_match_q <= promote_match;
+    promote_same_q <= candidate_new_valid && candidate_new_key == candidate_promote_key;
+  end
 
   // A new block waits for a free entry, and a promotion never waits. When both
   // want the last free entry they take turns, and a promotion that loses its
-  // turn is dropped as for a full tracker. The winner keeps the entry even if
-  // its compare then drops it, because the payload write cannot wait for the
-  // compare.
+  // turn is dropped as for a full tracker.
   assign contest = single_free && candidate_new_valid && candidate_promote_valid;
 
   always_ff @(posedge clk) begin
@@ -246,11 +261,46 @@ module btb_tracker
   end
 
   assign new_go = candidate_new_valid && any_free && !(contest && promote_turn);
-  assign new_insert = new_go && !new_found;
-  assign new_drop = new_go && new_found;
   assign promote_room = any_free && !(contest && !promote_turn);
-  assign promote_insert = candidate_promote_valid && promote_room && !promote_found;
-  assign promote_drop = candidate_promote_valid && !promote_insert;
+  assign promote_go = candidate_promote_valid && promote_room;
+  assign promote_full = candidate_promote_valid && !promote_room;
+
+  // A block that goes takes its entry at once and holds it for one cycle
+  // while the registered compare is completed, and it frees the entry again
+  // if it is dropped.
+  assign held_next = (low_free & {ENTRIES{new_go}}) | (high_free & {ENTRIES{promote_go}});
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      decide_new_valid <= 1'b0;
+      decide_promote_valid <= 1'b0;
+      held_new <= '0;
+      held_promote <= '0;
+    end else begin
+      decide_new_valid <= new_go;
+      decide_promote_valid <= promote_go;
+      held_new <= low_free & {ENTRIES{new_go}};
+      held_promote <= high_free & {ENTRIES{promote_go}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_go) begin
+      decide_new_data <= {low_index, candidate_new_key[KEY_W-1 -: L1_SET_W]};
+    end
+    if (promote_go) begin
+      decide_promote_data <= {high_index, candidate_promote_key[KEY_W-1 -: L1_SET_W]};
+    end
+  end
+
+  // complete the compare with the entries inserted since
+  assign new_found = |(new_match_q & entry_valid);
+  assign promote_found = |(promote_match_q & entry_valid) || promote_same_q;
+
+  assign new_insert = decide_new_valid && !new_found;
+  assign new_drop = decide_new_valid && new_found;
+  assign promote_insert = decide_promote_valid && !promote_found;
+  assign promote_drop = decide_promote_valid && promote_found;
 
   // entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -261,7 +311,7 @@ module btb_tracker
 
     // Payload is written before the compare settles, and only the valid bit waits for it.
     assign write_new = new_go && low_free[i];
-    assign write_promote = candidate_promote_valid && promote_room && high_free[i];
+    assign write_promote = promote_go && high_free[i];
     assign release_entry[i] = release_valid && release_index == INDEX_W'(i);
 
     btb_clock_gate u_entry_gate (
@@ -279,8 +329,8 @@ module btb_tracker
     assign entry_key[i] = entry_q.key;
 
     assign entry_valid_next[i] = (entry_valid[i] && !release_entry[i])
-                                 || (new_insert && low_free[i])
-                                 || (promote_insert && high_free[i]);
+                                 || (new_insert && held_new[i])
+                                 || (promote_insert && held_promote[i]);
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
@@ -292,14 +342,14 @@ module btb_tracker
   end
 
   // waiting order of each kind
-  assign queue_write[KIND_NEW] = new_go;
+  assign queue_write[KIND_NEW] = decide_new_valid;
   assign queue_push[KIND_NEW] = new_insert;
   assign queue_pop[KIND_NEW] = new_pop;
-  assign queue_data[KIND_NEW] = {low_index, candidate_new_key[KEY_W-1 -: L1_SET_W]};
-  assign queue_write[KIND_PROMOTE] = candidate_promote_valid && promote_room;
+  assign queue_data[KIND_NEW] = decide_new_data;
+  assign queue_write[KIND_PROMOTE] = decide_promote_valid;
   assign queue_push[KIND_PROMOTE] = promote_insert;
   assign queue_pop[KIND_PROMOTE] = promote_pop;
-  assign queue_data[KIND_PROMOTE] = {high_index, candidate_promote_key[KEY_W-1 -: L1_SET_W]};
+  assign queue_data[KIND_PROMOTE] = decide_promote_data;
 
   for (genvar kind = 0; kind < 2; kind++) begin : g_queue
     logic [ENTRIES-1:0][QUEUE_W-1:0] slot;
@@ -354,7 +404,7 @@ module btb_tracker
     if (!core_rst_n) begin
       event_drops <= '0;
     end else begin
-      event_drops <= 2'(new_drop) + 2'(promote_drop);
+      event_drops <= 2'(new_drop) + 2'(promote_drop) + 2'(promote_full);
     end
   end
 
