@@ -4,7 +4,8 @@ Design review
 The specification was reviewed twice before design work. Each row is a fault that a review showed with a failing case, the
 fix that the specification now carries, and the test or run that covers it. Testbench runs are runs of ``tb/btb_tb.sv``
 with the ``+test`` argument shown. The Murphi models run with ``make model``. Rows O1 to B5 come from the first review and
-S1 to S6 from the second.
+S1 to S6 from the second. Rows R1 to R5 and Low come from a third review, of the floorplan revised after the first full
+pass, made by reading it against the budgets.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,49 @@ S1 to S6 from the second.
        hardened block. The bank's analysis feeds M6 only at the points where the top's vias land.
      - ``signoff run ... ir`` of ``btb_bank`` with those feed points (0.50%), then of ``btb_top`` after the banks' own
        runs
+   * - R1
+     - One register drove all four banks' demotion inputs over 137 to 208 um of net. The 5% OCV on the clock branches
+       that the top's and the bank's registers do not share costs 50 to 65 ps, about what flat timing missed by (50 to
+       85 ps), and a budget at the bank's pins sees only its own branch.
+     - high
+     - The registers that talk to all four banks stand at the crossing, within reach of every port window. The bank port
+       budget carries the unshared-branch OCV and the skew between the levels as terms of its own, and the bank's views
+       must agree with flat timing.
+     - ``make flat-timing`` at SS and FF in ``func`` and ``shift``, with each port group's worst slack in each of the four
+       placements
+   * - R2
+     - With the lookup register north of the lookup copy, banks 2 and 3 were 125 to 189 um away and banks 0 and 1 43 to
+       107 um, so one lookup budget could not hold in all four placements, and the bank path has no spare cycle.
+     - medium
+     - The lookup register stands at the crossing with the lookup copy just north of it, and is duplicated, kept through
+       synthesis, where one register cannot be placed near both.
+     - ``make top-port-paths`` (each bank's port paths), ``make flat-timing``
+   * - R3
+     - The clock plan had no numbers. The first pass spread the top's registers over 539 to 726 ps and the bank's over
+       545 to 661 ps, and the revised top spans 398 um of height.
+     - medium
+     - The specification states limits for insertion delay, for skew within each level and for skew between the levels,
+       derived from the period, the uncertainty and OCV, and a script of the project measures them.
+     - the clock limits in the verdict of ``make flat-timing``, sign-off's clocks check
+   * - R4
+     - Write queue depth 12 was taken for padding.
+     - rejected
+     - No change. The depth lies within the accepted range of 4 to 12 and comes nearest the planned bank size, and every
+       entry serves the function. The workload run still drops about 6% of its demotions at depth 12.
+     - ``+test=workload`` (peak occupancy and drops)
+   * - R5
+     - Nothing but the fill bus was assigned to the spine west and east of the crossing, so banks 0 and 2 faced each
+       other across 47 um of empty rows, about four times the 12 um limit on plain channels.
+     - medium
+     - The spine is only as high as the fill bus's pins need and holds the fill stage's registers and clock gates. The
+       banks take the rest of the height, with a strip of rows along their port edges.
+     - ``make top-check``: every gap between partitions without rows at most 12 um, and the spine's height against its
+       derivation
+   * - Low
+     - The specification's per-level areas (bank 1,307 um2, top 5,043 um2, register files 2,341 um2, memories 28,090 and
+       1,404 um2) added up to 42,106 um2, not the sizing script's 42,709 um2. The bank width of 76 to 78 um did not follow
+       from the stated density range.
+     - low
+     - The specification gives the areas that the sizing script measured at freeze and why the synthesis reports differ.
+       The bank width is derived from its free rows and the cells' density.
+     - the specification's area table and bank width derivation (Die area, Bank outline)

@@ -242,8 +242,24 @@ Allocation path
 
 Retire sends up to two 112-bit records per cycle. The coalescing buffer (8 entries) merges records of one block and context
 into one entry of up to two slots. An entry leaves when both slots are filled, after it has waited 8 cycles, or to make room.
-The fill tracker (16 entries) holds every block that waits for or is in allocation, new blocks and promotions alike. It
-compares each arriving block with every entry and drops a match. This compare is the top's worst cone.
+The fill tracker (16 entries) holds every block that waits for or is in allocation, new blocks and promotions alike. A
+block that matches an entry is dropped. The compare takes two cycles, because compare and decision in one cycle missed
+setup on the routed top by 81.3 ps at SS, from ``u_allocation.u_tracker.candidate_new_key`` to the tracker's queue write
+pointers (run record of the routed top, section Sign-off of the routed top).
+
+In the first cycle a block in its candidate register takes a free entry, has its fields written there, and compares its
+key with every entry in use: valid entries and entries held by blocks in their second cycle. The sixteen results are
+registered. In the second cycle the entry becomes valid and joins the waiting order of its kind, unless a registered match
+belongs to an entry that is still valid, in which case the block is dropped and its entry freed. A block that went one
+cycle earlier is therefore seen as a held entry, and one that went two cycles earlier as a valid entry. An entry released
+by an allocation write between the two cycles no longer matches. The outcome is that of one compare with every valid entry
+in the second cycle, so a block is dropped exactly when it matches a waiting or allocating block. A promotion is also
+dropped when a new block of the same block sat in the new candidate register in the promotion's first cycle.
+
+A held entry is in use, so a block that is then dropped takes room from the others for one cycle. A block joins its
+waiting order one cycle later than with a one-cycle compare, which adds a cycle to the allocation latency of every block
+and leaves the rate unchanged. The workload run gave 838 allocations per 1000 cycles against 849 before the change, and
+the lookup latencies stayed at 4 and 7 cycles (``signoff run signoff/btb_top.toml --only design,bench``).
 
 The allocation pipeline takes at most one block a cycle. It reads the victim copy at the block's set, updates the block in
 place if it is present, and otherwise replaces an invalid or the LRU way. The entry is written to both copies under the write
@@ -291,25 +307,28 @@ through one register stage inside the outline and leaves as ``fill_out_*``. The 
 Floorplan
 ---------
 
-The die is a 2:1 rectangle, 208.44 um wide and 416.88 um high (86,894 um2), sized from the frozen synthesis (see Die area
-below). A spine 65.9 um high runs from the west edge to the east edge through the middle. Banks 0 and 1 sit north of it and
-banks 2 and 3 south of it, each 96.12 by 175.5 um, with a plain channel of 11.88 um between the two banks of a row.
+The die is a 2:1 rectangle, 198.99 um wide and 397.98 um high (79,194 um2). The outline is fixed and is derived in Die
+area below. The banks stand in the four corners, flush with the die's edges. The top is the cross-shaped region that they
+leave: a column 54.91 um wide from the north edge to the south edge between the banks, and a spine 35.10 um high from the
+west edge to the east edge between the bank rows. Every part of the top holds rows.
 
 ::
 
-                     north edge: fetch pins over the channel
-     +--------------------------+----+--------------------------+
-     | bank 0 (R0)              | ch | bank 1 (MY)              |
-     | 2 rows x 3 macro columns | 12 |                          |
-     |                 [ports]  | um |  [ports]                 |
-     +--------------------------+----+--------------------------+
-     | L1 lookup copy  | lookup pipeline, bank ports | L1 victim |  spine
-     | fill in -> corridor (M4, M6) -> fill stage -> fill out    |  60 um
-     | coalescing, tracker, allocation, APB, bank ports          |
-     +--------------------------+----+--------------------------+
-     |                 [ports]  | ch |  [ports]                 |
-     | bank 2 (MX)              |    | bank 3 (R180)            |
-     +--------------------------+----+--------------------------+
+                   north edge: fetch pins at the column's end
+     +-----------------+---------------+-----------------+
+     | bank 0 (R0)     |    column     | bank 1 (MY)     |
+     |                 | fetch, result |                 |
+     |                 | queue         |                 |
+     |                 | lookup copy   |                 |
+     |         [ports] |   crossing    | [ports]         |
+     +-----------------+---------------+-----------------+
+     | fill in -> fill stage (registers, clock gates) -> fill out |  spine
+     +-----------------+---------------+-----------------+
+     |         [ports] |   crossing    | [ports]         |
+     |                 | victim copy   |                 |
+     | bank 2 (MX)     | coalescing,   | bank 3 (R180)   |
+     |                 | tracker, APB  |                 |
+     +-----------------+---------------+-----------------+
            south edge: retire, APB, clocks, resets, scan
 
 .. list-table:: Placement (um, die origin at the south-west corner)
@@ -321,45 +340,54 @@ banks 2 and 3 south of it, each 96.12 by 175.5 um, with a plain channel of 11.88
      - y
      - Orientation
    * - ``u_bank0``
-     - 2.16 to 98.28
-     - 241.38 to 416.88
+     - 0 to 72.036
+     - 216.54 to 397.98
      - R0
    * - ``u_bank1``
-     - 110.16 to 206.28
-     - 241.38 to 416.88
+     - 126.948 to 198.984
+     - 216.54 to 397.98
      - MY
    * - ``u_bank2``
-     - 2.16 to 98.28
-     - 0 to 175.5
+     - 0 to 72.036
+     - 0 to 181.44
      - MX
    * - ``u_bank3``
-     - 110.16 to 206.28
-     - 0 to 175.5
+     - 126.948 to 198.984
+     - 0 to 181.44
      - R180
+   * - column
+     - 72.036 to 126.948
+     - 0 to 397.98
+     -
    * - spine
-     - 0 to 208.44
-     - 175.5 to 241.38
+     - 0 to 198.99
+     - 181.44 to 216.54
      -
 
-The banks of a row stand 108.0 um apart, a multiple of 0.48 um, and ``place_macro`` puts every copy's pins on the top's
-M5 tracks in all four orientations. The floorplan stops if any macro pin is off its track.
+The east banks stand 0.006 um short of the east edge. A mirrored bank keeps its M5 pins on the top's M5 tracks (0.012 um
+plus multiples of 0.048 um) only when its east edge lies at 0.024 um plus a multiple of 0.048 um, and 198.984 um is the last
+such position inside the die. The floorplan stops if any macro pin is off its track.
 
-Inside a bank the six memories stand in two rows of three columns, 1.1 um from the core's north and south edges. Every
-memory has its pins on its west edge, on M4. The west column faces a 14 um channel along the bank's outer edge, and the
-middle column is mirrored to face the east column across a 29.8 um channel, which holds most of the bank's logic. The east
-column stands at the core's inner edge. Its south slot holds the half-height replacement memory at the top of the slot,
-which leaves a 42 by 16.7 um area beside the port window for the port registers. The tag memory stands in the middle
-column's north slot. The bank's 335 signal ports lie on M5 at the inner end of its spine-facing edge, on every second free
-track from 58.2 to 95.5 um in R0 (37.3 um). In the four orientations every bank therefore presents its ports at the spine's
-centre.
+Inside a bank the six memories stand in two rows of three columns. Every memory has its pins on its west edge, on M4. The
+west column faces a 6.966 um pin channel along the bank's outer edge. The middle column is mirrored to face the east column
+across a 12.75 um channel, which serves the pins of both. The east column stands at the core's inner edge. The north row is
+1.08 um under the core's top edge and the south row 1.08 um below it, and the south row is mirrored top to bottom. The
+half-height replacement memory takes the top of the east column's south slot. The 9.12 um between the core's south edge and
+the south row holds a strip of rows along the port edge, which joins the east channel and the space under the replacement
+memory. The bank's 335 signal ports lie on M5 at the inner end of its south edge, on every second free track, ending 0.6 um
+short of the corner. In the four orientations every bank therefore presents its ports at its corner next to the crossing of
+column and spine.
 
-The spine holds the ten first-level macros along its north side in two groups of five, the lookup copy west of the centre
-and the victim copy east of it, each group 59.8 um long and mirrored in pairs so that pin edges face shared 8.2 um channels.
-The central 88.8 um of the north side stays open for the ports of banks 0 and 1 and for the lookup and result pipeline, so
-that both port windows (60.4 to 97.6 um and 110.8 to 148.0 um at the top) face open core. The
-southern half holds the fill corridor, the coalescing buffer, the fill tracker, allocation, APB and the ports of banks 2 and
-3. The fill bus runs along the spine on M4 and M6, clear of the macros' M1 to M4 blockage, and its register sits near the
-centre.
+The crossing holds every register that talks to all four banks: the lookup register that drives the banks, the demotion and
+invalidate registers and the registers that capture the bank results. The registers of the crossing must reach all four port
+windows, and the lookup register also the lookup copy, within about 60 um. Where one lookup register cannot be placed near
+both, it is duplicated, and the copy is kept through synthesis. The lookup copy of the first level (five register files)
+stands in the column just north of the spine, with the fetch interface and the result queue north of it. The victim copy
+stands just south of the spine, with the coalescing buffer, the fill tracker, allocation, APB and the counters south of it
+toward the retire pins. Each copy starts 4.32 um from the spine and is stacked away from it at a pitch of 29.09 um, three
+files on the column's west side mirrored (MY) to face east and two on its east side (R0) facing west, so that all five face
+one 36.03 um channel in the column's middle. The spine's arms hold the fill stage's registers and clock gates and the fill
+corridor.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -370,16 +398,19 @@ centre.
      - Placement
    * - North
      - ``fetch_lookup_valid``, ``fetch_lookup``, ``fetch_result``
-     - M7, centred on the north channel
+     - M5, every second free track, within the column
    * - South
      - ``retire_*``, ``apb_*``, ``presetn``, ``clk``, ``rst_n``, ``pclk``, scan
-     - M7, retire west of the centre, clocks and resets at the centre, APB and scan east of it
+     - M5, every second free track, within the column. Clocks and resets at the centre, retire west of them, scan and APB
+       east.
    * - West
      - ``fill_in_data``, ``fill_in_ctrl``
-     - M4 and M6, within the spine
+     - M6 and M4, within the spine, 0.54 um clear of the banks' edges
    * - East
      - ``fill_out_data``, ``fill_out_ctrl``
-     - M4 and M6, within the spine
+     - M6 and M4, each bit at the height of its ``fill_in`` bit
+
+No pin stands over a bank.
 
 .. list-table:: Layers
    :header-rows: 1
@@ -390,18 +421,20 @@ centre.
    * - ``btb_bank``
      - Signals and supply on M1 to M6, supply pins on M6
    * - ``btb_top``
-     - Signals on M1 to M7, and over a bank on M7 only. Supply straps on M8 and M9 over the whole die.
+     - Signals on M1 to M7, and over a bank on M7 only. Supply straps on M5 and M6 in the top's rows, M7 over the whole
+       die, and M8 and M9 over the whole die.
 
-Fetch signals reach the spine through the north channel and over banks 0 and 1 on M7. Retire and APB signals come up through
-the south channel and over banks 2 and 3 on M7. Repeaters go in the channels and the spine, never over a bank.
+The top's own wires need no bank's area, because the column and the spine reach every pin edge, the register files and every
+port window. A wire that does cross a bank is on M7, and repeaters go in the top's rows, never over a bank. Where two
+partitions face each other with no rows between them, the gap is a plain channel and is at most 12 um wide.
 
 Clocking
 --------
 
-Each level has one clock tree from ``clk``. The top's pin is at the south centre, and its root buffer sits in the spine's
-centre. Each bank builds its own tree from its clock pin in its port window, and clocks its memories 60 ps ahead of its
-registers at SS, because their inputs need 50 ps of hold. SRAM and register-file clock pins join the register tree, and
-there is no separate macro tree.
+Each level has one clock tree from ``clk``. The top's pin is at the south end of the column, and its root buffer sits at the
+crossing of column and spine. Each bank builds its own tree from its clock pin in its port window, and clocks its memories
+60 ps ahead of its registers at SS, because their inputs need 50 ps of hold. SRAM and register-file clock pins join the
+register tree, and there is no separate macro tree.
 
 The top builds its register tree from the root buffer, with the bank and register-file clock pins taken off it. Each bank
 pin then gets a branch of its own from the root net that arrives the bank registers' mean insertion delay ahead of the
@@ -452,10 +485,13 @@ is 2.5 mW for each 256x128 and 1 mW for each smaller macro, which gives 13.5 mW 
 first level.
 
 Each bank has M1 followpins and straps on M5 and M6, and its supply pins are its M6 straps (0.288 um wide at a 5.4 um pitch
-for each rail, running across the bank). The top adds M7 straps over the whole die, 0.544 um wide at a tenth of the bank
-pitch (10.8 um), with VSS on each bank's vertical centre line and VDD halfway between. They cross the bank's M6 pins with a
-via at each crossing. Above them run M8 and M9 straps, 1.6 um wide at a 10 um pitch, VDD and VSS alternating. In the spine
-and channels the top has its own followpins and M5 and M6 straps.
+for each rail, running across the bank). The top adds M7 straps over the whole die, 0.544 um wide at a twentieth of the
+distance between the west and the east banks' centre lines (6.347 um), with VSS on each bank's vertical centre line and VDD
+halfway between. They cross the bank's M6 pins with a via at each crossing, and they cross every register file. Above them
+run M8 and M9 straps, 1.6 um wide at a 10 um pitch, VDD and VSS alternating. In its own rows the top has followpins and M5
+and M6 straps at a 5.4 um pitch, the first M5 strap 2.7 um inside the die's west edge, clear of the fill pins' vias. The
+register files take their supply on M4 rails across the macro, so each gets its own M5 straps (1.44 um pitch) and M6 straps
+(2.7 um pitch) over it, joined to the M7 straps. The first pass reached them through M4 and M5 alone and dropped 4.2% there.
 
 Sign-off feeds each rail only at the points that the real supply reaches, never over whole straps or pins, because a grid
 fed over its top straps shows almost no drop. ``make power-sources`` writes these points, in the form of ``[power]
@@ -470,10 +506,10 @@ Bumps
 Power enters at bumps on a 50 um grid for each rail, each a 16 um pad over the M9 straps. A pad is centred on a strap of the
 other rail, so that the two straps of its own rail, 5 um either side, lie wholly under it (their outer edges are 5.8 um from
 the centre, and the pad reaches 8 um). The two rails' pads are interleaved, 5 um apart in x and 25 um apart in y, and the
-whole array is centred on the die. On the die as built (208.44 by 416.88 um) four columns fit, because 3 x 50 + 5 + 16 =
-171 um, and a fifth would need 221 um. Eight rows fit, because 7 x 50 + 25 + 16 = 391 um.
+whole array is centred on the die. On the 198.99 by 397.98 um die four columns fit, because 3 x 50 + 5 + 16 = 171 um, and a
+fifth would need 221 um. Eight rows fit, because 7 x 50 + 25 + 16 = 391 um.
 
-.. list-table:: Bumps on the built grid (um, i = 0 to 3, j = 0 to 7)
+.. list-table:: Bumps on the 198.99 by 397.98 um die (um, i = 0 to 3, j = 0 to 7)
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -484,13 +520,13 @@ whole array is centred on the die. On the die as built (208.44 by 416.88 um) fou
      - Pads
    * - VDD
      - x = 6.7 + 10k
-     - 31.7 + 50i
-     - 20.9 + 50j
+     - 21.7 + 50i
+     - 11.5 + 50j
      - 32
    * - VSS
      - x = 1.7 + 10k
      - 26.7 + 50i
-     - 45.9 + 50j
+     - 36.5 + 50j
      - 32
 
 Each pad is given to sign-off as six points, three along each of its two straps, at the pad's centre row and 6 um above and
@@ -504,18 +540,17 @@ Landing points in the bank
 
 The bank is fed only where the top's M7 straps land on its M6 pins, at the top's vias, and never along the pins' whole
 length. A point stands at each crossing of a strap with a pin of the same rail, at the strap's centre line and the pin's
-centre line, in the bank's own coordinates. Of the top's straps, 9 VSS straps (the centre line and four pitches either side)
-and 8 VDD straps fall wholly on the pins, which span 1.08 to 95.04 um in x. With 33 VSS and 32 VDD pins, one placement gives
-297 VSS and 256 VDD points.
+centre line, in the bank's own coordinates. On the 72.036 um bank, whose pins span the core from 1.08 to 70.956 um in x, 11
+of the top's VSS straps (the centre line and five pitches either side) and 10 VDD straps fall wholly on the pins. One
+placement gives a point for each of those straps on each pin of its rail.
 
-The straps are symmetric about the bank's vertical centre line, and they run across the bank's whole height. Flipping a
-bank top to bottom (MX) then moves no crossing along its pin, and flipping it left to right (MY, R180) maps the set onto
-itself, so one set of points serves all four placements. The script does not take this for granted. It measures how far
-the top's VSS strap stands from the centre line, works out the points of every placement with that shift, checks each
-point against a via of the top in that placement, and writes the union of the placements' sets. The grid as built puts the
-strap centres on the centre lines (0.000 um off), so every placement lands on the same 297 VSS and 256 VDD points. An
-earlier grid stood half a strap west of the centre lines, and the table below shows what its two sets read on the previous
-routed bank.
+The straps are symmetric about the bank's vertical centre line, and they run across the bank's whole height. Flipping a bank
+top to bottom (MX) then moves no crossing along its pin, and flipping it left to right (MY, R180) maps the set onto itself,
+so one set of points serves all four placements. The script does not take this for granted. It measures how far the top's
+VSS strap stands from the centre line, works out the points of every placement with that shift, checks each point against a
+via of the top in that placement, and writes the union of the placements' sets. On the first pass's grid the strap centres
+stood on the centre lines (0.000 um off), so every placement landed on the same points. An earlier grid stood half a strap
+west of the centre lines, and the table below shows what its two sets read on the first pass's routed bank.
 
 .. list-table:: Static drop of the previous routed bank by feed (sign-off's ir check, % of the supply)
    :header-rows: 1
@@ -565,10 +600,11 @@ on an error, a broken invariant, a deadlock, a liveness failure or the time-out.
      - 219,632
      - 10 s
    * - ``model/pipeline.m``
-     - Cycle by cycle: allocation read, compare and write with the same-set hold, bank queue read and write
-     - one first-level set, one bank set, queue depth 2
-     - 131,783
-     - 30 s
+     - Cycle by cycle: tracker compare over two cycles, allocation read, compare and write with the same-set hold, bank
+       queue read and write
+     - tracker of 2, one first-level set, one bank set, queue depth 2, three blocks
+     - 118,887
+     - 16 s
 
 Times are on 4 threads. Both models check one copy of a block and context in each level (and in the tracker), that no
 block is lost except by a counted drop, a bank replacement or a discard while the second level is disabled, and freedom
@@ -580,10 +616,13 @@ block.
 One bank set is fed by exactly one first-level set, because the bank and bank set fix ``block[9:0]``, so one set of each
 suffices. The message model leaves out the coalescing buffer, slot contents, usefulness and PLRU (any valid way can be a
 victim), reset and the counters, and it makes allocation atomic. It lets a bank hit offer a promotion at any time, which
-covers every race between a lookup's two reads and an allocation. The pipeline model leaves out the tracker, so two
-allocations of one block can be in flight, more than the design allows. It also leaves out the lookup's first-level
-timing and the registers between allocation and the bank queue. The LRU bit and the bank victim are free inputs, and idle
-cycles stand for allocations to other sets.
+covers every race between a lookup's two reads and an allocation. The pipeline model takes new blocks and promotions at
+the tracker's candidate registers and checks every decision of the two-cycle compare against one compare with every valid
+entry in the second cycle. It leaves out lookups in the bank, so every cycle is free for the queue, because with them and
+the tracker in front it ran past five minutes (2.5 million states explored in 153 s, liveness not proved). It also leaves
+out the lookup's first-level timing and the registers between allocation and the bank queue. The LRU bit, the bank victim,
+the turn of new blocks and promotions at the allocation pipeline and the turn at the tracker's last free entry are free
+inputs, and idle cycles stand for allocations to other sets.
 
 The models led to these rules, which the Interface document states as behaviour:
 
@@ -598,9 +637,11 @@ The models led to these rules, which the Interface document states as behaviour:
   next demotion overwrites the bank copy.
 * A promotion of an older bank copy can bring back older slots and remove the newer copy (P10). This is accepted, because
   it costs predictions only.
+* The tracker's first cycle compares with held entries too, and its second cycle masks the registered matches with the
+  entries valid then (P12, P13).
 
-Each counterexample is a directed case of the testbench. P1 to P8 came from deliberate faults in copies of the models, and
-P9 and P10 from the design as specified.
+Each counterexample is a directed case of the testbench. P1 to P8, P12 and P13 came from deliberate faults in copies of
+the models, and P9 and P10 from the design as specified.
 
 .. list-table::
    :header-rows: 1
@@ -645,6 +686,13 @@ P9 and P10 from the design as specified.
    * -
      - A promotion and a new block meeting a full tracker.
      - ``+test=promotion``
+   * - P12
+     - Tracker compare with valid entries only. A block arriving one cycle after the same block is inserted twice.
+     - none yet
+   * - P13
+     - Tracker decision without the mask of valid entries. A block whose match was released between the two cycles is
+       dropped.
+     - none yet
 
 A deliberate deadlock (P11) showed that the deadlock and liveness checks can fail.
 
@@ -665,7 +713,7 @@ below, so the planned sizes are corrected to these figures. No level is padded t
    * - ``btb_bank`` (each of 4, ``WRITE_QUEUE_DEPTH`` 12)
      - 20,000
      - 10,392
-     - 1,307 um2
+     - 1,458 um2
    * - ``btb_top`` (own logic)
      - 16,000
      - 35,563
@@ -673,7 +721,7 @@ below, so the planned sizes are corrected to these figures. No level is padded t
    * - Whole design
      - 96,000
      - 77,131
-     -
+     - 10,874 um2
 
 The bank is smaller than planned because its state is mostly in the macros. Each queue entry costs about 575 cells, and no
 depth from 4 to 12 reaches 20,000 (5,808, 8,004 and 10,398 cells at 4, 8 and 12), so the depth is 12, the nearest. The
@@ -684,106 +732,180 @@ larger than planned because the fill tracker and the coalescing buffer keep ever
 Die area
 ~~~~~~~~
 
-The die is sized by ``flow/btb_top/die.tcl`` from both synthesized netlists, as the largest of three bounds on the width of
-a 2:1 die.
+The outline was fixed at RTL freeze and is given here as numbers, so that a later change to the RTL or to synthesis cannot
+move it. It is a 2:1 rectangle at 54% starting utilization, counted over every cell of both levels and all 34 macros.
+``flow/btb_top/die.tcl`` runs before the top's floorplan and measures that sum from the two synthesized netlists, taking
+every standard cell, memory and register file at the size of its LEF outline.
 
-.. list-table::
+.. list-table:: Area at freeze (um2)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 36 16 16 16 16
 
-   * - Bound
-     - Area
-     - Die (um)
-   * - Every cell of both levels and all 34 macros at 54%
-     - 42,709 um2 needs 79,091 um2
-     - 198.9 by 397.7
-   * - The top's cells and register files at 54% of the spine
-     - 7,383 um2 needs 13,673 um2 (a 65.6 um spine)
-     - 208.3 by 416.6
-   * - A spine of at least 50 um
+   * - Part
+     - Count
+     - Each (LEF)
+     - Sizing script
+     - Synthesis report
+   * - Bank cells
+     - 4 x 10,392
+     - 1,458
+     - 5,831
+     - 5,831
+   * - Bank memories (5 ``fakeram_256x128``, 1 ``fakeram7_256x32``)
+     - 4 x 6
+     - 7,374
+     - 29,494
+     - 28,895
+   * - Top cells
+     - 35,563
      -
-     - 200.5 by 401.0
-   * - Chosen, in whole rows and sites
-     - 86,894 um2
-     - 208.44 by 416.88
+     - 5,043
+     - 5,043
+   * - Register files (``fakeregfile_64x64``)
+     - 10
+     - 234.08
+     - 2,341
+     - 2,293
+   * - Sum
+     -
+     -
+     - 42,709
+     - 42,062
 
-The spine bound sets the die, because the top came out larger and the banks smaller than planned. The chosen die gives a flat
-utilization of 49.2% and fills the spine's rows to 53.8% at synthesis.
+The two columns differ only in the macros. The synthesis reports (``synth_stat.txt`` of each level) take every area from the
+Liberty files, and the kit's macros declare less area in their Liberty than their LEF outlines cover: 1,375.94 against
+1,404.48 um2 for ``fakeram_256x128``, 343.99 against 351.12 um2 for ``fakeram7_256x32`` and 229.32 against 234.08 um2 for
+``fakeregfile_64x64``. For every standard cell in the netlists the Liberty area equals the LEF outline. Because a macro
+takes its outline on the die, the sizing script's column is the one that sizes the outline. Note that the bank's report
+gives a chip area of 8,681.6 um2, of which 1,457.9 um2 are cells and 7,223.7 um2 the memories at their Liberty area.
+Subtracting the memories' LEF area (7,374 um2) from that chip area gives 1,307 um2, which is not the bank's cell area.
 
-The outline is fixed at RTL freeze (commit ``c8e04e0``, the last change to ``rtl/``), from the frozen synthesis of 10,392 bank
-cells and 35,563 top cells, which gives the figures above: a 2:1 die of 208.44 by 416.88 um, 86,894 um2. Note that this
-outline holds the starting utilization of 54% in the spine, where every cell of the top is placed, and not over the whole die.
-A die at 54% of all cells and macros (198.9 by 397.7 um) would leave a 46.7 um spine, too low for the register files and the
-fill corridor.
+42,709 / 0.54 = 79,091 um2, and a 2:1 rectangle of that area is 198.86 by 397.72 um. Its height rounded up to whole rows of
+0.27 um is 1,474 rows, 397.98 um. Half of that, 198.99 um, is exactly 3,685 sites of 0.054 um, so the die stays exactly
+2:1. (The width rounded up on its own would be 3,683 sites, 198.882 um.) The outline is 198.99 by 397.98 um, 79,194 um2,
+and the sum at freeze fills 53.9% of it. Later syntheses of the same RTL give 35,528 top cells (5,045 um2), and the sizing
+script then sums 42,712 um2. That also needs 79,096 um2 and rounds to the same outline.
+
+The height is split as 2 x 181.44 um of banks and a 35.10 um spine, and the width as 2 x 72.036 um of banks, a 54.912 um
+column and the east banks' 0.006 um gap. The bank's outline and the spine are derived below.
 
 Bank outline
 ~~~~~~~~~~~~
 
-The height follows from the macros. Two rows of 84 um macros with margins of 2, 3 and 2 um give 175 um. The width follows from
-the die. Two banks and a channel of at most 12 um fill the 205 um width, which leaves 96 um for each bank. Three columns of
-16.72 um take 50.2 um of it, and the two channels and a 2 um outer margin the other 45.8 um.
+A bank is sized to its own content. Its height follows from the memories, from south to north:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Quantity
-     - Value
-   * - Outline
-     - 96 by 175 um, 16,800 um2
-   * - Macros
-     - 7,374 um2
-   * - Cells (20,000 at 0.14 um2)
-     - 2,800 um2
-   * - Utilization
-     - 60.6%
-   * - Cell density in the two channels (43.8 by 175 um)
-     - 37%
+   * - Part
+     - Height (um)
+   * - Core margin
+     - 1.08
+   * - Strip of rows along the port edge, to the south memory row
+     - 9.12
+   * - South memory row
+     - 84
+   * - Gap between the memory rows
+     - 1.08
+   * - North memory row
+     - 84
+   * - Gap to the core's top edge
+     - 1.08
+   * - Core margin
+     - 1.08
+   * - Bank
+     - 181.44 (672 rows)
+
+Its width is three memory columns of 16.72 um (50.16 um), the 6.966 um west pin channel, the 12.75 um east pin channel and
+two 1.08 um core margins, 72.036 um or 1,334 sites. The channels are what the cells need. Rows are cut 1.08 um beside and
+1.62 um above and below every memory, so the cells can use only these rows:
+
+.. list-table:: Free rows of the bank (um, core from 1.08 to 70.956 in x and 1.08 to 180.36 in y)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Region
+     - Width
+     - Height
+     - Area (um2)
+   * - Strip along the south edge, below the south row's halo
+     - 69.876
+     - 7.29 (27 rows)
+     - 509
+   * - West channel, clear of the west column's halo
+     - 5.886
+     - 171.99 (637 rows)
+     - 1,012
+   * - East channel, between the two columns' halos
+     - 10.53
+     - 171.99
+     - 1,811
+   * - Under the replacement memory (8.36 by 42 um at the top of its 16.72 by 84 um slot)
+     - 17.82
+     - 42.12 (156 rows)
+     - 751
+   * - Beside the replacement memory
+     - 7.24
+     - 42.93 (159 rows)
+     - 311
+   * - Total
+     -
+     -
+     - 4,394
+
+The bank's floorplan cuts its 664 rows to exactly these 301,372 sites (4,394 um2). The first pass's routed bank had 1,878
+um2 of cells (``make bank-final``), which fill 42.7% of them. The cells must fill 30 to 45% of the free rows after routing,
+and every micrometre of channel width adds a column of rows through the whole core, 179.28 um2. At 45% the bank needs 4,173
+um2, 70.8 um of width, and at 30% it may have 6,260 um2, 82.4 um. The column must stay at least 50 um wide, which bounds the
+bank at (198.984 - 50) / 2 = 74.5 um. The bank therefore lies between 70.8 and 74.5 um wide. It takes 72.036 um (1,334
+sites), near the dense end, which leaves the top a column of 54.91 um.
 
 Spine
 ~~~~~
 
-The spine takes what the banks leave of the height, 410 - 2 x 175 = 60 um. The north half holds the register files, 28 um
-tall with 1 um margins, and the south half the corridor and logic. The spine needs at least 50 um (30 um for the register
-files and 20 um for the corridor), so a first synthesis that comes out smaller than planned cannot shrink the die below a
-width of 200 um.
+The spine is what the banks leave of the height, 397.98 - 2 x 181.44 = 35.10 um or 130 rows, and it must hold the fill bus's
+576 pins on each side edge. Pins stand on M6 and M4 at every second free track, from 0.54 um inside the banks' edges, so the
+span is the spine less 1.08 um. M4 (0.048 um pitch) carries no strap in the spine. M6 (0.064 um pitch) carries the top's
+supply straps: every 5.4 um a VDD and a VSS strap, 0.288 um wide and 0.096 um apart. A track closer than two spacings and
+half a width (0.08 um) to a strap is not free, so each pair of straps takes 13 of the 84 tracks in its 5.4 um.
 
-Fill-bus tracks
-~~~~~~~~~~~~~~~
-
-Every cross-section of the spine carries 576 fill-bus wires, the input bus west of the register and the output bus east of
-it. M4 is usable only in the southern 30 um, and M6 over the whole 60 um, because the register files block M1 to M4.
-
-.. list-table::
+.. list-table:: Fill pins on one side edge
    :header-rows: 1
-   :widths: 16 16 20 16 32
+   :widths: 20 16 16 16 16 16
 
-   * - Layer
-     - Pitch
-     - Tracks
-     - Fill bus
-     - Share
-   * - M4
-     - 0.048 um
-     - 625 (30 um)
-     - 192
-     - 31%
-   * - M6
-     - 0.064 um
-     - 937 (60 um)
-     - 384
-     - 41%
+   * - Spine
+     - Span
+     - M4 tracks
+     - M6 free tracks
+     - Pins
+     - Needed
+   * - 129 rows, 34.83 um
+     - 33.75 um
+     - 703
+     - 449
+     - 352 + 225 = 577
+     - 576
+   * - 130 rows, 35.10 um
+     - 34.02 um
+     - 709
+     - 453
+     - 355 + 227 = 582
+     - 576
 
-That leaves M4 for the logic of the southern half and M6 for the supply straps and the bank buses. The delay is small. The
-fill input has 1,111 - 556 - 30 = 525 ps to cross about 103 um to the register, and the output 581 ps for clock to output and
-the other 103 um. An unbuffered 100 um M4 wire (20.3 ohm and 0.19 fF a micron) adds about 20 ps.
+The least spine that holds 576 pins is 129 rows. The rows are shared evenly between the two banks, so the spine takes the
+next even split, 130 rows or 35.10 um, with six pins to spare on each side. The pin step of the built floorplan found 709 M4
+and 453 free M6 tracks and placed 349 bits on M4 and 227 on M6. The pin step stops with an error when a side edge cannot hold its bits, and the floorplan check measures
+the spine's capacity in the built database. Each half of the bus runs about 100 um on its own layers between its edge and
+the register near the crossing. An unbuffered 100 um M4 wire (20.3 ohm and 0.19 fF a micron) adds about 20 ps, and the fill
+input has 1,111 - 556 - 30 = 525 ps to reach its register.
 
 Pins against edges
 ~~~~~~~~~~~~~~~~~~
 
-North and south pins are on M7 at every second track (0.128 um). West and east pins must lie within the spine, because
-top-level wires cross a bank only on M7, which is vertical, so a pin beside a bank could not leave the edge. There, pins are
-at every second track on M4 (0.096 um) and M6 (0.128 um).
+North and south pins stand on M5 at every second free track within the column, 1.08 um clear of the banks (52.75 um). The M5
+straps, a pair every 5.4 um, leave about 92% of the tracks free. West and east pins must lie within the spine, because the
+top's wires cross a bank only on M7, which is vertical.
 
 .. list-table::
    :header-rows: 1
@@ -797,35 +919,35 @@ at every second track on M4 (0.096 um) and M6 (0.128 um).
    * - North
      - lookup 49, result 128
      - 177
-     - 22.7 um
-     - 205 um
+     - 17.0 um on M5 (0.096 um)
+     - 52.75 um
    * - South
      - retire 227, APB 82, clocks and resets 3, scan 23
      - 335
-     - 42.9 um
-     - 205 um
+     - 32.2 um on M5 and group gaps
+     - 52.75 um
    * - West
-     - fill in (192 on M4, 384 on M6)
+     - fill in
      - 576
-     - 18.4 and 49.2 um
-     - 30 and 60 um
+     - see Spine
+     - 32.94 um
    * - East
      - fill out, as west
      - 576
-     - 18.4 and 49.2 um
-     - 30 and 60 um
+     - see Spine
+     - 32.94 um
    * - Bank
      - lookup 31, result 115, demote 145, invalidate 31, events 6, clock, reset and scan 7
      - 335
-     - 32.2 um on M5 (0.096 um)
-     - 96 um
+     - 36.8 um on M5 (34.62 to 71.44 um in R0)
+     - 72.036 um
 
 Latency budgets
 ~~~~~~~~~~~~~~~
 
-Each cycle has 1,111 ps less 30 ps of setup uncertainty. The north edge is about 190 um from the input and output registers
-in the spine. That distance is paid in cycle 0 after the 444 ps input delay and in the presenting cycle before the 444 ps
-output delay, 637 ps in each case. A 190 um M7 wire into a 10 fF load is about 60 ps.
+Each cycle has 1,111 ps less 30 ps of setup uncertainty. The north edge is at most about 200 um from the input and output
+registers. That distance is paid in cycle 0 after the 444 ps input delay and in the presenting cycle before the 444 ps
+output delay, 637 ps in each case. A 200 um wire into a 10 fF load is about 60 ps.
 
 .. list-table::
    :header-rows: 1
@@ -860,16 +982,16 @@ output delay, 637 ps in each case. A 190 um M7 wire into a 10 fF load is about 6
      - result register to the north pins, 637 ps
 
 The first level meets its 5-cycle limit with one cycle to spare. The second level has no spare cycle, but its distance does
-not depend on the bank. The bank port windows all meet at the spine's centre, so the round trip to every bank is within
-about 95 um each way, and the north edge costs the same in cycles 0 and 7 for both levels.
+not depend on the bank. The bank port windows all surround the crossing, so the round trip to every bank is within
+about 60 um each way, and the north edge costs the same in cycles 0 and 7 for both levels.
 
 Bank port budget
 ~~~~~~~~~~~~~~~~
 
 One set of budgets holds in all four placements, because every orientation puts the ports at the same distance from the
-spine's centre. The top's spine registers lie 100 to 200 um from a bank's ports. At SS a register needs about 90 ps to its
-output and a repeated M5 or M6 wire about 0.8 ps/um, so with an allowance for placement and skew the top spends about
-350 ps on either crossing. The budgets below leave the top that time with margin and give the bank the rest.
+crossing. The top's registers at the crossing lie within about 60 um of a bank's ports. At SS a register needs about 90 ps
+to its output and a repeated M5 or M6 wire about 0.8 ps/um, so with an allowance for placement and skew the top spends
+about 350 ps in either direction. The budgets below leave the top that time with margin and give the bank the rest.
 
 .. list-table::
    :header-rows: 1
