@@ -171,6 +171,7 @@ module btb_tb;
   beat_t           offered_beat;
   bit              offered_valid;
   longint          accepted_edge;
+  longint          accepted_edges [$];
   fill_beat_t      fill_queue [$];
 
   // traffic generators
@@ -201,6 +202,7 @@ module btb_tb;
   int              outcome_level [int];
   slot_pair_t      outcome_slots [int];
   int              outcome_latency [int];
+  longint          outcome_edge [int];
 
   // expectations that hold over a window
   bit              expect_ready_high;
@@ -537,6 +539,7 @@ module btb_tb;
       outcome_level[track.request.id] = level;
       outcome_slots[track.request.id] = track.answered ? track.result.slots : empty_slots();
       outcome_latency[track.request.id] = latency;
+      outcome_edge[track.request.id] = track.sample_edge;
     end
   endfunction
 
@@ -588,6 +591,7 @@ module btb_tb;
       return;
     end
     accepted_edge = edge_count;
+    accepted_edges.push_back(edge_count);
     records[0] = unpack_record(retire_record[RECORD_W-1:0]);
     records[1] = unpack_record(retire_record[2*RECORD_W-1:RECORD_W]);
     for (int i = 0; i < 2; i++) begin
@@ -2675,6 +2679,268 @@ module btb_tb;
     check_model_counters("promotion queue cases");
   endtask
 
+  // promotions at the tracker
+
+  localparam int PAIR_DROPPED = 0;
+  localparam int PAIR_KEPT    = 1;
+  localparam int PAIR_SEEN    = 2;
+
+  localparam int MEET_NEW_SEEN           = 0;
+  localparam int MEET_NEW_FIRST          = 1;
+  localparam int MEET_PROMOTION_DROPPED  = 2;
+  localparam int MEET_NEW_DROPPED        = 3;
+  localparam int MEET_PROMOTION_FIRST    = 4;
+
+  // Put one block into the second level of each given set: the block, then two others that evict it.
+  task automatic preload_level2(input int sets [$], output block_t blocks [$], output slot_pair_t slots [$]);
+    block_t round_blocks [$];
+    blocks.delete();
+    slots.delete();
+    for (int r = 0; r < 3; r++) begin
+      round_blocks.delete();
+      foreach (sets[i]) begin
+        round_blocks.push_back(fresh_block((r << 6) | sets[i]));
+      end
+      foreach (round_blocks[i]) begin
+        record_queue_t records;
+        records = make_pair(round_blocks[i], 2'd0, 2 * r + 1, 2 * r + 2);
+        offer(records[0], 1'b1, records[1]);
+        model.retire(records);
+        if (r == 0) begin
+          blocks.push_back(round_blocks[i]);
+          slots.push_back(coalesce(records));
+        end
+      end
+      wait_quiet(40);
+    end
+  endtask
+
+  // A promotion reaches the tracker a fixed time after its lookup, so two lookups d cycles apart give
+  // promotions d cycles apart. Against a new block, the offset where the drop moves from the promotion
+  // to the new block is the one where both sat in their candidate registers in the same cycle.
+  task automatic tracker_promotion_cases(output int new_drops);
+    string pair_names [3] = '{"second promotion dropped", "both promoted", "second lookup hit level 1"};
+    string meet_names [5] = '{"lookup saw the new block", "new block written first", "promotion dropped",
+                              "new block dropped", "promotion written first"};
+    logic [11:0] addresses [$] = '{REG_LEVEL2_HITS, REG_PROMOTIONS, REG_TRACKER_DROPS, REG_ALLOCATIONS};
+    logic [31:0] earlier [$];
+    logic [31:0] later [$];
+    int sets [$];
+    block_t blocks [$];
+    slot_pair_t bank_slots [$];
+    int outcomes [int];
+    int last_code;
+    int first_offset;
+    int added [4];
+    new_drops = 0;
+
+    // preload
+    note("promotion: blocks into the second level for the tracker cases");
+    for (int s = 0; s < 64 && sets.size() < 45; s++) begin
+      if (!(s inside {19, 37, 41})) begin
+        sets.push_back(s);
+      end
+    end
+    preload_level2(sets, blocks, bank_slots);
+    check_model_counters("tracker preload");
+
+    // two promotions of one block
+    note("promotion: two second-level hits of one block, 1 to 10 cycles apart");
+    read_some(addresses, earlier);
+    for (int d = 1; d <= 10; d++) begin
+      block_t block;
+      longint start_edge;
+      int first_id;
+      int second_id;
+      block = blocks[d - 1];
+      first_id = 3000 + 2 * d;
+      second_id = first_id + 1;
+      start_edge = edge_count + 4;
+      issue_lookup(block, 2'd0, EXPECT_ANY, empty_slots(), first_id, start_edge);
+      issue_lookup(block, 2'd0, EXPECT_ANY, empty_slots(), second_id, start_edge + d);
+      wait_quiet(60);
+      if (outcome_edge[first_id] != start_edge || outcome_edge[second_id] != start_edge + d) begin
+        fail($sformatf("distance %0d: lookups sampled at %0d and %0d", d, outcome_edge[first_id],
+                       outcome_edge[second_id]));
+      end
+      read_some(addresses, later);
+      foreach (added[c]) begin
+        added[c] = int'(later[c] - earlier[c]);
+      end
+      earlier = later;
+
+      // classify by the lookups and counters
+      void'(model.lookup(block, 2'd0));
+      if (outcome_level[first_id] != 2) begin
+        outcomes[d] = -1;
+        fail($sformatf("distance %0d: the first lookup hit level %0d, not 2", d, outcome_level[first_id]));
+      end else if (outcome_level[second_id] == 2 && added[0] == 2 && added[1] == 1 && added[2] == 1 && added[3] == 0) begin
+        outcomes[d] = PAIR_DROPPED;
+        model.tracker_drops++;
+      end else if (outcome_level[second_id] == 2 && added[0] == 2 && added[1] == 2 && added[2] == 0 && added[3] == 0) begin
+        outcomes[d] = PAIR_KEPT;
+        model.allocate(block, 2'd0, bank_slots[d - 1], 1'b1, '0);
+      end else if (outcome_level[second_id] == 1 && added[0] == 1 && added[1] == 1 && added[2] == 0 && added[3] == 0) begin
+        outcomes[d] = PAIR_SEEN;
+        void'(model.lookup(block, 2'd0));
+      end else begin
+        outcomes[d] = -1;
+        fail($sformatf("distance %0d: second lookup at level %0d, %0d level-2 hits, %0d promotions, %0d tracker drops, %0d allocations",
+                       d, outcome_level[second_id], added[0], added[1], added[2], added[3]));
+      end
+      note($sformatf("promotion: lookups %0d cycles apart, %s", d, (outcomes[d] >= 0) ? pair_names[outcomes[d]] : "unclassified"));
+      probe(block, 2'd0);
+    end
+
+    // judge the order of the outcomes
+    last_code = PAIR_DROPPED;
+    first_offset = 0;
+    for (int d = 1; d <= 10; d++) begin
+      if (outcomes[d] < last_code) begin
+        fail($sformatf("lookups %0d cycles apart: %s after %s at a shorter distance", d,
+                       (outcomes[d] >= 0) ? pair_names[outcomes[d]] : "unclassified", pair_names[last_code]));
+      end else begin
+        last_code = outcomes[d];
+      end
+      if (outcomes[d] == PAIR_KEPT && first_offset == 0) begin
+        first_offset = d;
+      end
+    end
+    for (int d = 1; d <= 2; d++) begin
+      if (outcomes[d] != PAIR_DROPPED) begin
+        fail($sformatf("a promotion %0d cycles after the same promotion was not dropped by the tracker", d));
+      end
+    end
+    if (first_offset == 0) begin
+      fail("no second promotion was kept between the drops and the level-1 hits");
+    end else begin
+      note($sformatf("promotion: a second promotion is kept from %0d cycles apart", first_offset));
+    end
+    check_model_counters("promotion pairs");
+
+    // a promotion and a new block of the same block
+    note("promotion: a second-level hit and a new block of the same block, -14 to +14 cycles apart");
+    for (int o = -14; o <= 14; o++) begin
+      block_t block;
+      record_queue_t records;
+      slot_pair_t new_slots;
+      slot_pair_t final_slots;
+      longint lookup_edge;
+      int id;
+      int index;
+      bit saved;
+      index = o + 24;
+      block = blocks[index];
+      records = make_pair(block, 2'd0, 7, 8);
+      new_slots = coalesce(records);
+      id = 3100 + index;
+      accepted_edges.delete();
+      lookup_edge = edge_count + 20;
+      issue_lookup(block, 2'd0, EXPECT_ANY, empty_slots(), id, lookup_edge);
+      offer(records[0], 1'b1, records[1], lookup_edge + o);
+      wait_quiet(60);
+      issue_lookup(block, 2'd0, EXPECT_ANY, empty_slots(), id + 100);
+      wait_quiet(12);
+      final_slots = outcome_slots[id + 100];
+      if (accepted_edges.size() != 1 || accepted_edges[0] != lookup_edge + o || outcome_edge[id] != lookup_edge) begin
+        fail($sformatf("offset %0d: lookup sampled at %0d and beat accepted at %p, planned %0d and %0d", o,
+                       outcome_edge[id], accepted_edges, lookup_edge, lookup_edge + o));
+      end
+      read_some(addresses, later);
+      foreach (added[c]) begin
+        added[c] = int'(later[c] - earlier[c]);
+      end
+      earlier = later;
+
+      // classify by the lookup, the counters and the slots left
+      if (outcome_level[id] == 1 && added[0] == 0 && added[1] == 0 && added[2] == 0 && added[3] == 1) begin
+        outcomes[o] = MEET_NEW_SEEN;
+        model.retire(records);
+        void'(model.lookup(block, 2'd0));
+      end else if (outcome_level[id] == 2 && added[0] == 1 && added[1] == 1 && added[2] == 0 && added[3] == 1 &&
+                   same_slots(final_slots, bank_slots[index])) begin
+        outcomes[o] = MEET_NEW_FIRST;
+        model.retire(records);
+        model.allocate(block, 2'd0, bank_slots[index], 1'b1, '0);
+      end else if (outcome_level[id] == 2 && added[0] == 1 && added[1] == 0 && added[2] == 1 && added[3] == 1) begin
+        outcomes[o] = MEET_PROMOTION_DROPPED;
+        saved = model.promote_enable;
+        model.promote_enable = 1'b0;
+        void'(model.lookup(block, 2'd0));
+        model.promote_enable = saved;
+        model.retire(records);
+        model.tracker_drops++;
+      end else if (outcome_level[id] == 2 && added[0] == 1 && added[1] == 1 && added[2] == 1 && added[3] == 0) begin
+        outcomes[o] = MEET_NEW_DROPPED;
+        new_drops++;
+        void'(model.lookup(block, 2'd0));
+        model.merges++;
+        model.tracker_drops++;
+      end else if (outcome_level[id] == 2 && added[0] == 1 && added[1] == 1 && added[2] == 0 && added[3] == 1 &&
+                   same_slots(final_slots, merge_slots(new_slots, bank_slots[index]))) begin
+        outcomes[o] = MEET_PROMOTION_FIRST;
+        void'(model.lookup(block, 2'd0));
+        model.retire(records);
+      end else begin
+        outcomes[o] = -1;
+        fail($sformatf("offset %0d: lookup at level %0d, %0d level-2 hits, %0d promotions, %0d tracker drops, %0d allocations, slots %s",
+                       o, outcome_level[id], added[0], added[1], added[2], added[3], slots_text(final_slots)));
+      end
+      note($sformatf("promotion: new block %0d cycles after the lookup, %s", o,
+                     (outcomes[o] >= 0) ? meet_names[outcomes[o]] : "unclassified"));
+      probe(block, 2'd0);
+    end
+
+    // judge the order of the outcomes
+    last_code = MEET_NEW_SEEN;
+    first_offset = 99;
+    for (int o = -14; o <= 14; o++) begin
+      if (outcomes[o] < last_code) begin
+        fail($sformatf("new block %0d cycles after the lookup: %s after %s at an earlier offset", o,
+                       (outcomes[o] >= 0) ? meet_names[outcomes[o]] : "unclassified", meet_names[last_code]));
+      end else begin
+        last_code = outcomes[o];
+      end
+      if (outcomes[o] == MEET_NEW_DROPPED && first_offset == 99) begin
+        first_offset = o;
+      end
+    end
+    foreach (meet_names[c]) begin
+      int count;
+      count = 0;
+      for (int o = -14; o <= 14; o++) begin
+        count += (outcomes[o] == c) ? 1 : 0;
+      end
+      note($sformatf("promotion: %0d offsets with %s", count, meet_names[c]));
+      if (count == 0 && c != MEET_NEW_FIRST) begin
+        fail($sformatf("no offset gave %s", meet_names[c]));
+      end
+    end
+    if (first_offset != 99) begin
+      note($sformatf("promotion: the promotion is dropped up to %0d cycles, the new block from %0d", first_offset - 1,
+                     first_offset));
+    end
+    check_model_counters("promotion against new block");
+
+    // two promotions of different blocks in the tracker at once
+    note("promotion: second-level hits of two blocks, 1 to 3 cycles apart");
+    for (int d = 1; d <= 3; d++) begin
+      block_t pair [2];
+      longint start_edge;
+      start_edge = edge_count + 4;
+      for (int j = 0; j < 2; j++) begin
+        btb_sequential::outcome_t outcome;
+        pair[j] = blocks[37 + 2 * d + j];
+        outcome = model.lookup(pair[j], 2'd0);
+        issue_lookup(pair[j], 2'd0, EXPECT_LEVEL2, outcome.slots, 0, start_edge + j * d);
+      end
+      wait_quiet(60);
+      probe(pair[0], 2'd0);
+      probe(pair[1], 2'd0);
+    end
+    check_model_counters("promotions of two blocks");
+  endtask
+
   // promotions against new allocations
 
   task automatic test_promotion();
@@ -2685,9 +2951,11 @@ module btb_tb;
     counters_t counters;
     counters_t earlier;
     int rate;
-    watchdog_ns = 40000;
+    int new_drops;
+    watchdog_ns = 80000;
     power_up();
     promotion_queue_cases();
+    tracker_promotion_cases(new_drops);
     note("promotion: preloading blocks into the second level");
     for (int i = 0; i < 2600; i += 2) begin
       record_t pair [2];
@@ -2753,11 +3021,172 @@ module btb_tb;
     if (counters.promotions == earlier.promotions) begin
       fail("no promotion written");
     end
-    if (counters.level2_hits != counters.promotions + counters.tracker_drops) begin
-      fail($sformatf("%0d second-level hits but %0d promotions and %0d tracker drops", counters.level2_hits,
-                     counters.promotions, counters.tracker_drops));
+    if (counters.level2_hits + 32'(new_drops) != counters.promotions + counters.tracker_drops) begin
+      fail($sformatf("%0d second-level hits but %0d promotions and %0d tracker drops, %0d of new blocks",
+                     counters.level2_hits, counters.promotions, counters.tracker_drops, new_drops));
     end
     check_observed_counters("promotion");
+  endtask
+
+  // Read the counters that the tracker cases compare, in the order of the given addresses.
+  task automatic read_some(input logic [11:0] addresses [$], output logic [31:0] values [$]);
+    values.delete();
+    foreach (addresses[i]) begin
+      logic [31:0] value;
+      read_value(addresses[i], value);
+      values.push_back(value);
+    end
+  endtask
+
+  // one block retired twice as full entries at the tracker
+
+  localparam int TWICE_MERGED  = 0;
+  localparam int TWICE_DROPPED = 1;
+  localparam int TWICE_KEPT    = 2;
+
+  // Each beat fills both slots, so its entry leaves the coalescing buffer without waiting, and from two
+  // cycles apart the copies reach the tracker as far apart as their beats. At one cycle the second beat
+  // still finds the first entry and joins it. Lookups every cycle show when each copy is written.
+  task automatic tracker_twice_cases();
+    string names [3] = '{"merged", "dropped", "kept"};
+    logic [11:0] addresses [$] = '{REG_ALLOCATIONS, REG_TRACKER_DROPS, REG_COALESCE_MERGES};
+    logic [31:0] earlier [$];
+    logic [31:0] later [$];
+    int outcomes [int];
+    int visible [int];
+    int last_dropped;
+    int first_kept;
+    note("same_set: one block retired twice as full entries, 1 to 10 cycles apart");
+    core_reset(4);
+    step(10);
+    model.clear();
+    expect_error_read();
+    read_some(addresses, earlier);
+    for (int k = 1; k <= 10; k++) begin
+      block_t block;
+      record_queue_t first;
+      record_queue_t second;
+      record_queue_t both;
+      slot_pair_t first_slots;
+      slot_pair_t kept_slots;
+      longint start_edge;
+      int first_seen;
+      int second_seen;
+      int added [3];
+      block = fresh_block(((k % 16) << 6) | (k + 2));
+      first = make_pair(block, 2'd0, 1, 2);
+      second = make_pair(block, 2'd0, 3, 4);
+      both = {first, second};
+      first_slots = coalesce(first);
+      kept_slots = merge_slots(coalesce(second), first_slots);
+
+      // offer both beats and look the block up every cycle
+      accepted_edges.delete();
+      start_edge = edge_count + 4;
+      offer(first[0], 1'b1, first[1], start_edge);
+      offer(second[0], 1'b1, second[1], start_edge + k);
+      for (int i = 0; i < 48; i++) begin
+        issue_lookup(block, 2'd0, EXPECT_ANY, empty_slots(), 1000 + 100 * k + i, start_edge + i);
+      end
+      wait_quiet(20);
+      if (accepted_edges.size() != 2 || accepted_edges[0] != start_edge || accepted_edges[1] != start_edge + k) begin
+        fail($sformatf("distance %0d: beats accepted at %p, offered at %0d and %0d", k, accepted_edges, start_edge,
+                       start_edge + k));
+      end
+
+      // find the first lookup that saw each copy
+      first_seen = -1;
+      second_seen = -1;
+      for (int i = 0; i < 48; i++) begin
+        int id;
+        id = 1000 + 100 * k + i;
+        if (outcome_edge[id] != start_edge + i) begin
+          fail($sformatf("distance %0d: lookup %0d sampled at %0d, not %0d", k, i, outcome_edge[id], start_edge + i));
+        end
+        if (outcome_level[id] == 1 && first_seen < 0) begin
+          first_seen = i;
+        end
+        if (outcome_level[id] == 1 && second_seen < 0 && same_slots(outcome_slots[id], kept_slots)) begin
+          second_seen = i;
+        end
+      end
+
+      // classify by the counters
+      read_some(addresses, later);
+      foreach (added[c]) begin
+        added[c] = int'(later[c] - earlier[c]);
+      end
+      earlier = later;
+      if (added[0] == 1 && added[1] == 1 && added[2] == 2) begin
+        outcomes[k] = TWICE_DROPPED;
+        model.retire(first);
+        model.merges++;
+        model.tracker_drops++;
+      end else if (added[0] == 2 && added[1] == 0 && added[2] == 2) begin
+        outcomes[k] = TWICE_KEPT;
+        model.retire(first);
+        model.retire(second);
+      end else if (added[0] == 1 && added[1] == 0 && added[2] == 3) begin
+        outcomes[k] = TWICE_MERGED;
+        model.retire(both);
+      end else begin
+        outcomes[k] = -1;
+        fail($sformatf("distance %0d: %0d allocations, %0d tracker drops and %0d merges for two copies", k, added[0],
+                       added[1], added[2]));
+      end
+      visible[k] = first_seen;
+      note($sformatf("same_set: distance %0d %s, first copy seen by the lookup %0d cycles after its beat%s", k,
+                     (outcomes[k] >= 0) ? names[outcomes[k]] : "unclassified", first_seen,
+                     (second_seen >= 0) ? $sformatf(", later copy %0d cycles after the first", second_seen - first_seen)
+                                        : ""));
+
+      // check what the lookups saw against the outcome
+      if (first_seen < 0) begin
+        fail($sformatf("distance %0d: no lookup within 48 cycles saw the block", k));
+      end else if (outcomes[k] == TWICE_KEPT) begin
+        if (second_seen - first_seen != k) begin
+          fail($sformatf("distance %0d: the kept copy was seen %0d cycles after the first, not %0d", k,
+                         second_seen - first_seen, k));
+        end
+      end else if (outcomes[k] == TWICE_DROPPED && second_seen >= 0) begin
+        fail($sformatf("distance %0d: the dropped copy's slots were seen", k));
+      end
+      probe(block, 2'd0);
+    end
+
+    // judge the order of the outcomes
+    last_dropped = 0;
+    first_kept = 0;
+    for (int k = 1; k <= 10; k++) begin
+      if (k > 1 && outcomes[k] < outcomes[k - 1]) begin
+        fail($sformatf("distance %0d %s after distance %0d %s", k, names[outcomes[k]], k - 1,
+                       names[outcomes[k - 1]]));
+      end
+      if (outcomes[k] == TWICE_DROPPED) begin
+        last_dropped = k;
+      end
+      if (outcomes[k] == TWICE_KEPT && first_kept == 0) begin
+        first_kept = k;
+      end
+    end
+    for (int k = 1; k <= 2; k++) begin
+      if (outcomes[k] == TWICE_KEPT) begin
+        fail($sformatf("a copy %0d cycles after the same block was allocated again", k));
+      end
+    end
+    if (last_dropped == 0) begin
+      fail("no later copy was dropped by the tracker");
+    end
+    if (first_kept == 0) begin
+      fail("no later copy was kept, although the first copy was written");
+    end else begin
+      note($sformatf("same_set: later copies dropped up to %0d cycles apart, kept from %0d, the first copy seen %0d cycles after its beat",
+                     last_dropped, first_kept, visible[first_kept]));
+      if (first_kept >= visible[first_kept]) begin
+        fail($sformatf("a copy %0d cycles later was needed to be kept, after lookups already saw the first copy", first_kept));
+      end
+    end
+    check_model_counters("tracker twice");
   endtask
 
   // allocations close together in one set
@@ -2768,7 +3197,7 @@ module btb_tb;
     logic [31:0] drops_before;
     logic [31:0] value;
     int single;
-    watchdog_ns = 20000;
+    watchdog_ns = 40000;
     power_up();
     set_control(4'b1011);
     foreach (distances[d]) begin
@@ -2913,6 +3342,7 @@ module btb_tb;
         end
       end
     end
+    tracker_twice_cases();
     note("same_set: a core reset, then 128 new blocks at two a cycle into the empty first level");
     core_reset(4);
     step(10);
