@@ -112,6 +112,18 @@ bank-final-timing: bank-final
 	    $(BANK_FLOW) run RUN_SCRIPT=flow/btb_bank/report_timing.tcl RUN_LOG_NAME_STEM=final_timing_$$corner || exit 1; \
 	done
 
+# Post-route ECO
+# The script reads the base variant's finished layout and writes 6_1_fill.odb of the eco variant, which
+# the flow then reports and streams as it does the base.
+BANK_ECO_RESULTS = build/btb_bank/results/asap7/btb_bank/eco
+
+.PHONY: bank-eco
+bank-eco: bank-final
+	rm -f $(BANK_ECO_RESULTS)/6_*
+	ECO_BASE_RESULTS=$(abspath $(BANK_RESULTS)) $(BANK_FLOW) FLOW_VARIANT=eco run \
+	  RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(BANK_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # Top level
 TOP_SYNC = BANK_VIEWS=$(TOP_BANK_VIEWS) python3 scripts/stage_sync.py top
 
