@@ -10,3 +10,11 @@ btb_top_grt_reserve,btb_top,5_1_grt,,,,18,,,,1d8aa42 (scratch global route on 5_
 btb_top_route,btb_top,5_route,,,,11,654,,,1d8aa42 (eight detailed passes in 3 h 10 min at 8 threads; drc = router violations)
 btb_top_signoff,btb_top,6_final,-81.3,-8670,2.8,11,141,6454,41733,1f7dd99 (signoff run; drc = DRC markers; 609 router violations; IR 4.17%)
 btb_bank_signoff,btb_bank,6_final,8.4,0,4.8,0,0,1865,11924,1f7dd99 (signoff run again in make signoff; SIGNOFF PASS)
+btb_bank_route,btb_bank,6_final,74.4,0,3.7,0,0,1862,11960,048ea73 (72.036 x 181.44 um before the 20% slew margin; sign-off missed slew on 43 pins; DRT 0 after the sixth pass)
+btb_bank_signoff,btb_bank,6_final,71.5,0,4.4,0,0,1863,11967,048ea73 (signoff run --record; SIGNOFF PASS; IR 0.54%)
+btb_top_place,btb_top,3_place,68.3,0,,,,,,a8e8e8d (cross-shaped top; flow estimate with ideal clocks; 35,718 cells at synthesis)
+btb_top_cts,btb_top,4_cts,-51.3,,11.7,,,,,a8e8e8d (after the post-tree repair; 6 endpoints, worst u_bank0/scan_in[0])
+btb_top_grt,btb_top,5_1_grt,,,,1125,,,,a8e8e8d (reserve 0.25 on M2 to M6; overflow after 15 rounds; stopped)
+btb_top_grt_reserve,btb_top,5_1_grt,,,,5,,,,a8e8e8d (reserve 0.25/0.20/0.10 on M2/M3/M4-M6; overflow after 30 rounds; GRT-0116; trials on the same database left 12 after 15 and 2 after 35)
+btb_top_grt_trim,btb_top,5_1_grt,,,,23,,,,a8e8e8d (M6 obstruction trimmed to the router's tiles; overflow after 30 rounds; stopped)
+btb_top_grt_m7,btb_top,5_1_grt,,,,2,,,,a8e8e8d (trial: M7 closed over the banks as well; overflow after 15 rounds)

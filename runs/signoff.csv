@@ -1,21 +1,21 @@
 name,figure,value
-btb_bank,bench_allocations_per_kcycle,849
+btb_bank,bench_allocations_per_kcycle,838
 btb_bank,bench_level1_latency_cycles,4
 btb_bank,bench_level2_latency_cycles,7
-btb_bank,bench_queue_drops,193
+btb_bank,bench_queue_drops,147
 btb_bank,bench_queue_peak,12
-btb_bank,cell_area_um2,1865.38
-btb_bank,core_area_um2,16287
-btb_bank,die_area_um2,16869.1
+btb_bank,cell_area_um2,1862.89
+btb_bank,core_area_um2,12527.4
+btb_bank,die_area_um2,13070.2
 btb_bank,excepted_endpoints,0
 btb_bank,exceptions,2
-btb_bank,hold_slack_ns,0.004797
+btb_bank,hold_slack_ns,0.004444
 btb_bank,period_ns,1.111
-btb_bank,power_mw,31.2161
-btb_bank,setup_slack_ns,0.008373
+btb_bank,power_mw,31.3437
+btb_bank,setup_slack_ns,0.071485
 btb_bank,synth_cells,10392
 btb_bank,timed_endpoints,11966
-btb_bank,wire_length_um,130197
+btb_bank,wire_length_um,129968
 btb_top,bench_allocations_per_kcycle,849
 btb_top,bench_level1_latency_cycles,4
 btb_top,bench_level2_latency_cycles,7
