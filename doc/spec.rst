@@ -443,6 +443,40 @@ delay for each corner (280.9 ps at SS). If a branch could not be that early, the
 the root. The register files are clocked 60 ps ahead of the top's registers, as the bank clocks its memories. ``pclk`` has
 its own small tree in the APB logic, from its pin at the south centre.
 
+Clock limits
+~~~~~~~~~~~~
+
+The clock may take at most 15% of the 1,111 ps period, about 167 ps, from any register-to-register path. The 30 ps
+setup uncertainty and the 5% OCV that the timer charges on the branches that a launch and a capture register do not
+share take 90 ps of this, since two unshared branches of about 600 ps cost 60 ps. The remaining 77 ps, rounded down to
+75 ps, is the skew allowed between any two registers that can exchange data, whether both are in the top, both are in
+one bank, or one is in each. Insertion delay is limited so that the unshared branches stay within the 600 ps assumed
+above. The first 100 ps of the tree, from the ``clk`` pin to the top's root buffer, is shared by every path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Limit
+     - ps
+     - Measured as
+   * - Insertion delay, SS
+     - 700
+     - late arrival at any register of either level
+   * - Skew within the top
+     - 75
+     - spread of late arrival over the top's registers
+   * - Skew within each bank
+     - 75
+     - spread of late arrival over the bank's registers
+   * - Skew across levels
+     - 75
+     - the larger of the top's latest arrival less a bank's earliest, and the reverse
+
+Flat timing measures these limits at SS and FF in both modes, insertion delay at SS alone, and fails when one is
+exceeded (``scripts/flat_timing.limits``). Clock slew must meet the constraints' limit at every corner and 60 ps at TT,
+which sign-off's clocks check measures.
+
 Scan
 ----
 
@@ -988,10 +1022,35 @@ about 60 um each way, and the north edge costs the same in cycles 0 and 7 for bo
 Bank port budget
 ~~~~~~~~~~~~~~~~
 
-One set of budgets holds in all four placements, because every orientation puts the ports at the same distance from the
-crossing. The top's registers at the crossing lie within about 60 um of a bank's ports. At SS a register needs about 90 ps
-to its output and a repeated M5 or M6 wire about 0.8 ps/um, so with an allowance for placement and skew the top spends
-about 350 ps in either direction. The budgets below leave the top that time with margin and give the bank the rest.
+One set of budgets holds in all four placements, because every orientation puts the port window at the inner corner,
+next to the crossing, where the top's registers that talk to all four banks are placed. A budget at the bank's pins
+is taken against the bank's own clock, so it must also carry two clock terms that the bank alone cannot see.
+
+.. list-table:: Input budget, top register to bank register, SS
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - ps
+   * - Period less the 30 ps setup uncertainty
+     - 1,081
+   * - Top register clock to output (SDFHx1 into a repeated net, with derate)
+     - 140
+   * - Wire and repeaters from the crossing to the window, at most 60 um and 0.8 ps/um, with buffers and placement
+       allowance
+     - 325
+   * - OCV on the branches that the top register and the bank register do not share, 5% of two branches of about
+       600 ps
+     - 60
+   * - Skew between the top's registers and the bank's, the clock limit across levels
+     - 75
+   * - External delay at the bank's inputs (140 + 325 + 60 + 75)
+     - 600
+   * - Bank's own time from pin to register, with its port buffer and setup (1,081 - 600)
+     - 481
+
+The outputs are split the same way. The bank has 1,081 - 611 = 470 ps from its clock to the pin, and the top keeps
+611 - 60 - 75 = 476 ps for the flight to its register and its setup.
 
 .. list-table::
    :header-rows: 1
@@ -1013,6 +1072,14 @@ about 350 ps in either direction. The budgets below leave the top that time with
      - 40% of 10 ns
      -
 
-The bank's inputs go straight into registers and its outputs come straight from registers, so its share leaves a wide
-margin, and the reset's buffer tree inside the bank fits in the same 481 ps. The minimum external delay is zero for hold.
-Flat timing at both corners checks the split, and the split is moved toward the side that has slack if it fails.
+The minimum external delay is zero for hold. Each delay is taken from the register whose clock arrival is nearest the
+mean over the level's registers (``at_mean_arrival``). In the bank's own timing that mean is over the bank's registers
+and memories. In the top's sign-off it is over the top's registers and register files and the four bank clock pins,
+which the bank's timing view presents as registers. Flat timing reads both levels in one session, so its mean is over
+every register of both levels and its reference register can differ from the top's. Every port path must meet hold under both
+references, which is why the top's hold repair keeps 15 ps in hand.
+
+The bank's timing view must agree with flat timing on every port path. Its setup arcs are taken at a 320 ps input edge
+with the constraints' derates, its hold arcs with the derates at a sharp edge, and every input pin carries a 320 ps
+transition limit, which the top's repair and sign-off hold. Flat timing reports, for each port group and each of the
+four placements, the worst slack through the view beside the worst flat slack (section Flat timing).
