@@ -116,7 +116,7 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = flow/btb_top/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/btb_top/global_route_layers.tcl
 
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/common/scan_hold.tcl
 
 # Skip antenna repair, which the kit's rules don't need

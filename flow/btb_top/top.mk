@@ -98,6 +98,13 @@ top-timing: top-place
 	    $(TOP_FLOW) run RUN_SCRIPT=scripts/report_placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing_$$corner || exit 1; \
 	done
 
+# Congestion map at global routing, reduced to 32 colours
+.PHONY: top-congestion-image
+top-congestion-image: top-grt
+	IMAGE_FILE=$(abspath runs/btb_top_congestion.png) QT_QPA_PLATFORM=offscreen \
+	  $(TOP_FLOW) run RUN_SCRIPT=flow/btb_top/congestion_image.tcl RUN_LOG_NAME_STEM=congestion_image
+	convert runs/btb_top_congestion.png -resize 440x -colors 32 PNG8:runs/btb_top_congestion.png
+
 top-congestion: top-place
 	CONGESTION_DB=$(TOP_RESULTS)/3_place.odb \
 	  $(TOP_FLOW) run RUN_SCRIPT=flow/btb_top/congestion.tcl RUN_LOG_NAME_STEM=congestion_place
