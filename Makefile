@@ -167,7 +167,7 @@ ci:
 
 # Sign-off of both levels from a clean build, then the project's own checks
 # Every check runs, and the target fails at the end if any failed.
-SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check flat-timing scan-shift handoff \
+SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check top-check-floorplan-test flat-timing scan-shift handoff \
                  check-physical-test power-sources-test flat-timing-cases scan-shift-cases handoff-cases
 
 # Run the bank's sign-off before the top's, whose levels check reads it, and go on when one fails

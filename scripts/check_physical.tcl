@@ -50,10 +50,10 @@ proc bar {variable default} {
 
 # Targets of each level
 # slvt: largest SLVT share in percent; memories: macros expected in the bank; banks: bank
-# instances expected at the top; channel: widest plain channel between the banks of a row in um.
+# instances expected at the top; column: narrowest column of rows between the banks of a row in um.
 set targets {
   btb_bank {slvt 35.0 memories 6}
-  btb_top {slvt 35.0 banks 4 bank_master btb_bank channel 12.0}
+  btb_top {slvt 35.0 banks 4 bank_master btb_bank column 50.0}
 }
 
 # Read the database
@@ -371,22 +371,36 @@ if {$design eq "btb_bank"} {
     }
   }
 } else {
-  # Judge the channel between the banks of each row
-  set max_channel [bar PHYSICAL_MAX_CHANNEL [dict get $target channel]]
-  set channels 0
+  # Judge the column between the banks of each row
+  # The column holds the top's rows from edge to edge, so it is no plain channel; it must hold rows and be
+  # at least the specification's 50 um wide.
+  set min_column [bar PHYSICAL_MIN_COLUMN [dict get $target column]]
+  set columns 0
   foreach bank $banks {
     lassign [facing $bank east $banks] other gap
-    if {$other ne ""} {
-      incr channels
-      judge {$gap >= 0 && $gap <= $max_channel} "channel between [$bank getName] and [$other getName]" \
-        [format "%.2f um" $gap] [format "at most %.1f um" $max_channel]
+    if {$other eq ""} continue
+    incr columns
+    set bank_box [$bank getBBox]
+    set other_box [$other getBBox]
+    set row_area 0.0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set x0 [expr {max([$box xMin], [$bank_box xMax])}]
+      set x1 [expr {min([$box xMax], [$other_box xMin])}]
+      if {$x1 > $x0 && [$box yMin] >= [$bank_box yMin] && [$box yMax] <= [$bank_box yMax]} {
+        set row_area [expr {$row_area + double($x1 - $x0) * [$box getDY] / $::dbu / $::dbu}]
+      }
     }
+    judge {$gap >= $min_column} "column between [$bank getName] and [$other getName]" \
+      [format "%.2f um" $gap] [format "at least %.1f um" $min_column]
+    judge {$row_area > 0} "rows in the column between [$bank getName] and [$other getName]" \
+      [format "%.0f um2" $row_area] "rows"
     lassign [facing $bank north $banks] other gap
     if {$other ne ""} {
       report "spine between [$bank getName] and [$other getName]" [format "%.2f um" $gap]
     }
   }
-  judge {$channels == $expected / 2} "channels between the banks of a row" "$channels found" \
+  judge {$columns == $expected / 2} "columns between the banks of a row" "$columns found" \
     "[expr {$expected / 2}] expected"
 
   # Report the margin between each bank and the macros in front of its ports
