@@ -191,6 +191,9 @@ module btb_tb;
   longint          level2_results;
   longint          stall_cycles;
   longint          records_accepted;
+  longint          records_since_reset;
+  bit              enables_changed;
+  longint          lookups_history [4096];
 
   // latency figures over results that met no other result
   int              level1_latency_worst;
@@ -369,6 +372,7 @@ module btb_tb;
       sample_lookup();
       sample_retire();
     end
+    lookups_history[edge_count % 4096] = lookups_seen;
     sample_fill();
     reset_low_previous = reset_now;
   endfunction
@@ -389,6 +393,8 @@ module btb_tb;
     level1_results = 0;
     level2_results = 0;
     stall_cycles = 0;
+    records_since_reset = 0;
+    enables_changed = 1'b0;
     // A record offered at the first reset edge transfers and is discarded.
     if (retire_valid != 2'b00 && retire_ready) begin
       accepted_edge = edge_count;
@@ -598,6 +604,7 @@ module btb_tb;
       if (retire_valid[i]) begin
         reference.train(records[i], edge_count);
         records_accepted++;
+        records_since_reset++;
       end
     end
   endfunction
@@ -863,6 +870,9 @@ module btb_tb;
       end
       if (apb_current.write) begin
         control_expected = {28'b0, apb_current.data[3:0]};
+        if (apb_current.data[3:0] != 4'hf) begin
+          enables_changed = 1'b1;
+        end
       end
     end else if (counter) begin
       if (apb_current.write && (response.wait_cycles != 0 || response.error !== 1'b0)) begin
@@ -1102,7 +1112,69 @@ module btb_tb;
     if (counters.retire_stalls != 32'(stall_cycles)) begin
       fail($sformatf("%s: retire stalls counter %0d, bench saw %0d", where, counters.retire_stalls, stall_cycles));
     end
+    check_accounting(where, counters);
   endtask
+
+  // With every enable set since the last core reset, each accepted record joins an entry or opens one,
+  // each entry is written or dropped by the tracker, and each second-level result is a promotion that
+  // is written or dropped. A new block is never dropped for lack of room, so none may vanish.
+  function automatic void check_accounting(string where, counters_t counters);
+    longint arrived;
+    longint settled;
+    if (enables_changed) begin
+      return;
+    end
+    arrived = records_since_reset - longint'(counters.coalesce_merges) + longint'(counters.level2_hits);
+    settled = longint'(counters.allocations) + longint'(counters.promotions) + longint'(counters.tracker_drops);
+    note($sformatf("%s: %0d records, %0d merges and %0d second-level hits against %0d allocations, %0d promotions and %0d tracker drops",
+                   where, records_since_reset, counters.coalesce_merges, counters.level2_hits, counters.allocations,
+                   counters.promotions, counters.tracker_drops));
+    if (arrived != settled) begin
+      fail($sformatf("%s: %0d new blocks and promotions arrived at the tracker but %0d were written or dropped", where,
+                     arrived, settled));
+    end
+  endfunction
+
+  // Count the ways of a block's bank set in the model that hold its ptag and context.
+  function automatic int level2_matches(block_t block, context_t context_id);
+    int count;
+    int bank;
+    int set_index;
+    bank = bank_of(block);
+    set_index = bank_set(block);
+    count = 0;
+    for (int w = 0; w < L2_WAYS; w++) begin
+      if (model.level2[bank][set_index][w].valid && model.level2[bank][set_index][w].ptag == fold_ptag(block) &&
+          model.level2[bank][set_index][w].context_id == context_id) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // The bank returns the lowest matching way, which is the block's only way as long as no two valid ways
+  // of a set hold one ptag and context. Check that over the model's bank contents.
+  function automatic void check_level2_identities(string where);
+    int duplicates;
+    duplicates = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < 256; s++) begin
+        for (int w = 0; w < L2_WAYS; w++) begin
+          for (int v = w + 1; v < L2_WAYS; v++) begin
+            if (model.level2[b][s][w].valid && model.level2[b][s][v].valid &&
+                model.level2[b][s][w].ptag == model.level2[b][s][v].ptag &&
+                model.level2[b][s][w].context_id == model.level2[b][s][v].context_id) begin
+              duplicates++;
+              if (duplicates <= 3) begin
+                fail($sformatf("%s: bank %0d set %0d holds ptag %h context %0d in ways %0d and %0d", where, b, s,
+                               model.level2[b][s][w].ptag, model.level2[b][s][w].context_id, w, v));
+              end
+            end
+          end
+        end
+      end
+    end
+  endfunction
 
   // sequencing helpers
 
@@ -1135,6 +1207,10 @@ module btb_tb;
   function automatic btb_sequential::outcome_t predicted_lookup(input block_t block, input context_t context_id,
                                                                 input int id = 0);
     btb_sequential::outcome_t outcome;
+    if (level2_matches(block, context_id) > 1) begin
+      fail($sformatf("block %h context %0d matches %0d ways of its bank set", block, context_id,
+                     level2_matches(block, context_id)));
+    end
     outcome = model.lookup(block, context_id);
     case (outcome.level)
       1: issue_lookup(block, context_id, EXPECT_LEVEL1, outcome.slots, id);
@@ -1160,6 +1236,18 @@ module btb_tb;
     beat.valid = two ? 2'b11 : 2'b01;
     beat.record0 = record0;
     beat.record1 = record1;
+    beat.reserved0 = 11'($urandom());
+    beat.reserved1 = 11'($urandom());
+    beat.at_edge = at_edge;
+    retire_queue.push_back(beat);
+  endtask
+
+  // Offer one record alone on one lane of the retire port.
+  task automatic offer_lane(input record_t record, input int lane, input longint at_edge = 0);
+    beat_t beat;
+    beat.valid = (lane == 1) ? 2'b10 : 2'b01;
+    beat.record0 = (lane == 1) ? make_record(fresh_block(), 2'd0) : record;
+    beat.record1 = (lane == 1) ? record : make_record(fresh_block(), 2'd0);
     beat.reserved0 = 11'($urandom());
     beat.reserved1 = 11'($urandom());
     beat.at_edge = at_edge;
@@ -1405,6 +1493,8 @@ module btb_tb;
     level2_results = 0;
     stall_cycles = 0;
     records_accepted = 0;
+    records_since_reset = 0;
+    enables_changed = 1'b0;
     level1_latency_worst = 0;
     level2_latency_worst = 0;
     level1_latency_samples = 0;
@@ -1444,6 +1534,7 @@ module btb_tb;
 
   task automatic finish_run();
     stop_traffic();
+    check_level2_identities("end of run");
     if (open_sequences.size() != 0) begin
       fail("lookups still open at the end");
     end
@@ -1716,7 +1807,7 @@ module btb_tb;
     longint last_edge;
     counters_t counters;
     int rate;
-    watchdog_ns = 60000;
+    watchdog_ns = 150000;
     power_up();
     note("busy_bank: training the loop blocks of bank 0");
     for (int i = 0; i < 4; i++) begin
@@ -1770,12 +1861,14 @@ module btb_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       one_place_left(int'(counters.queue_peak), bank);
     end
-    note("busy_bank: a core reset, then a full queue from every place of its ring in bank 0");
-    core_reset(4);
-    step(10);
-    model.clear();
-    expect_error_read();
-    full_queue_ring(int'(counters.queue_peak));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      note($sformatf("busy_bank: a core reset, then a full queue from every place of its ring in bank %0d", bank));
+      core_reset(4);
+      step(10);
+      model.clear();
+      expect_error_read();
+      full_queue_ring(int'(counters.queue_peak), bank);
+    end
   endtask
 
   // Fill a busy bank's queue to one place short of full, then let a promotion send an invalidate and a
@@ -1824,16 +1917,16 @@ module btb_tb;
     end
   endtask
 
-  // Place of the head in bank 0's queue ring. Every accepted operation leaves the ring once, and every
-  // block since the last core reset lies in bank 0.
+  // Place of the head in the queue ring of the bank under test. Every accepted operation leaves the ring
+  // once, and every block since the last core reset lies in that bank.
   function automatic int ring_head(input int depth, input int drops);
     return int'((model.demotions + model.promotions - 32'(drops)) % depth);
   endfunction
 
-  // Fill bank 0's queue once from every place of its ring: demotions up to two places short of full, a
+  // Fill one bank's queue once from every place of its ring: demotions up to two places short of full, a
   // promotion whose invalidate and demotion take the last two places, and a promotion whose invalidate
   // and demotion are both dropped. Then every queued block must be found, and exactly two drops counted.
-  task automatic full_queue_ring(input int depth);
+  task automatic full_queue_ring(input int depth, input int bank);
     bit covered [int];
     int drops;
     int first_set;
@@ -1864,9 +1957,9 @@ module btb_tb;
       for (int k = 0; k < 2; k++) begin
         int set_index;
         set_index = (k == 0) ? first_set : second_set;
-        promoted[k] = fresh_block(low_bits_for(0, set_index, $urandom_range(0, 15)));
-        victim[k] = fresh_block(low_bits_for(0, set_index, $urandom_range(0, 15)));
-        kept[k] = fresh_block(low_bits_for(0, set_index, $urandom_range(0, 15)));
+        promoted[k] = fresh_block(low_bits_for(bank, set_index, $urandom_range(0, 15)));
+        victim[k] = fresh_block(low_bits_for(bank, set_index, $urandom_range(0, 15)));
+        kept[k] = fresh_block(low_bits_for(bank, set_index, $urandom_range(0, 15)));
         train_one(make_record(promoted[k], 2'd0, 1), 30);
         train_one(make_record(victim[k], 2'd0, 2), 30);
         train_one(make_record(kept[k], 2'd0, 3), 30);
@@ -1874,7 +1967,7 @@ module btb_tb;
 
       // fill the filler set, so that every later filler demotes one block
       for (int j = 0; j < 2; j++) begin
-        queued.push_back(fresh_block(low_bits_for(0, filler_set, $urandom_range(0, 15))));
+        queued.push_back(fresh_block(low_bits_for(bank, filler_set, $urandom_range(0, 15))));
         train_one(make_record(queued[j], 2'd0, 6), 30);
       end
 
@@ -1887,11 +1980,11 @@ module btb_tb;
         end
       end
       while (head != target) begin
-        train_one(make_record(fresh_block(low_bits_for(0, spare_set, $urandom_range(0, 15))), 2'd0, 7), 30);
+        train_one(make_record(fresh_block(low_bits_for(bank, spare_set, $urandom_range(0, 15))), 2'd0, 7), 30);
         head = ring_head(depth, drops);
       end
       covered[target] = 1'b1;
-      note($sformatf("busy_bank: bank 0 queue filled from place %0d of %0d", target, depth));
+      note($sformatf("busy_bank: bank %0d queue filled from place %0d of %0d", bank, target, depth));
 
       // queue demotions in the busy bank, then the first promotion's pair
       read_value(REG_QUEUE_DROPS, drops_before);
@@ -1899,7 +1992,7 @@ module btb_tb;
       step(10);
       for (int j = 0; j < depth - 2; j++) begin
         block_t filler;
-        filler = fresh_block(low_bits_for(0, filler_set, j % 16));
+        filler = fresh_block(low_bits_for(bank, filler_set, j % 16));
         queued.push_back(filler);
         train(make_pair(filler, 2'd0, 4, 5), 20);
       end
@@ -1911,13 +2004,13 @@ module btb_tb;
       sets[0] = bank_set(promoted[1]);
       sets[1] = bank_set(victim[1]);
       for (int k = 0; k < 2; k++) begin
-        saved_ways[k] = model.level2[0][sets[k]];
-        saved_plru[k] = model.plru[0][sets[k]];
+        saved_ways[k] = model.level2[bank][sets[k]];
+        saved_plru[k] = model.plru[bank][sets[k]];
       end
       void'(predicted_lookup(promoted[1], 2'd0));
       for (int k = 1; k >= 0; k--) begin
-        model.level2[0][sets[k]] = saved_ways[k];
-        model.plru[0][sets[k]] = saved_plru[k];
+        model.level2[bank][sets[k]] = saved_ways[k];
+        model.plru[bank][sets[k]] = saved_plru[k];
       end
       step(40);
       release_bank(100);
@@ -1947,8 +2040,8 @@ module btb_tb;
     if (counted != 32'(drops)) begin
       fail($sformatf("%0d queue drops counted over the ring, expected %0d", counted, drops));
     end
-    check_model_counters("busy_bank ring");
-    check_observed_counters("busy_bank ring");
+    check_model_counters($sformatf("busy_bank ring of bank %0d", bank));
+    check_observed_counters($sformatf("busy_bank ring of bank %0d", bank));
   endtask
 
   // fill-bus stage
@@ -2019,6 +2112,9 @@ module btb_tb;
     set_control(4'b1011);
     for (int bank = 0; bank < BANKS; bank++) begin
       usefulness_in_bank(low_bits_for(bank, 37, 10), bank);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      zero_counter_order(bank);
     end
     note("usefulness: first-level LRU and hits in every set");
     for (int set = 0; set < L1_SETS; set++) begin
@@ -2118,6 +2214,32 @@ module btb_tb;
     probe(w_block, 2'd0);
     probe(v_block, 2'd0);
     probe(u_block, 2'd0);
+  endtask
+
+  // Four blocks never hit fill a bank set in way order, so every counter is 0 and the PLRU bits point at
+  // way 0. The next demotion must replace way 0, and the one after it way 2.
+  task automatic zero_counter_order(input int bank);
+    block_t blocks [8];
+    int low;
+    int id;
+    low = low_bits_for(bank, 45, 3);
+    id = 7000 + 100 * bank;
+    note($sformatf("usefulness: bank %0d, a set of counters at zero replaced in PLRU order", bank));
+    foreach (blocks[i]) begin
+      blocks[i] = fresh_block(low);
+      train_one(make_record(blocks[i], 2'd0, i + 1));
+    end
+    foreach (blocks[i]) begin
+      probe(blocks[i], 2'd0, id + i);
+    end
+    if (outcome_level[id] != 0 || outcome_level[id + 2] != 0) begin
+      fail($sformatf("bank %0d: the blocks of ways 0 and 2 should have been replaced, found at levels %0d and %0d",
+                     bank, outcome_level[id], outcome_level[id + 2]));
+    end
+    if (outcome_level[id + 1] != 2 || outcome_level[id + 3] != 2) begin
+      fail($sformatf("bank %0d: the blocks of ways 1 and 3 should have stayed, found at levels %0d and %0d", bank,
+                     outcome_level[id + 1], outcome_level[id + 3]));
+    end
   endtask
 
   // core reset in mid-traffic
@@ -2296,6 +2418,7 @@ module btb_tb;
 
   task automatic check_model_counters(input string where);
     counters_t counters;
+    check_level2_identities(where);
     read_counters(counters);
     if (counters.allocations != model.allocations || counters.demotions != model.demotions ||
         counters.promotions != model.promotions) begin
@@ -2521,6 +2644,38 @@ module btb_tb;
     train_one(make_record(kept, 2'd0, 9));
     probe(kept, 2'd0);
     expect_error_read();
+    counter_snapshot_cases();
+  endtask
+
+  // Read LOOKUPS while a lookup is sampled at every edge. The copy is taken at an edge during the read, so
+  // the value lies between the count at the setup edge and the count at the completing edge.
+  task automatic counter_snapshot_cases();
+    note("apb_reset: LOOKUPS read while it counts every cycle");
+    filler_block = fresh_block();
+    filler_period = 1;
+    lookup_percent = 100;
+    lookup_mode = MODE_FILLER;
+    step(20);
+    for (int i = 0; i < 8; i++) begin
+      apb_response_t response;
+      longint low;
+      longint high;
+      apb_transfer(1'b0, REG_LOOKUPS, '0, response, i);
+      judge_counter_read(REG_LOOKUPS, response);
+      low = lookups_history[response.start_edge % 4096];
+      high = lookups_history[response.end_edge % 4096];
+      if (response.aborted || response.error !== 1'b0) begin
+        fail("LOOKUPS read under lookups ended with an error");
+      end else if (longint'(response.data) < low || longint'(response.data) > high) begin
+        fail($sformatf("LOOKUPS read %0d, but the count was %0d at the setup edge and %0d at the last edge",
+                       response.data, low, high));
+      end else begin
+        note($sformatf("apb_reset: LOOKUPS read %0d, between %0d at the setup edge and %0d at the last edge",
+                       response.data, low, high));
+      end
+    end
+    lookup_mode = MODE_OFF;
+    wait_quiet(12);
   endtask
 
   // slot merge rule
@@ -2595,7 +2750,42 @@ module btb_tb;
       step(40);
       probe(next_block, 2'd0);
     end
+    full_entry_cases();
     check_model_counters("slots");
+  endtask
+
+  // An entry whose two slots are taken is joined, before it leaves, by a new target for slot 0's offset,
+  // each record alone on one lane in consecutive cycles. Slot 1 must stay. The two offsets differ in
+  // one bit, which the merge compare must still tell apart.
+  task automatic full_entry_cases();
+    int offsets [4][2] = '{'{0, 8}, '{13, 5}, '{2, 3}, '{4, 6}};
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (offsets[p]) begin
+        block_t block;
+        record_t older;
+        record_t younger;
+        record_t again;
+        longint start_edge;
+        note($sformatf("slots: a full entry joined on lane %0d, offsets %0d and %0d", lane, offsets[p][0],
+                       offsets[p][1]));
+        block = fresh_block(10'h0f0 + 10'(4 * lane + p));
+        older = make_record(block, 2'd0, offsets[p][1]);
+        younger = make_record(block, 2'd0, offsets[p][0]);
+        again = make_record(block, 2'd0, offsets[p][0]);
+        accepted_edges.delete();
+        start_edge = edge_count + 4;
+        offer_lane(older, lane, start_edge);
+        offer_lane(younger, lane, start_edge + 1);
+        offer_lane(again, lane, start_edge + 2);
+        model.retire('{older, younger, again});
+        step(40);
+        if (accepted_edges.size() != 3 || accepted_edges[0] != start_edge || accepted_edges[2] != start_edge + 2) begin
+          fail($sformatf("full entry on lane %0d: records accepted at %p, offered from %0d", lane, accepted_edges,
+                         start_edge));
+        end
+        probe(block, 2'd0);
+      end
+    end
   endtask
 
   function automatic record_queue_t make_pair(block_t block, context_t context_id, int offset0, int offset1);
@@ -2692,14 +2882,15 @@ module btb_tb;
   localparam int MEET_PROMOTION_FIRST    = 4;
 
   // Put one block into the second level of each given set: the block, then two others that evict it.
-  task automatic preload_level2(input int sets [$], output block_t blocks [$], output slot_pair_t slots [$]);
+  task automatic preload_level2(input int sets [$], output block_t blocks [$], output slot_pair_t slots [$],
+                                input int first_round = 0);
     block_t round_blocks [$];
     blocks.delete();
     slots.delete();
     for (int r = 0; r < 3; r++) begin
       round_blocks.delete();
       foreach (sets[i]) begin
-        round_blocks.push_back(fresh_block((r << 6) | sets[i]));
+        round_blocks.push_back(fresh_block(((r + first_round) << 6) | sets[i]));
       end
       foreach (round_blocks[i]) begin
         record_queue_t records;
@@ -2941,6 +3132,105 @@ module btb_tb;
     check_model_counters("promotions of two blocks");
   endtask
 
+  // New blocks of one first-level set are written one at a time, so they fill the tracker and keep
+  // retire_ready low, while a second-level hit arrives every cycle. Each entry that frees is wanted by
+  // both kinds, and promotions must still get some of them. Every new block must be written, and every
+  // promotion counted as written must be found in the first level. A second-level hit promotes its
+  // block and demotes a victim, so the new blocks are looked up far apart.
+  task automatic tracker_contest_case();
+    logic [11:0] addresses [$] = '{REG_ALLOCATIONS, REG_PROMOTIONS, REG_TRACKER_DROPS, REG_LEVEL2_HITS,
+                                   REG_COALESCE_MERGES};
+    int new_count = 64;
+    int contest_set = 61;
+    int window = 44;
+    logic [31:0] earlier [$];
+    logic [31:0] later [$];
+    int added [5];
+    int sets [$];
+    block_t promoted [$];
+    slot_pair_t bank_slots [$];
+    block_t new_blocks [$];
+    slot_pair_t new_slots [$];
+    longint start_edge;
+    int ready_low;
+    int found [3];
+    note("promotion: blocks into the second level for the contest case");
+    for (int s = 0; s < 60; s++) begin
+      sets.push_back(s);
+    end
+    preload_level2(sets, promoted, bank_slots, 4);
+
+    // offer the new blocks two a beat, then look the bank blocks up one a cycle
+    note($sformatf("promotion: %0d new blocks of set %0d against %0d second-level hits", new_count, contest_set,
+                   window));
+    read_some(addresses, earlier);
+    accepted_edges.delete();
+    start_edge = edge_count + 4;
+    for (int k = 0; k < new_count; k += 2) begin
+      record_t pair [2];
+      for (int j = 0; j < 2; j++) begin
+        new_blocks.push_back(fresh_block((((k + j) % 16) << 6) | contest_set));
+        pair[j] = make_record(new_blocks[$], 2'd0);
+        new_slots.push_back(one_slot(pair[j]));
+      end
+      offer(pair[0], 1'b1, pair[1], start_edge);
+    end
+    promoted = promoted[0:window-1];
+    bank_slots = bank_slots[0:window-1];
+    foreach (promoted[i]) begin
+      issue_lookup(promoted[i], 2'd0, EXPECT_LEVEL2, bank_slots[i], 0, start_edge + 24 + i);
+    end
+    while (edge_count < start_edge + 24) begin
+      step();
+    end
+    ready_low = 0;
+    foreach (promoted[i]) begin
+      ready_low += (retire_ready === 1'b0) ? 1 : 0;
+      step();
+    end
+    wait_quiet(200);
+    read_some(addresses, later);
+    foreach (added[c]) begin
+      added[c] = int'(later[c] - earlier[c]);
+    end
+    note($sformatf("promotion: retire_ready low in %0d of %0d lookup cycles, last beat taken %0d cycles after the last lookup; %0d allocations, %0d promotions, %0d tracker drops, %0d second-level hits",
+                   ready_low, window, accepted_edges[$] - (start_edge + 24 + window), added[0], added[1], added[2],
+                   added[3]));
+    if (accepted_edges[$] <= start_edge + 24 + window || ready_low < window / 2) begin
+      fail("the new blocks did not keep the tracker full while the second-level hits arrived");
+    end
+    if (added[0] != new_count || added[4] != 0) begin
+      fail($sformatf("%0d of %0d new blocks written, with %0d merges", added[0], new_count, added[4]));
+    end
+    if (added[3] != window || added[1] + added[2] != added[3]) begin
+      fail($sformatf("%0d second-level hits of %0d lookups, %0d promotions and %0d tracker drops", added[3],
+                     window, added[1], added[2]));
+    end
+    if (added[1] == 0) begin
+      fail("no promotion was written while new blocks waited for the last free tracker entries");
+    end
+
+    // find every block: promoted ones in the first level, dropped ones still in the bank
+    found = '{0, 0, 0};
+    foreach (promoted[i]) begin
+      issue_lookup(promoted[i], 2'd0, EXPECT_HIT, bank_slots[i], 6000 + i);
+      step(12);
+    end
+    wait_quiet(60);
+    foreach (promoted[i]) begin
+      found[outcome_level[6000 + i]]++;
+    end
+    if (found[1] != added[1] || found[2] != added[2]) begin
+      fail($sformatf("%0d promotions and %0d tracker drops counted, but %0d blocks found in level 1 and %0d in level 2",
+                     added[1], added[2], found[1], found[2]));
+    end
+    foreach (new_blocks[k]) begin
+      issue_lookup(new_blocks[k], 2'd0, EXPECT_HIT, new_slots[k]);
+      step(40);
+    end
+    wait_quiet(60);
+  endtask
+
   // promotions against new allocations
 
   task automatic test_promotion();
@@ -2956,6 +3246,7 @@ module btb_tb;
     power_up();
     promotion_queue_cases();
     tracker_promotion_cases(new_drops);
+    tracker_contest_case();
     note("promotion: preloading blocks into the second level");
     for (int i = 0; i < 2600; i += 2) begin
       record_t pair [2];
