@@ -13,74 +13,62 @@ of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four 
 
 Figures from the runs named. Every figure that rests on the register files or on the bank's memories is an estimate,
 because their Liberty views are typical-only (derated 10%). Sign-off figures come from `signoff run`, the others from the
-project's own scripts. The runs of commit 1f7dd99 are those of one `make signoff` on the existing build.
+project's own scripts. The picture above is the first floorplan's routed top (commit 1f7dd99); the second floorplan's top
+is placed and globally routed, and its detailed route had not ended at the commit below.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 849 | `signoff run signoff/btb_top.toml` (bench `+test=workload`) | 1f7dd99 |
-| First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | 1f7dd99 |
-| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | 1f7dd99 |
-| Mutants caught (all / control logic) | 85% / 70% | bank 93% / 100%, top 93% / 70% | `signoff run` of each level (mutants) | e639676, 1f7dd99 |
-| Line and branch coverage over all runs | 90% / 90% | 100% / 100% | `signoff run signoff/btb_top.toml` (coverage), and `make ci` | 1f7dd99 |
-| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/btb_bank.toml` in `make signoff` | 1f7dd99 |
-| `btb_bank` setup at SS, hold at FF | met | +8.4 ps, +4.8 ps | same run | 1f7dd99 |
-| `btb_bank` static IR drop | 1% (of 3%) | 0.50%, fed at the top's 256 VDD and 297 VSS landing points | same run (ir) | 1f7dd99 |
-| `btb_bank` DRC, LVS, routing | clean | 0, pass, 0 | same run | 1f7dd99 |
-| `btb_bank` SLVT share | at most 35% | 11.7% of logic cells (7.8% of area) | `make bank-physical` | 1f7dd99 |
-| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 21 passed, 7 open (every miss listed), and 2 pending rows that no longer failed | `signoff run signoff/btb_top.toml --record` | 8038143 |
-| `btb_top` setup at SS, hold at FF | met | -81.3 ps (280 endpoints), +2.8 ps | same run (slack) | 1f7dd99 |
-| `btb_top` slew | 320 ps | 792 pins over at SS, worst 525 ps | same run (electrical) | 1f7dd99 |
-| `btb_top` static IR drop | 2% (of 3%) | 4.24% VDD, 3.67% VSS, with the banks' load | `signoff run signoff/btb_top.toml --record` (ir) | 8038143 |
-| `btb_top` DRC, LVS, routing | clean | 141 markers, 44 shorted nets, 609 router violations | same run (drc, lvs, routing) | 1f7dd99 |
-| `btb_top` SLVT share | at most 35% | 6.1% of logic cells (4.1% of area) | `make top-physical` | 1f7dd99 |
-| Flat timing, func | met at SS and FF | SS setup -85.3 ps, hold -2.1 ps; FF +204.7 ps, +2.8 ps | `make flat-timing` (`runs/flat_timing`) | 1f7dd99 |
-| Flat timing, shift | met at SS and FF | SS setup +1,121.6 ps, hold -2.1 ps; FF +1,485.6 ps, +2.8 ps | same | 1f7dd99 |
-| Scan shift through every chain | every chain | bank 2 of 2, top 11 of 11 (routed netlists) | `make scan-shift` (`runs/scan_shift`) | 1f7dd99 |
-| Outline, 2:1 | 54% starting utilization | 208.44 by 416.88 um, 86,894 um2; 53.8% of the spine, 49.2% flat | `flow/btb_top/die.tcl` at synthesis | c8e04e0 (RTL freeze) |
-| Channel between the banks of a row | at most 12 um | 11.88 um | `make top-physical` | 1f7dd99 |
-| Floorplan and scan targets on the placed top | every check | 77 of 77 | `make top-check` | 1f7dd99 |
-| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 (1.5 x 32,000) | bank 10,392, top 35,528 | synthesis, sign-off (size) | 1f7dd99 |
+| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 838 | `make ci` (bench `+test=workload`) in a fresh clone | 388e260 |
+| First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | 388e260 |
+| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | 388e260 |
+| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90%, bank 93% / 100% | same run (top); `signoff run signoff/btb_bank.toml --only design,bench,mutants` (bank) | 388e260 |
+| Line and branch coverage over all runs | 90% / 90% | 100% / 100% | same run (coverage) | 388e260 |
+| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2; every cell and macro 54.0% | `flow/btb_top/die.tcl` in the top's floorplan | a8e8e8d |
+| `btb_bank` outline | sized to its content | 72.036 by 181.44 um, logic 42.4% of the rows | `make bank-physical` | 048ea73 |
+| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/btb_bank.toml --record` | 048ea73 |
+| `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same run | 048ea73 |
+| `btb_bank` static IR drop | 1% (of 3%) | 0.54%, fed at the top's landing points | same run (ir) | 048ea73 |
+| `btb_bank` DRC, LVS, routing | clean | 0, pass, 0 | same run | 048ea73 |
+| `btb_bank` SLVT share | at most 35% | 11.8% of logic cells (7.9% of area) | `make bank-physical` | 048ea73 |
+| `btb_top` floorplan and scan targets on the placed top | every check | 101 of 101 (widest plain channel 1.66 um, spine 35.10 um against 34.83 um needed) | `make top-check` | a8e8e8d |
+| `btb_top` global routing | no overflow without `-allow_congestion` | 0 after 22 rounds | `make top-grt` | 05eea65 |
+| `btb_top` setup and hold after global routing | met | -31.6 ps (TNS -63 ps), +6.1 ps (flow estimate) | same run | 05eea65 |
+| `btb_top` sign-off verdict, flat timing, scan shift, IR, DRC, LVS | SIGNOFF PASS and every own check | not yet run on the second floorplan | | |
+| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 (1.5 x 32,000) | bank 10,392, top 35,718 | synthesis (`die.tcl`) | a8e8e8d |
 
 ## Status
 
-Both levels are built from a clean checkout by `make`: the bank to GDS with its views, then the top on its designed
-floorplan with the four banks as hard macros, to a routed database and a GDS merged with the banks'. RTL freeze is declared
-at commit `c8e04e0`, the last change to `rtl/`. From there an RTL change needs a reason from a report, a review or a failing
-test, and the outline stays as stated in the specification (section Die area): a 2:1 die of 208.44 by 416.88 um
-(86,894 um2), from the frozen synthesis.
+Both levels are built from a clean checkout by `make`. The second floorplan follows the specification's fixed outline,
+198.99 by 397.98 um: each bank is sized to its content (72.036 by 181.44 um) and stands in a corner, and the top takes the
+cross that the banks leave, a 54.91 um column from north to south and a 35.10 um spine from west to east
+(`runs/btb_closure_floorplan.rst`).
 
-The bank is signed off: `signoff run signoff/btb_bank.toml` gives SIGNOFF PASS with 28 checks (frozen, antenna, rebuilt,
-levels, goals and faults have nothing to judge), with its drop analysis fed only at the landing points of the top's grid.
-Its scan chains pass the shift simulation, and its SLVT share and channels pass the physical check.
+The bank is signed off on its new outline: `signoff run signoff/btb_bank.toml --record` gives SIGNOFF PASS with 27
+checks, its drop analysis fed only at the landing points of the top's new grid. Its views are now corrected for input
+slew and derates, which hid the first pass's demote-path miss from the top's sign-off.
 
-`make signoff` ran once on the existing build at commit 1f7dd99 and ended with `signoff: failed: signoff-runs
-flat-timing`: the bank's run passed and the top's failed, and of the own checks only flat timing failed (func and shift at
-SS). The four-state check, both physical checks, the floorplan check, scan shift at both levels, the hand-off views and
-every bad-input case passed.
+The top is placed and passes the floorplan check (101 checks), and its global route ends with zero overflow without
+`-allow_congestion`. Its detailed route had not ended at this commit, so its sign-off, flat timing, scan shift, IR
+drop, DRC and LVS are not yet measured on the second floorplan. `make ci` in a fresh clone of 388e260 with an empty `HOME`
+passed in 10 min 19 s (`ci: 1 passed, 0 failed`).
 
-The design is not signed off. The top's detailed route is bounded at eight passes and left 654 violations, and its
-sign-off run fails (`runs/btb_top_route.rst`). Every miss stands in `signoff/pending` with its figure. Open:
+The design is not signed off. Every miss of the first floorplan's top still stands in `signoff/pending` with its
+figure, until the second floorplan's top is measured. Open:
 
-- `btb_top` timing: setup -81.3 ps at SS on 280 endpoints (the fill tracker's compare into its queue write pointer) and
-  792 pins over the slew limit. No repair has run on the routed database yet.
-- Flat timing misses at SS: -85.3 ps of setup into one demote payload register of each bank, from the top's
-  `demote_offset` register, which the top's sign-off does not see through the bank's Liberty view, so the bank's demote
-  input budget does not hold; and -2.1 ps of hold on the `retire_record[17]` input, where the flat reference for the port
-  budget differs from the top's own.
-- `btb_top` routing, LVS and DRC: the bounded route's leftovers, and spacing between the west fill pins and the M5 strap
-  at the die's edge.
-- `btb_top` IR drop 4.24% against 2%, at the west register files, which reach the grid through M4 and M5 only.
-- Global routing of the top leaves 11 of overflow on edge-pin nets over the banks, where no horizontal layer is open.
-- The outline holds 54% in the spine (53.8%) but 49.2% over the whole die; a die at 54% flat would leave too low a spine.
-- The top synthesized to 35,528 cells against the 16,000 planned (its limit is 1.5 times 32,000); the fill tracker's
-  16 entries hold whole entries where the compare needs only set, tag and context.
-- The bank's write queue, at the largest allowed depth of 12, fills in the workload run and drops 193 of about 3,600
-  demotions. The bank's worst setup path (queue head pointer into a memory's write data) has 8.4 ps.
-- Two of the bank's 30 mutants survive. Both are argued equivalent, not proven by a tool: the way-match priority
-  (`btb_bank_lookup.sv:135`) differs only when two ways of a set match one lookup, which the update unit never allows,
-  and an inverted clock on one write-queue entry's gate (`btb_clock_gate.sv:10`) loads stable values half a cycle early
-  into a slot that nothing reads before the next edge. The control mutants are all caught (20 of 20, with the
-  busy-bank run that fills the write queue from every ring place).
+- The top's detailed route, sign-off, flat timing at both corners in both modes, scan shift and hand-off views on the
+  second floorplan.
+- The ECO stage (`make top-eco`) is written and was run on a copy of the bank, where it cleared 47 slew misses and ended
+  at 0 router violations, but not yet on the top. It destroys every signal wire and routes again, so on the top it costs
+  a detailed route.
+- Two of the top's 20 control mutants survive: the coalescing age count (96) is equivalent by argument, and the counter
+  copy (104) is allowed by the interface's snapshot rule.
+- Two of the bank's 30 mutants survive, argued equivalent, not proven by a tool: the way-match priority
+  (`btb_bank_lookup.sv:135`) differs only when two ways of a set match one lookup, which the bench now asserts never
+  happens on its model of the bank, and an inverted clock on one write-queue entry's gate (`btb_clock_gate.sv:10`).
+- The bench reaches the tracker's one- and two-cycle cases through the ports, but it cannot tell the P13 fault (a match
+  released between the compare's two cycles) from a later release.
+- The top synthesized to 35,718 cells against the 16,000 planned (its limit is 1.5 times 32,000).
+- The bank's write queue, at the largest allowed depth of 12, fills in the workload run and drops 147 demotions.
 
 ## Building
 
@@ -98,13 +86,14 @@ keeps the results of every stage whose inputs are unchanged by content, and remo
 | `make bench`, `make fourstate`, `make model` | The testbench through `signoff run --only design,bench`, the four-state reset check, the Murphi models |
 | `make bank-views`, `make bank-signoff` | The bank to GDS with its LEF, Liberty and clock figures for the top, and its sign-off |
 | `make top-place`, `make top-cts`, `make top-final`, `make top-signoff` | The top through each stage, and its sign-off |
-| `make top-check`, `make bank-physical`, `make top-physical` | Floorplan and scan targets on the placed top; SLVT share, utilization and channels on the final databases |
+| `make top-check`, `make bank-physical`, `make top-physical` | Floorplan and scan targets on the placed top; SLVT share, utilization, channels and the column on the final databases |
+| `make bank-eco`, `make top-eco` | Post-route ECO on the finished layout: repair, route again, report and stream as the `eco` variant |
+| `make top-congestion-image` | The congestion map at global routing (`runs/btb_top_congestion.png`) |
 | `make flat-timing` | Flat timing of both levels in `sta` with each level's extracted parasitics, `func` and `shift` at SS and FF |
 | `make scan-shift` | Scan shift simulation through every chain of the bank and of the top |
 | `make power-sources` | The bump and landing feed points for sign-off's drop analysis |
 
-`.ci/run` installs what the checks use and calls `make ci`. `.ci/run` in a fresh clone of commit 07c109f with an empty
-`HOME` passed (`ci: 1 passed, 0 failed`).
+`.ci/run` installs what the checks use and calls `make ci`.
 
 ## Layout of the repository
 
