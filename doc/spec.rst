@@ -519,8 +519,8 @@ is 2.5 mW for each 256x128 and 1 mW for each smaller macro, which gives 13.5 mW 
 first level.
 
 Each bank has M1 followpins and straps on M5 and M6, and its supply pins are its M6 straps (0.288 um wide at a 5.4 um pitch
-for each rail, running across the bank). The top adds M7 straps over the whole die, 0.544 um wide at a twentieth of the
-distance between the west and the east banks' centre lines (6.347 um), with VSS on each bank's vertical centre line and VDD
+for each rail, running across the bank). The top adds M7 straps over the whole die, 0.544 um wide at an eighteenth of the
+distance between the west and the east banks' centre lines (7.053 um), with VSS on each bank's vertical centre line and VDD
 halfway between. They cross the bank's M6 pins with a via at each crossing, and they cross every register file. Above them
 run M8 and M9 straps, 1.6 um wide at a 10 um pitch, VDD and VSS alternating. In its own rows the top has followpins and M5
 and M6 straps at a 5.4 um pitch, the first M5 strap 2.7 um inside the die's west edge, clear of the fill pins' vias. The
