@@ -120,3 +120,49 @@ not duplicated::
    ports: u_bank1  MY   in             208      232.5      106.0
    ports: u_bank2  MX   in             208      195.6      136.2
    ports: u_bank3  R180 in             208      197.2      191.5
+
+Detailed routing
+----------------
+
+The detailed route of that global route has no pass bound. Its passes, at 8 threads, left these violations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pass
+     - First floorplan (1d8aa42)
+     - Second floorplan (05eea65)
+   * - 0
+     - 49,667
+     - 27,754
+   * - 1
+     - 18,052
+     - 8,513
+   * - 2
+     - 15,676
+     - 7,307
+   * - 3
+     - 3,828
+     - 2,353
+   * - 4
+     - 1,833
+     - 964
+   * - 5
+     - 1,132
+     - 713
+   * - 6
+     - 834
+     - 588
+   * - 7
+     - 654
+     - 477
+   * - 8 to 12
+     - not run (bounded at 8 passes)
+     - 364, 242, 181, 162, 88
+
+The first pass took 22 minutes and the later ones 5 to 15. The report after the fifth pass places 927 of its 964
+violations in the spine between x = 100 and 135 um, most at the crossing's east edge (x = 125 to 135 um), where the
+windows of banks 1 and 3 meet the crossing: 376 end-of-line keep-outs, 268 shorts and 130 spacing violations, on M2 to M4.
+The west edge of the crossing, where banks 0 and 2 meet it, has 2. Global routing had its last overflow at the same
+east edge.
