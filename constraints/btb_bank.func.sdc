@@ -26,11 +26,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Budget the spine ports
-# The top's spine registers lie 100 to 200 um from the bank's ports. At SS a register needs about 90 ps
-# to its output and a BUFx4-repeated M5 or M6 wire about 0.8 ps/um, so the top spends at most
-# 90 + 160 + 100 ps of placement and skew allowance, about 350 ps, on either crossing. Inputs therefore
-# reach the bank's pins by 600 ps and leave the bank 480 ps for at most 40 um to its input registers.
-# Outputs must leave the bank by 500 ps (611 ps outside), which gives the top 580 ps for the flight back.
+# The top's registers that talk to all four banks sit in the crossing, within about 60 um of each port
+# window. Of the 1,081 ps left after the setup uncertainty, an input gives the top 140 ps of clock to
+# output and 325 ps of wire and repeaters, and the clock terms that the bank cannot see: 60 ps of OCV on
+# the two unshared branches of about 600 ps and 75 ps of skew between the levels. Inputs therefore
+# reach the bank's pins by 600 ps and leave the bank 481 ps. Outputs leave the bank by 470 ps (611 ps
+# outside), which gives the top 476 ps after the same clock terms.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 

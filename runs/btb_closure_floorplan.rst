@@ -133,36 +133,26 @@ The detailed route of that global route has no pass bound. Its passes, at 8 thre
    * - Pass
      - First floorplan (1d8aa42)
      - Second floorplan (05eea65)
-   * - 0
-     - 49,667
-     - 27,754
-   * - 1
-     - 18,052
-     - 8,513
-   * - 2
-     - 15,676
-     - 7,307
-   * - 3
-     - 3,828
-     - 2,353
-   * - 4
-     - 1,833
-     - 964
-   * - 5
-     - 1,132
-     - 713
-   * - 6
-     - 834
-     - 588
-   * - 7
-     - 654
-     - 477
-   * - 8 to 12
+   * - 0 to 3
+     - 49,667, 18,052, 15,676, 3,828
+     - 27,754, 8,513, 7,307, 2,353
+   * - 4 to 7
+     - 1,833, 1,132, 834, 654
+     - 1,371, 964, 713, 588
+   * - 8 to 15
      - not run (bounded at 8 passes)
-     - 364, 242, 181, 162, 88
+     - 477, 364, 242, 181, 162, 88, 76, 52
+   * - 16 to 28
+     - not run
+     - 49, 59, 45, 45, 32, 32, 11, 11, 11, 11, 11, 10, 10
 
-The first pass took 22 minutes and the later ones 5 to 15. The report after the fifth pass places 927 of its 964
+The first pass took 22 minutes and the later ones 4 to 15. The report after pass 5 places 927 of its 964
 violations in the spine between x = 100 and 135 um, most at the crossing's east edge (x = 125 to 135 um), where the
 windows of banks 1 and 3 meet the crossing: 376 end-of-line keep-outs, 268 shorts and 130 spacing violations, on M2 to M4.
 The west edge of the crossing, where banks 0 and 2 meet it, has 2. Global routing had its last overflow at the same
 east edge.
+
+After pass 28, at 08:23 and 3 h 47 min into the route, 10 violations were left and the route was still running when
+this record was written. It has no result yet: the top's sign-off, flat timing, scan shift and drop analysis on the
+second floorplan are not measured. The next floorplan change spreads the crossing's east edge, where both the global
+route's last overflow and the detailed route's violations lay.

@@ -48,15 +48,16 @@ checks, its drop analysis fed only at the landing points of the top's new grid. 
 slew and derates, which hid the first pass's demote-path miss from the top's sign-off.
 
 The top is placed and passes the floorplan check (101 checks), and its global route ends with zero overflow without
-`-allow_congestion`. Its detailed route had not ended at this commit, so its sign-off, flat timing, scan shift, IR
-drop, DRC and LVS are not yet measured on the second floorplan. `make ci` in a fresh clone of 388e260 with an empty `HOME`
+`-allow_congestion`. Its detailed route, with no pass bound, had 10 violations left after 28 passes and 3 h 47 min and
+had not ended at this commit, so its sign-off, flat timing, scan shift, IR drop, DRC and LVS are not yet measured on the
+second floorplan. The violations lie at the crossing's east edge, where banks 1 and 3 meet it. `make ci` in a fresh clone of 388e260 with an empty `HOME`
 passed in 10 min 19 s (`ci: 1 passed, 0 failed`).
 
 The design is not signed off. Every miss of the first floorplan's top still stands in `signoff/pending` with its
 figure, until the second floorplan's top is measured. Open:
 
-- The top's detailed route, sign-off, flat timing at both corners in both modes, scan shift and hand-off views on the
-  second floorplan.
+- The top's detailed route (10 violations after 28 passes, still running), sign-off, flat timing at both corners in both
+  modes with the clock limits and the port-group table, scan shift and hand-off views on the second floorplan.
 - The ECO stage (`make top-eco`) is written and was run on a copy of the bank, where it cleared 47 slew misses and ended
   at 0 router violations, but not yet on the top. It destroys every signal wire and routes again, so on the top it costs
   a detailed route.
