@@ -152,7 +152,7 @@ windows of banks 1 and 3 meet the crossing: 376 end-of-line keep-outs, 268 short
 The west edge of the crossing, where banks 0 and 2 meet it, has 2. Global routing had its last overflow at the same
 east edge.
 
-After pass 28, at 08:23 and 3 h 47 min into the route, 10 violations were left and the route was still running when
+After pass 28 (3 h 47 min) 10 violations were left, and after pass 42 (about 4 h 40 min) 3, and the route was still running when
 this record was written. It has no result yet: the top's sign-off, flat timing, scan shift and drop analysis on the
 second floorplan are not measured. The next floorplan change spreads the crossing's east edge, where both the global
 route's last overflow and the detailed route's violations lay.

@@ -19,4 +19,4 @@ btb_top_grt_reserve,btb_top,5_1_grt,,,,5,,,,a8e8e8d (reserve 0.25/0.20/0.10 on M
 btb_top_grt_trim,btb_top,5_1_grt,,,,23,,,,a8e8e8d (M6 obstruction trimmed to the router's tiles; overflow after 30 rounds; stopped)
 btb_top_grt_m7,btb_top,5_1_grt,,,,2,,,,a8e8e8d (trial: M7 closed over the banks as well; overflow after 15 rounds)
 btb_top_grt_final,btb_top,5_1_grt,-31.6,-63,6.1,0,,,,a8e8e8d + M7 closed over the banks and M6 obstruction trimmed (reserve 0.25/0.20/0.10; zero overflow after 22 rounds without -allow_congestion; flow estimate)
-btb_top_route,btb_top,5_2_route,,,,0,10,,,05eea65 (no pass bound; 10 router violations after pass 28 and 3 h 47 min; still running at the record; drc = router violations)
+btb_top_route,btb_top,5_2_route,,,,0,3,,,05eea65 (no pass bound; 10 router violations after pass 28, 3 after pass 42, about 4 h 40 min; still running at the record; drc = router violations)

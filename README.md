@@ -48,7 +48,7 @@ checks, its drop analysis fed only at the landing points of the top's new grid. 
 slew and derates, which hid the first pass's demote-path miss from the top's sign-off.
 
 The top is placed and passes the floorplan check (101 checks), and its global route ends with zero overflow without
-`-allow_congestion`. Its detailed route, with no pass bound, had 10 violations left after 28 passes and 3 h 47 min and
+`-allow_congestion`. Its detailed route, with no pass bound, had 3 violations left after 42 passes (about 4 h 40 min) and
 had not ended at this commit, so its sign-off, flat timing, scan shift, IR drop, DRC and LVS are not yet measured on the
 second floorplan. The violations lie at the crossing's east edge, where banks 1 and 3 meet it. `make ci` in a fresh clone of 388e260 with an empty `HOME`
 passed in 10 min 19 s (`ci: 1 passed, 0 failed`).
