@@ -87,7 +87,9 @@ bank-gds: bank-final
 BANK_VIEW_OUTPUTS = $(addprefix $(BANK_RESULTS)/,btb_bank.lef btb_bank_slow.lib btb_bank_fast.lib btb_bank_typ.lib \
                       btb_bank_clock_slow.txt btb_bank_clock_fast.txt btb_bank_clock_typ.txt)
 
+# Date the new views with the bank's other results, so that the top's flow doesn't take them for changes
 bank-views: bank-final $(BANK_VIEW_OUTPUTS)
+	$(BANK_SYNC)
 
 $(BANK_VIEW_OUTPUTS) &: $(BANK_RESULTS)/6_final.odb flow/btb_bank/views.tcl constraints/btb_bank.func.sdc
 	for corner in slow fast typ; do \
@@ -194,3 +196,4 @@ include scripts/power_sources.mk
 include scripts/flat_timing.mk
 include scripts/handoff.mk
 include scripts/scan_shift.mk
+include scripts/formal.mk
