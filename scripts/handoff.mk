@@ -26,11 +26,12 @@ HANDOFF_TOP_WITHOUT_SPEF ?= 0
 # same files are plain inputs here, and a missing one stops the build with one of the rules below.
 HANDOFF_TOP_INPUTS = $(abspath $(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_NETLIST))
 HANDOFF_BANK_INPUTS = $(abspath $(addprefix $(HANDOFF_BANK_RESULTS)/,btb_bank.lef btb_bank_slow.lib \
-                        btb_bank_fast.lib 6_final.v))
+                        btb_bank_fast.lib 6_final.v 6_final.gds))
 HANDOFF_TOP_SPEF = $(abspath $(addprefix $(HANDOFF_TOP_PARASITICS)/,SS.spef FF.spef))
 HANDOFF_BANK_SPEF = $(abspath $(addprefix $(HANDOFF_BANK_PARASITICS)/,SS.spef FF.spef))
 HANDOFF_SOURCES = $(abspath $(HANDOFF_TOP_SDC) constraints/btb_top.func.sdc constraints/btb_top.shift.sdc \
-                    flow/btb_top/views.tcl)
+                    constraints/btb_bank.func.sdc constraints/btb_bank.shift.sdc flow/btb_top/views.tcl \
+                    scripts/check_handoff.py)
 
 $(HANDOFF_TOP_INPUTS):
 	@echo "handoff: missing $@, run the top's flow first (make top-final)"; exit 1
@@ -48,15 +49,19 @@ $(sort $(HANDOFF_SOURCES)):
 	@echo "handoff: missing $@"; exit 1
 
 # Views
-HANDOFF_VIEWS = btb_top.gds btb_top.lef btb_bank.lef btb_top_slow.lib btb_top_fast.lib btb_bank_slow.lib \
-                btb_bank_fast.lib btb_top.v btb_bank.v btb_top_slow.spef btb_top_fast.spef btb_bank_slow.spef \
-                btb_bank_fast.spef btb_top_func.sdc btb_top_shift.sdc
+HANDOFF_VIEWS = btb_top.gds btb_bank.gds btb_top.lef btb_bank.lef btb_top_slow.lib btb_top_fast.lib \
+                btb_bank_slow.lib btb_bank_fast.lib btb_top.v btb_bank.v btb_top_slow.spef btb_top_fast.spef \
+                btb_bank_slow.spef btb_bank_fast.spef btb_top_func.sdc btb_top_shift.sdc btb_bank_func.sdc \
+                btb_bank_shift.sdc
 
 .PHONY: handoff handoff-inputs
 
 # Check every input before the first view
+# The check reads the GDS views with KLayout's Python module, which the flow's interpreter has.
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 handoff: handoff-inputs $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
-	scripts/check_handoff.sh $(HANDOFF_DIR)
+	$(HANDOFF_PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)
 
 handoff-inputs: $(HANDOFF_TOP_INPUTS) $(HANDOFF_BANK_INPUTS) $(HANDOFF_TOP_SPEF) $(HANDOFF_BANK_SPEF) \
                 $(sort $(HANDOFF_SOURCES))
@@ -72,6 +77,9 @@ $(HANDOFF_DIR)/btb_top_fast.spef: $(abspath $(HANDOFF_TOP_PARASITICS)/FF.spef) ;
 $(HANDOFF_DIR)/btb_top_func.sdc: $(abspath constraints/btb_top.func.sdc) ; $(HANDOFF_COPY)
 $(HANDOFF_DIR)/btb_top_shift.sdc: $(abspath constraints/btb_top.shift.sdc) ; $(HANDOFF_COPY)
 
+$(HANDOFF_DIR)/btb_bank.gds: $(abspath $(HANDOFF_BANK_RESULTS)/6_final.gds) ; $(HANDOFF_COPY)
+$(HANDOFF_DIR)/btb_bank_func.sdc: $(abspath constraints/btb_bank.func.sdc) ; $(HANDOFF_COPY)
+$(HANDOFF_DIR)/btb_bank_shift.sdc: $(abspath constraints/btb_bank.shift.sdc) ; $(HANDOFF_COPY)
 $(HANDOFF_DIR)/btb_bank.lef: $(abspath $(HANDOFF_BANK_RESULTS)/btb_bank.lef) ; $(HANDOFF_COPY)
 $(HANDOFF_DIR)/btb_bank_slow.lib: $(abspath $(HANDOFF_BANK_RESULTS)/btb_bank_slow.lib) ; $(HANDOFF_COPY)
 $(HANDOFF_DIR)/btb_bank_fast.lib: $(abspath $(HANDOFF_BANK_RESULTS)/btb_bank_fast.lib) ; $(HANDOFF_COPY)
@@ -109,4 +117,4 @@ $(HANDOFF_TOP_VIEWS) &: $(abspath $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SDC) flow/btb_
 # Views check on known bad inputs
 .PHONY: handoff-cases
 handoff-cases:
-	tests/cases/handoff/run.sh
+	HANDOFF_PYTHON='$(HANDOFF_PYTHON)' tests/cases/handoff/run.sh

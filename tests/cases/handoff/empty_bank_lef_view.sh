@@ -1,4 +1,4 @@
 # Bank's abstract cut to nothing, as by a full disk
 # step: check
-# expect: FAIL btb_bank.lef is empty
+# expect: FAIL btb_bank.lef: empty
 : > "$views/btb_bank.lef"

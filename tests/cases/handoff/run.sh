@@ -1,30 +1,31 @@
 #!/usr/bin/env bash
 # Hand-off bad-input cases
 # Each case spoils one input of make handoff or one view of a complete folder, which must then fail with the
-# case's expected message. A complete folder of stand-in views must pass the check first.
+# case's expected message. A complete folder of synthetic views must pass the check first.
 set -u
 cd "$(dirname "$0")/../../.."
 work=${HANDOFF_WORK:-build/handoff_work}/cases
+python=${HANDOFF_PYTHON:-${PYTHON_EXE:-python3}}
 status=0
+passed=0
+failed=0
 
 # Fill a folder with every view
 fill_views() {
-  mkdir -p "$1"
-  for view in btb_top.gds btb_top.lef btb_bank.lef btb_top_slow.lib btb_top_fast.lib btb_bank_slow.lib \
-              btb_bank_fast.lib btb_top.v btb_bank.v btb_top_slow.spef btb_top_fast.spef btb_bank_slow.spef \
-              btb_bank_fast.spef btb_top_func.sdc btb_top_shift.sdc; do
-    echo "stand-in for $view" > "$1/$view"
-  done
+  $python tests/cases/handoff/make_views.py "$1" > /dev/null || { echo "case: FAIL no views in $1"; exit 1; }
 }
 
 # Pass a complete folder
 rm -rf "$work"
 fill_views "$work/complete"
 echo "case: complete"
-if scripts/check_handoff.sh "$work/complete" > "$work/complete.log" 2>&1; then
+if $python scripts/check_handoff.py "$work/complete" > "$work/complete.log" 2>&1; then
   echo "case: pass complete"
+  passed=$((passed + 1))
 else
   echo "case: FAIL complete failed the check ($work/complete.log)"
+  sed 's/^/case:   /' "$work/complete.log" | grep FAIL
+  failed=$((failed + 1))
   status=1
 fi
 
@@ -41,18 +42,22 @@ for case in tests/cases/handoff/*.sh; do
     source "$case" || exit 3
     case "$step" in
       inputs) make --no-print-directory -k handoff-inputs ;;
-      check) scripts/check_handoff.sh "$views" ;;
+      check) $python scripts/check_handoff.py "$views" ;;
       *) echo "case: no step '$step'"; exit 3 ;;
     esac
   ) > "$case_work/run.log" 2>&1; then
     echo "case: FAIL $name passed ($case_work/run.log)"
+    failed=$((failed + 1))
     status=1
-  elif grep -q -- "$expected" "$case_work/run.log"; then
+  elif [ -n "$expected" ] && grep -q -- "$expected" "$case_work/run.log"; then
     echo "case: pass $name"
     grep -- "$expected" "$case_work/run.log" | sed 's/^/case:   /'
+    passed=$((passed + 1))
   else
     echo "case: FAIL $name failed without '$expected' ($case_work/run.log)"
+    failed=$((failed + 1))
     status=1
   fi
 done
+echo "case: $passed passed, $failed failed"
 exit $status
