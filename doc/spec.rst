@@ -283,10 +283,46 @@ partition's size. It holds demotions and invalidates in arrival order. Each oper
 replacement state) in one free cycle and writes it in a later free cycle. A free cycle is one without a lookup in the bank's
 input register. Bank hits change no state, because a hit is either promoted or loses to the first level.
 
-A full queue drops the new operation and counts it, so a lookup stream that keeps one bank busy costs demotions to that bank
-and never allocation rate. Each entry costs about 430 cells, so the allowed range moves a bank by about 1,700 cells. The
-depth is set after the first synthesis to come nearest 20,000 cells a bank, and is checked against the peak occupancy and
-the drops of the workload run. If no depth in the range comes near, the planned size is corrected, never padded.
+A full queue drops the new operation and counts it. Each entry costs about 430 cells, so the allowed range moves a bank by
+about 1,700 cells. The depth is set after the first synthesis to come nearest 20,000 cells a bank, and is checked against
+the peak occupancy and the drops of the workload run (section Sizes and margins). If no depth in the range comes near, the
+planned size is corrected, never padded.
+
+A lookup stream that reaches one bank in every cycle leaves that bank no free cycle. Its queue fills to 12 operations and
+keeps them until the stream ends, and every later operation is dropped. Allocation never waits for a bank, so the stream
+costs demotions to that bank and never allocation rate, and the other banks go on draining their own queues. The testbench
+run ``+test=busy_bank`` measures this. After a core reset it looks up blocks of bank 0 in every cycle while retire offers
+two new blocks a cycle, one in eight of them for bank 1. When the stream ends, every retired block is looked up with
+promotion disabled. A block of bank 0 must be missing from both levels exactly when a drop was counted, and no block of
+bank 1 may be missing. The figures below come from ``signoff run signoff/btb_top.toml --only design,bench``, and the peak
+occupancies from ``tests/queue_load/run.sh``, which builds the same testbench with a counter bound into each bank,
+because the APB counters add the banks up.
+
+.. list-table:: Lookups in bank 0 in every cycle (``+test=busy_bank``, stretch with bank 1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Result
+     - Bank 0
+     - Bank 1
+   * - Demotions that arrived
+     - 1,494
+     - 186
+   * - Demotions dropped
+     - 1,482
+     - 0
+   * - Demotions written
+     - 12
+     - 186
+   * - Peak occupancy
+     - 12
+     - 1
+   * - Allocations per 1000 cycles, both banks
+     - 875
+     -
+
+In the same run, with every new block in bank 0, the bank takes 12 of 2,490 demotions and allocation runs at 839 per 1000
+cycles, against 838 in the workload run.
 
 APB and counters
 ----------------
@@ -759,9 +795,50 @@ below, so the planned sizes are corrected to these figures. No level is padded t
 
 The bank is smaller than planned because its state is mostly in the macros. Each queue entry costs about 575 cells, and no
 depth from 4 to 12 reaches 20,000 (5,808, 8,004 and 10,398 cells at 4, 8 and 12), so the depth is 12, the nearest. The
-workload run fills that queue (peak 12) and drops about 6% of its demotions, so a smaller depth would drop more. The top is
-larger than planned because the fill tracker and the coalescing buffer keep every waiting block's slots in flip-flops (about
-4,500 flops between them).
+top is larger than planned because the fill tracker and the coalescing buffer keep every waiting block's slots in
+flip-flops (about 4,500 flops between them).
+
+At depth 12 the workload run (``+test=workload``, 5,099 cycles from reset to its end) fills every bank's queue, and drops 133
+of its 3,558 demotions (3.7%) and 16 of its 449 invalidates. A smaller depth would drop more. The figures per bank come
+from ``tests/queue_load/run.sh``. Its totals equal the APB counters that the same run reads at its end in
+``signoff run signoff/btb_top.toml --only design,bench`` (3,558 demotions and 149 dropped queue operations). Note that the
+run's own figure ``queue_drops`` (147) counts the drops of demotions and invalidates in all banks together, and only up to
+the end of its measuring window.
+
+.. list-table:: Write queues in the workload run (``tests/queue_load/run.sh``)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Result
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+   * - Demotions that arrived
+     - 912
+     - 832
+     - 915
+     - 899
+   * - Demotions dropped
+     - 21 (2.3%)
+     - 22 (2.6%)
+     - 46 (5.0%)
+     - 44 (4.9%)
+   * - Invalidates that arrived and dropped
+     - 118, 3
+     - 102, 2
+     - 111, 6
+     - 118, 5
+   * - Peak occupancy
+     - 12
+     - 12
+     - 12
+     - 12
+   * - Cycles with a full queue
+     - 74
+     - 65
+     - 135
+     - 137
 
 Die area
 ~~~~~~~~

@@ -239,6 +239,12 @@ module btb_tb;
   block_t          pool_blocks [$];
   context_t        pool_contexts [$];
 
+  // records of the busy bank run, and one in every neighbour_every of them for bank 1
+  int              neighbour_every;
+  int              busy_records;
+  block_t          busy_blocks [$];
+  block_t          neighbour_blocks [$];
+
   localparam int APB_IDLE   = 0;
   localparam int APB_SETUP  = 1;
   localparam int APB_ACCESS = 2;
@@ -781,7 +787,17 @@ module btb_tb;
           end
         end
         MODE_BUSY_BANK: begin
-          records[i] = make_record(fresh_block(low_bits_for(0, $urandom_range(0, 63), $urandom_range(0, 15))), 2'd0);
+          if (neighbour_every > 0 && busy_records % neighbour_every == neighbour_every - 1) begin
+            int k;
+            k = neighbour_blocks.size();
+            records[i] = make_record(fresh_block(low_bits_for(1, 4 * (k % 16), (k / 16) % 16)), 2'd0);
+            neighbour_blocks.push_back(records[i].block);
+          end else begin
+            records[i] = make_record(fresh_block(low_bits_for(0, $urandom_range(0, 63), $urandom_range(0, 15))),
+                                     2'd0);
+            busy_blocks.push_back(records[i].block);
+          end
+          busy_records++;
         end
         MODE_RANDOM: begin
           int pick;
@@ -1488,6 +1504,8 @@ module btb_tb;
     promotion_every = 2;
     avoid_set = -1;
     retire_percent = 100;
+    neighbour_every = 0;
+    busy_records = 0;
     lookups_seen = 0;
     level1_results = 0;
     level2_results = 0;
@@ -1853,6 +1871,7 @@ module btb_tb;
     end
     stop_traffic();
     check_observed_counters("busy_bank");
+    busy_bank_neighbour(int'(counters.queue_peak));
     note("busy_bank: a core reset to start the directed cases from empty levels");
     core_reset(4);
     step(10);
@@ -1869,6 +1888,106 @@ module btb_tb;
       expect_error_read();
       full_queue_ring(int'(counters.queue_peak), bank);
     end
+  endtask
+
+  // Keep bank 0 busy with lookups while one record in eight goes to bank 1, then look every retired block
+  // up with promotion off. Bank 0 writes nothing until the lookups stop, so its full queue is written then
+  // and every later demotion is dropped: a bank 0 block must be lost exactly when a drop was counted.
+  // Bank 1 has free cycles and must lose none.
+  task automatic busy_bank_neighbour(input int depth);
+    logic [31:0] first;
+    logic [31:0] last;
+    longint first_edge;
+    longint last_edge;
+    counters_t counters;
+    logic [3:0] enables;
+    block_t blocks [2][$];
+    int found [2][3];
+    int first_id;
+    int rate;
+    int sent [2];
+    note("busy_bank: a core reset, then lookups in bank 0 while one record in eight goes to bank 1");
+    core_reset(4);
+    step(10);
+    model.clear();
+    expect_error_read();
+    busy_blocks.delete();
+    neighbour_blocks.delete();
+    busy_records = 0;
+    neighbour_every = 8;
+    lookup_mode = MODE_BUSY_BANK;
+    step(20);
+    retire_mode = MODE_BUSY_BANK;
+    step(300);
+    read_value(REG_ALLOCATIONS, first);
+    first_edge = edge_count;
+    step(1500);
+    read_value(REG_ALLOCATIONS, last);
+    last_edge = edge_count;
+    rate = rate_per_kcycle(first, last, last_edge - first_edge);
+    retire_mode = MODE_OFF;
+    wait_quiet(60);
+    neighbour_every = 0;
+    release_bank(100);
+    read_counters(counters);
+    note($sformatf("busy_bank with bank 1: %s", counters_text(counters)));
+    if (rate < 500) begin
+      fail($sformatf("allocation rate %0d per 1000 cycles with bank 0 busy and bank 1 free is below 500", rate));
+    end
+    if (counters.tracker_drops != 0 || counters.coalesce_merges != 0 || counters.promotions != 0) begin
+      fail("tracker drops, merges or promotions among distinct new blocks");
+    end
+    if (counters.queue_drops == 0) begin
+      fail("no demotion dropped in bank 0 with no free cycle");
+    end
+
+    // look every block up with promotion off, so that no lookup moves one
+    enables = 4'b1111;
+    enables[CONTROL_PROMOTE] = 1'b0;
+    set_control(enables);
+    blocks[0] = busy_blocks;
+    blocks[1] = neighbour_blocks;
+    first_id = 100000;
+    for (int bank = 0; bank < 2; bank++) begin
+      foreach (blocks[bank][i]) begin
+        issue_lookup(blocks[bank][i], 2'd0, EXPECT_ANY, empty_slots(), first_id + 10000 * bank + i);
+      end
+    end
+    wait_quiet(12);
+    set_control(4'b1111);
+
+    // count the blocks of each bank that missed, hit in the first level and hit in the second
+    for (int bank = 0; bank < 2; bank++) begin
+      found[bank] = '{0, 0, 0};
+      foreach (blocks[bank][i]) begin
+        if (!outcome_level.exists(first_id + 10000 * bank + i)) begin
+          fail($sformatf("no outcome for the lookup of bank %0d block %h", bank, blocks[bank][i]));
+        end else begin
+          found[bank][outcome_level[first_id + 10000 * bank + i]]++;
+        end
+      end
+      sent[bank] = found[bank][0] + found[bank][2];
+      note($sformatf("busy_bank with bank 1: bank %0d blocks: %0d retired, %0d in the first level, %0d in the second, %0d lost",
+                     bank, blocks[bank].size(), found[bank][1], found[bank][2], found[bank][0]));
+    end
+
+    // judge the drops
+    if (found[1][0] != 0) begin
+      fail($sformatf("%0d blocks of bank 1 lost while only bank 0 was busy", found[1][0]));
+    end
+    if (32'(found[0][0]) != counters.queue_drops) begin
+      fail($sformatf("%0d blocks of bank 0 lost but %0d queue drops counted", found[0][0], counters.queue_drops));
+    end
+    if (found[0][2] != depth) begin
+      fail($sformatf("%0d blocks of bank 0 written, expected the %0d of its full queue", found[0][2], depth));
+    end
+    if (counters.demotions != 32'(sent[0] + sent[1])) begin
+      fail($sformatf("%0d demotions counted, but %0d blocks left the first level", counters.demotions,
+                     sent[0] + sent[1]));
+    end
+    note($sformatf("busy_bank with bank 1: bank 0 got %0d demotions and dropped %0d, bank 1 got %0d and dropped none, %0d allocations per 1000 cycles",
+                   sent[0], counters.queue_drops, sent[1], rate));
+    check_observed_counters("busy_bank with bank 1");
   endtask
 
   // Fill a busy bank's queue to one place short of full, then let a promotion send an invalidate and a
