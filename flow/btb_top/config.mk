@@ -73,11 +73,11 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.62
 
 # Placement
-# Spread the crossing's cells to half of each placement bin
-# At 0.65 the placer packed the crossing, which global routing showed as its most used region, and the
-# detailed router needed 42 passes (about 4 h 40 min) there, most of its violations on M2 to M4 at the
-# crossing's east edge. The bank, at 41% of its rows, routed clean in six passes.
-export PLACE_DENSITY    = 0.50
+# Pack the crossing's cells at 0.65
+# At 0.50 the cells spread into both arms and the tree reached the top's registers 50 ps later (701 ps
+# at SS, at the 700 ps limit). The crossing's routing is eased by the mouth blockages of floorplan.tcl
+# instead.
+export PLACE_DENSITY    = 0.65
 export POST_GLOBAL_PLACE_TCL = flow/btb_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 

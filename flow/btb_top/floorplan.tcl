@@ -97,6 +97,22 @@ foreach name $banks {
   odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# Keep cells out of the spine's mouths
+# Every net between the crossing and an arm, the fill bus and the nets of two bank windows among them,
+# passes the mouth of that arm, which the global router then fills to within a track of each tile's
+# capacity. Cells placed there add their own pin wires, and both the global route's last overflow and
+# the detailed route's slowest violations lay in the first few microns on either side of the east mouth.
+# The blockages are soft, since the rows' end caps and taps stay in them.
+set mouth_arm 10.0
+set mouth_crossing 1.5
+foreach {x0 x1} [list [expr {$column_west - $mouth_arm}] [expr {$column_west + $mouth_crossing}] \
+                      [expr {$column_east - $mouth_crossing}] [expr {$column_east + $mouth_arm}]] {
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($spine_south * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($spine_north * $dbu)}]]
+  $blockage setSoft
+  puts [format "floorplan: no cells from %.3f to %.3f um in the spine" $x0 $x1]
+}
+
 # Stack the register files beside the crossing
 # Each copy stands in the column next to the crossing, the lookup copy north of it and the victim copy
 # south. A register file has all its pins on its west edge. Three files on the column's west side are
