@@ -169,8 +169,9 @@ ci:
 
 # Sign-off of both levels from a clean build, then the project's own checks
 # Every check runs, and the target fails at the end if any failed.
-SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check top-check-floorplan-test flat-timing scan-shift handoff \
-                 check-physical-test power-sources-test flat-timing-cases scan-shift-cases handoff-cases
+SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check top-check-floorplan-test flat-timing scan-shift \
+                 scan-inputs handoff check-physical-test power-sources-test flat-timing-cases scan-shift-cases \
+                 scan-inputs-cases handoff-cases
 
 # Run the bank's sign-off before the top's, whose levels check reads it, and go on when one fails
 signoff: bank-views top-final
@@ -196,4 +197,5 @@ include scripts/power_sources.mk
 include scripts/flat_timing.mk
 include scripts/handoff.mk
 include scripts/scan_shift.mk
+include scripts/scan_inputs.mk
 include scripts/formal.mk

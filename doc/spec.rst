@@ -1143,11 +1143,22 @@ The outputs are split the same way. The bank has 1,081 - 611 = 470 ps from its c
      - 611 ps out
      - 470 ps from clock to pin
    * - scan ports in ``func``
-     - 444 ps in and out
+     - 444 ps in and out, inputs' setup untimed (below)
      -
    * - scan ports in ``shift``
      - 40% of 10 ns
      -
+
+Functional mode holds ``scan_en`` at 0, so every scan flop loads its D input and the value on a scan input can never
+reach a register. The setup paths from the core clock's scan inputs (``scan_in[0]`` to ``scan_in[9]``) are therefore
+false in ``func``, and the top's constraints declare them with ``set_false_path -setup``, while hold stays timed. The
+longest of these paths runs about 250 um from the south pins to ``u_bank0`` and would otherwise miss setup by 30 to
+100 ps. ``make scan-inputs`` proves the exception on the final netlists of both levels. It shows from the Liberty
+function of every SDFH cell that the flop's state does not depend on SI while SE is 0, that the fanout of each scan
+input passes only buffers, inverters and the bank boundary and ends at the SI pin of the first scan flop of its chain,
+and that every such flop's SE is at 0 when ``scan_en`` is 0. Any other load, such as a D pin, a memory or clock-gate
+pin, a logic gate or a functional output, fails the check, and ``make scan-inputs-cases`` shows it failing on netlists,
+a Liberty file and constraints spoiled in each of these ways.
 
 The minimum external delay is zero for hold. Each delay is taken from the register whose clock arrival is nearest the
 mean over the level's registers (``at_mean_arrival``). In the bank's own timing that mean is over the bank's registers
