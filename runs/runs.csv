@@ -20,3 +20,12 @@ btb_top_grt_trim,btb_top,5_1_grt,,,,23,,,,a8e8e8d (M6 obstruction trimmed to the
 btb_top_grt_m7,btb_top,5_1_grt,,,,2,,,,a8e8e8d (trial: M7 closed over the banks as well; overflow after 15 rounds)
 btb_top_grt_final,btb_top,5_1_grt,-31.6,-63,6.1,0,,,,a8e8e8d + M7 closed over the banks and M6 obstruction trimmed (reserve 0.25/0.20/0.10; zero overflow after 22 rounds without -allow_congestion; flow estimate)
 btb_top_route,btb_top,5_2_route,,,,0,3,,,05eea65 (no pass bound; 10 router violations after pass 28, 3 after pass 42, about 4 h 40 min; still running at the record; drc = router violations)
+btb_bank_signoff,btb_bank,6_final,71.5,0,4.4,0,0,1863,11966,06461c7 (rebuilt from synthesis in an empty build folder; signoff run --record; SIGNOFF PASS; same layout as 048ea73)
+btb_top_place,btb_top,3_place,87.6,0,,,,,,0ed64cc (placement density 0.50; make top-timing; GPL utilization 26.9%)
+btb_top_cts,btb_top,4_cts,-30.5,,10.2,,,,,0ed64cc (density 0.50; top registers' mean clock 648.1 ps at SS)
+btb_top_grt,btb_top,5_1_grt,,,,80,,,,0ed64cc (density 0.50; about 80 overflowing tiles after 30 rounds, 60 at the east mouth; GRT-0273 at round 50; stopped)
+btb_top_cts_mouths_050,btb_top,4_cts,-103.6,,14.6,,,,,a2c19fa with density 0.50 (trial; mouth blockages; top registers' mean clock 700.6 ps)
+btb_top_grt_mouths_050,btb_top,5_1_grt,-31.8,-74,,0,,,,a2c19fa with density 0.50 (trial; zero overflow after 4 rounds; detailed route stopped in its first pass)
+btb_top_cts_mouths,btb_top,4_cts,-75.7,,11.7,,,,,a2c19fa (mouth blockages, density 0.65; top registers' mean clock 620.3 ps)
+btb_top_grt_mouths,btb_top,5_1_grt,-35.7,-61,6.0,0,,,,a2c19fa (zero overflow after 3 rounds without -allow_congestion; flow estimate after repair)
+ci,both,ci,,,,,,,,b59fa88 (fresh clone, empty HOME, .ci/run with NUM_CORES=4: ci 1 passed in 30 min beside a detailed route; bench 838 per kcycle; mutants 100% / 90%; coverage 100% / 100%)

@@ -74,9 +74,9 @@ export MACRO_ROWS_HALO_Y = 1.62
 
 # Placement
 # Pack the crossing's cells at 0.65
-# At 0.50 the cells spread into both arms and the tree reached the top's registers 50 ps later (701 ps
-# at SS, at the 700 ps limit). The crossing's routing is eased by the mouth blockages of floorplan.tcl
-# instead.
+# At 0.50, with the mouth blockages of floorplan.tcl, the cells spread into both arms and the tree reached
+# the top's registers 80 ps later (701 ps at SS, at the 700 ps limit). The blockages alone ease the
+# crossing's routing.
 export PLACE_DENSITY    = 0.65
 export POST_GLOBAL_PLACE_TCL = flow/btb_top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
