@@ -28,4 +28,4 @@ btb_top_cts_mouths_050,btb_top,4_cts,-103.6,,14.6,,,,,a2c19fa with density 0.50 
 btb_top_grt_mouths_050,btb_top,5_1_grt,-31.8,-74,,0,,,,a2c19fa with density 0.50 (trial; zero overflow after 4 rounds; detailed route stopped in its first pass)
 btb_top_cts_mouths,btb_top,4_cts,-75.7,,11.7,,,,,a2c19fa (mouth blockages, density 0.65; top registers' mean clock 620.3 ps)
 btb_top_grt_mouths,btb_top,5_1_grt,-35.7,-61,6.0,0,,,,a2c19fa (zero overflow after 3 rounds without -allow_congestion; flow estimate after repair)
-ci,both,ci,,,,,,,,b59fa88 (fresh clone, empty HOME, .ci/run with NUM_CORES=4: ci 1 passed in 30 min beside a detailed route; bench 838 per kcycle; mutants 100% / 90%; coverage 100% / 100%)
+ci,both,ci,,,,,,,,b59fa88 (fresh clone, empty HOME, .ci/run with NUM_CORES=4: ci 1 passed in 12 min beside a detailed route; bench 838 per kcycle; mutants 100% / 90%; coverage 100% / 100%)
