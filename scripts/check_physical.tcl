@@ -388,7 +388,7 @@ if {$design eq "btb_bank"} {
       set x0 [expr {max([$box xMin], [$bank_box xMax])}]
       set x1 [expr {min([$box xMax], [$other_box xMin])}]
       if {$x1 > $x0 && [$box yMin] >= [$bank_box yMin] && [$box yMax] <= [$bank_box yMax]} {
-        set row_area [expr {$row_area + double($x1 - $x0) * [$box getDY] / $::dbu / $::dbu}]
+        set row_area [expr {$row_area + double($x1 - $x0) * ([$box yMax] - [$box yMin]) / $::dbu / $::dbu}]
       }
     }
     judge {$gap >= $min_column} "column between [$bank getName] and [$other getName]" \

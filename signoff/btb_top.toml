@@ -7,11 +7,13 @@ patience = 4
 # the bank's views: the routed bank's by default, the placed bank's in CI
 [vars]
 bank_views = "build/btb_bank/results/asap7/btb_bank/base"
+# the finished top: the post-route ECO's variant in make signoff
+top_results = "build/btb_top/results/asap7/btb_top/base"
 
 [files]
 synth = "build/btb_top/results/asap7/btb_top/base/1_2_yosys.v"
-odb = "build/btb_top/results/asap7/btb_top/base/6_final.odb"
-gds = "build/btb_top/results/asap7/btb_top/base/6_final.gds"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -81,3 +83,10 @@ reason = "held by the core side while the acknowledge is high; the APB side samp
 scheme = "qualified"
 from = ["u_apb.counter_select"]
 reason = "counter select held by the APB side for the whole request; the core side copies the counter only after the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan inputs in functional mode: scan_en is held low, so no scan input reaches a register (make scan-inputs), and their setup is left untimed"

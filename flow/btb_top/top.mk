@@ -61,14 +61,16 @@ top-route-image: top-final
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/btb_top/place_image.tcl
 	convert runs/btb_top_route.png -colors 64 PNG8:runs/btb_top_route.png
 
-# Post-route ECO, as for the bank
+# Post-route ECO
+# Threshold voltage swaps on the paths short of hold and vias on the edge rails, on the finished
+# layout, with no new wire. Sign-off reads the ECO variant.
 TOP_ECO_RESULTS = build/btb_top/results/asap7/btb_top/eco
 
 .PHONY: top-eco
 top-eco: top-final
 	rm -f $(TOP_ECO_RESULTS)/6_*
 	ECO_BASE_RESULTS=$(abspath $(TOP_RESULTS)) $(TOP_FLOW) FLOW_VARIANT=eco run \
-	  RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	  RUN_SCRIPT=flow/btb_top/eco_fix.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # Checks and reports on the placed top

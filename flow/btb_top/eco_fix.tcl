@@ -1,0 +1,147 @@
+# btb_top post-route ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc eco_fail {message} {
+  utl::error FLW 9070 "eco: $message"
+}
+
+# Check the inputs
+set base_results $::env(ECO_BASE_RESULTS)
+foreach name {FLOW_SDC RCX_RULES SETUP_SLACK_MARGIN CORNERS} {
+  if {![env_var_exists_and_non_empty $name]} {
+    eco_fail "$name is not set"
+  }
+}
+set base_odb [file join $base_results 6_final.odb]
+foreach path [list $base_odb $::env(FLOW_SDC) $::env(RCX_RULES)] {
+  if {![file readable $path]} {
+    eco_fail "missing input $path"
+  }
+}
+if {[file normalize $base_results] eq [file normalize $::env(RESULTS_DIR)]} {
+  eco_fail "the base and the ECO variant share $base_results"
+}
+set start [clock seconds]
+set_thread_count $::env(NUM_CORES)
+puts "eco: $base_odb into $::env(RESULTS_DIR)"
+
+# Read the libraries and the finished database
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $base_odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# Join the edge rails
+source flow/btb_top/edge_rails.tcl
+
+# Extract the routed wires and read them at every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(OBJECTS_DIR) eco_fix.spef]
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+# Read the flow constraints, with scan_en free, so that shift paths count too
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Report the worst setup and hold over every corner
+# The paths are searched afresh, since the scene totals are not kept up to date across replace_cell.
+proc eco_worst {kind} {
+  set paths [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_summary {label} {
+  puts [format "eco: %-6s setup %7.1f ps, hold %7.1f ps" $label [eco_worst max] [eco_worst min]]
+}
+eco_summary before
+
+# Slow the cells on paths short of hold by a threshold voltage
+# Each threshold voltage's cell has the same outline and pins, so a swap needs no new wire. The margin
+# covers the flat timing's port reference, which lies up to 17 ps from the top's own. A cell is
+# swapped only where its setup slack keeps the flow's margin with 15 ps to spare.
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 10}]
+set setup_floor [expr {$::env(SETUP_SLACK_MARGIN) + 15}]
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+proc slower_master {name} {
+  foreach {from to} $::slower {
+    if {[string match "*$from" $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+set swaps {}
+for {set round 1} {$round <= 8} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  if {![llength $paths]} break
+  # List each path's pins before the first swap, which outdates the paths
+  set path_pins {}
+  foreach path $paths {
+    set names {}
+    foreach point [get_property $path points] {
+      lappend names [get_full_name [get_property $point pin]]
+    }
+    lappend path_pins $names
+  }
+
+  set swapped 0
+  foreach names $path_pins {
+    for {set index [expr {[llength $names] - 2}]} {$index >= 0} {incr index -1} {
+      set pin [get_pins -quiet [lindex $names $index]]
+      if {$pin eq ""} continue
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      set inst_name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      set target [slower_master $master]
+      if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+      set setup [get_property $pin slack_max]
+      if {$setup ne "INF" && $setup < $setup_floor} continue
+      replace_cell $inst_name $target
+      dict set swaps $inst_name $target
+      incr swapped
+      break
+    }
+  }
+  puts [format "eco: round %d, %d paths within %.0f ps of hold, %d cells swapped" $round [llength $paths] \
+    $hold_margin $swapped]
+  if {!$swapped} break
+}
+puts "eco: [dict size $swaps] cells on slower threshold voltages"
+eco_summary after
+
+# Keep setup
+if {[eco_worst max] < 0} {
+  eco_fail "setup fails after the swaps"
+}
+
+# Write the ECO variant
+# The flow's stage SDC stays, as the constraints are unchanged.
+log_cmd write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
+file copy -force [file join $base_results 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+file copy -force [file join $base_results 6_final.sdc] [file join $::env(RESULTS_DIR) 6_final.sdc]
+set channel [open [file join $::env(REPORTS_DIR) 6_eco.rpt] w]
+puts $channel "ECO of $base_odb: [dict size $swaps] threshold voltage swaps, edge rails joined"
+dict for {name master} $swaps {
+  puts $channel "$name $master"
+}
+close $channel
+puts "eco: done in [expr {[clock seconds] - $start}] s"
