@@ -4,7 +4,7 @@
 # database is there and build nothing.
 
 BANK_FINAL_DB = build/btb_bank/results/asap7/btb_bank/base/6_final.odb
-TOP_FINAL_DB = build/btb_top/results/asap7/btb_top/base/6_final.odb
+TOP_FINAL_DB = build/btb_top/results/asap7/btb_top/eco/6_final.odb
 
 .PHONY: bank-physical top-physical check-physical-test
 

@@ -11,7 +11,7 @@ HANDOFF_THREADS := $(if $(filter 1 2 3,$(NUM_CORES)),$(NUM_CORES),4)
 # The top's Liberty is written from the functional constraints that sign-off times, not from the flow's
 # stage SDC. The database and SDC can point at a stand-in, and with HANDOFF_TOP_WITHOUT_SPEF=1 the
 # Liberty is written without parasitics. That is only for trying the views before the top is routed.
-HANDOFF_TOP_RESULTS ?= build/btb_top/results/asap7/btb_top/base
+HANDOFF_TOP_RESULTS ?= build/btb_top/results/asap7/btb_top/eco
 HANDOFF_BANK_RESULTS ?= build/btb_bank/results/asap7/btb_bank/base
 HANDOFF_TOP_DB ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_GDS ?= $(HANDOFF_TOP_RESULTS)/6_final.gds

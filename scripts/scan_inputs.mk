@@ -2,7 +2,7 @@
 
 # Included by the root Makefile. The proof reads the final netlists of both levels, so run it after both
 # flows have finished, or point the netlist variables at other netlists of the same design.
-SCAN_INPUTS_TOP_NETLIST ?= build/btb_top/results/asap7/btb_top/base/6_final.v
+SCAN_INPUTS_TOP_NETLIST ?= build/btb_top/results/asap7/btb_top/eco/6_final.v
 SCAN_INPUTS_BANK_NETLIST ?= build/btb_bank/results/asap7/btb_bank/base/6_final.v
 SCAN_INPUTS_WORK ?= build/scan_inputs
 

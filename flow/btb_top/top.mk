@@ -4,6 +4,7 @@
 # top-floorplan and top-place targets.
 
 TOP_RESULTS = build/btb_top/results/asap7/btb_top/base
+TOP_ECO_RESULTS = build/btb_top/results/asap7/btb_top/eco
 
 # Bank views from the placed bank
 # They let the top start before the bank is routed, so every figure that rests on them is an estimate.
@@ -52,8 +53,8 @@ top-final: top-route $(BANK_RESULTS)/6_final.gds
 
 top-gds: top-final
 
-top-signoff: top-final
-	signoff run signoff/btb_top.toml -j $(NUM_CORES) --out build/signoff/btb_top
+top-signoff: top-eco
+	signoff run signoff/btb_top.toml -j $(NUM_CORES) -D top_results=$(TOP_ECO_RESULTS) --out build/signoff/btb_top
 
 # Draw the routed top in 64 colours
 top-route-image: top-final
@@ -64,7 +65,6 @@ top-route-image: top-final
 # Post-route ECO
 # Threshold voltage swaps on the paths short of hold and vias on the edge rails, on the finished
 # layout, with no new wire. Sign-off reads the ECO variant.
-TOP_ECO_RESULTS = build/btb_top/results/asap7/btb_top/eco
 
 .PHONY: top-eco
 top-eco: top-final

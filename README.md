@@ -13,63 +13,49 @@ of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four 
 
 Figures from the runs named. Every figure that rests on the register files or on the bank's memories is an estimate,
 because their Liberty views are typical-only (derated 10%). Sign-off figures come from `signoff run`, the others from the
-project's own scripts. The picture above is the first floorplan's routed top (commit 1f7dd99); the second floorplan's top
-is placed and globally routed, and its detailed route had not ended at the commit below.
+project's own scripts. The picture above is the first floorplan's routed top (commit 1f7dd99).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 838 | `make ci` (bench `+test=workload`) in a fresh clone | 388e260 |
-| First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | 388e260 |
-| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | 388e260 |
-| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90%, bank 93% / 100% | same run (top); `signoff run signoff/btb_bank.toml --only design,bench,mutants` (bank) | 388e260 |
-| Line and branch coverage over all runs | 90% / 90% | 100% / 100% | same run (coverage) | 388e260 |
-| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2; every cell and macro 54.0% | `flow/btb_top/die.tcl` in the top's floorplan | a8e8e8d |
-| `btb_bank` outline | sized to its content | 72.036 by 181.44 um, logic 42.4% of the rows | `make bank-physical` | 048ea73 |
-| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/btb_bank.toml --record` | 048ea73 |
-| `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same run | 048ea73 |
-| `btb_bank` static IR drop | 1% (of 3%) | 0.54%, fed at the top's landing points | same run (ir) | 048ea73 |
-| `btb_bank` DRC, LVS, routing | clean | 0, pass, 0 | same run | 048ea73 |
-| `btb_bank` SLVT share | at most 35% | 11.8% of logic cells (7.9% of area) | `make bank-physical` | 048ea73 |
-| `btb_top` floorplan and scan targets on the placed top | every check | 101 of 101 (widest plain channel 1.66 um, spine 35.10 um against 34.83 um needed) | `make top-check` | a8e8e8d |
-| `btb_top` global routing | no overflow without `-allow_congestion` | 0 after 22 rounds | `make top-grt` | 05eea65 |
-| `btb_top` setup and hold after global routing | met | -31.6 ps (TNS -63 ps), +6.1 ps (flow estimate) | same run | 05eea65 |
-| `btb_top` sign-off verdict, flat timing, scan shift, IR, DRC, LVS | SIGNOFF PASS and every own check | not yet run on the second floorplan | | |
-| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 (1.5 x 32,000) | bank 10,392, top 35,718 | synthesis (`die.tcl`) | a8e8e8d |
+| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 838 | `.ci/run` in a fresh clone, empty `HOME` (bench `+test=workload`) | b59fa88 |
+| First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | b59fa88 |
+| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | b59fa88 |
+| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90% (same run); bank 93% / 100%, both survivors proved equivalent (`make mutant-proofs`) | same run; `signoff run signoff/btb_bank.toml --only design,bench,mutants` | b59fa88, de6196a |
+| Line and branch coverage over all runs | 90% / 90% | 100% / 100% | same run (coverage) | b59fa88 |
+| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | top sign-off (`die_area_um2`) | a2c19fa |
+| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/btb_bank.toml --record` from an empty build folder | 06461c7 |
+| `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same run | 06461c7 |
+| `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, 0, pass | same run | 06461c7 |
+| `btb_top` global routing | no overflow without `-allow_congestion` | 0 after 3 rounds | `make top-grt` (flow log) | a2c19fa |
+| `btb_top` detailed routing | 0 violations, no pass bound | 0 after 20 passes (1 h 34 min, 8 threads) | `make top-route` | a2c19fa |
+| `btb_top` setup at SS, hold at FF (sign-off) | met | +26.5 ps; -3.0 ps at 3 endpoints before the ECO, +7.8 ps after it (flow estimate) | `signoff run signoff/btb_top.toml` on the routed top; `make top-eco` | b59fa88, fceaa37 |
+| `btb_top` DRC, LVS, routing | clean | DRC 0 (160 sampled windows), routing clean, LVS one open (VSS rail on the south edge), joined by the ECO | `signoff run --only drc,lvs` | b59fa88 |
+| `btb_top` floorplan, physical and scan checks | every check | floorplan 101 of 101, physical PASS (column 54.91 um, SLVT 6.4%), scan shift PASS (both levels), scan inputs PASS | `make top-check top-physical scan-shift scan-inputs` | a2c19fa, b59fa88 |
+| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | setup met (+274.9 ps at FF); hold -3.0 ps (FF) before the ECO; clock limits missed (see Status) | `make flat-timing` | b59fa88 |
+| `btb_top` sign-off verdict | SIGNOFF PASS | before the ECO: FAIL on hold (-3.0 ps), the south-edge ground rail and one crossing entry; the ECO variant's run had not ended at this commit | `signoff run signoff/btb_top.toml` | b59fa88 |
+| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | synthesis | a8e8e8d |
 
 ## Status
 
-Both levels are built from a clean checkout by `make`. The second floorplan follows the specification's fixed outline,
-198.99 by 397.98 um: each bank is sized to its content (72.036 by 181.44 um) and stands in a corner, and the top takes the
-cross that the banks leave, a 54.91 um column from north to south and a 35.10 um spine from west to east
-(`runs/btb_closure_floorplan.rst`).
+Both levels are built from a clean checkout by `make`. The bank signs off. The top, on the specification's outline
+with soft placement blockages at the spine's mouths (`runs/btb_closure_mouths.rst`), routes globally with no overflow
+and in detail to zero violations, meets setup and passes DRC. Its post-route ECO (`make top-eco`) joins the ground rail on
+the die's south edge and swaps 108 cells to slower threshold voltages for hold, with no new wire. The top is not yet
+signed off: the ECO variant's sign-off had not ended at this commit.
 
-The bank is signed off on its new outline: `signoff run signoff/btb_bank.toml --record` gives SIGNOFF PASS with 27
-checks, its drop analysis fed only at the landing points of the top's new grid. Its views are now corrected for input
-slew and derates, which hid the first pass's demote-path miss from the top's sign-off.
+Open:
 
-The top is placed and passes the floorplan check (101 checks), and its global route ends with zero overflow without
-`-allow_congestion`. Its detailed route, with no pass bound, had 3 violations left after 42 passes (about 4 h 40 min) and
-had not ended at this commit, so its sign-off, flat timing, scan shift, IR drop, DRC and LVS are not yet measured on the
-second floorplan. The violations lie at the crossing's east edge, where banks 1 and 3 meet it. `make ci` in a fresh clone of 388e260 with an empty `HOME`
-passed in 10 min 19 s (`ci: 1 passed, 0 failed`).
-
-The design is not signed off. Every miss of the first floorplan's top still stands in `signoff/pending` with its
-figure, until the second floorplan's top is measured. Open:
-
-- The top's detailed route (10 violations after 28 passes, still running), sign-off, flat timing at both corners in both
-  modes with the clock limits and the port-group table, scan shift and hand-off views on the second floorplan.
-- The ECO stage (`make top-eco`) is written and was run on a copy of the bank, where it cleared 47 slew misses and ended
-  at 0 router violations, but not yet on the top. It destroys every signal wire and routes again, so on the top it costs
-  a detailed route.
+- The top's sign-off of the ECO variant, and flat timing, hand-off views and the integration notes' figures on it.
+- Flat timing's clock limits (`scripts/flat_timing.limits`) are missed: insertion 731.4 ps at SS against 700, the
+  spread of the top's register arrivals 108.4 ps at SS against 75, and the spread over both levels 153 to 155 ps at SS
+  and 87 ps at FF against 75. Sign-off's own clocks check passes. Closing them needs a new clock tree.
 - Two of the top's 20 control mutants survive: the coalescing age count (96) is equivalent by argument, and the counter
   copy (104) is allowed by the interface's snapshot rule.
-- Two of the bank's 30 mutants survive, argued equivalent, not proven by a tool: the way-match priority
-  (`btb_bank_lookup.sv:135`) differs only when two ways of a set match one lookup, which the bench now asserts never
-  happens on its model of the bank, and an inverted clock on one write-queue entry's gate (`btb_clock_gate.sv:10`).
-- The bench reaches the tracker's one- and two-cycle cases through the ports, but it cannot tell the P13 fault (a match
-  released between the compare's two cycles) from a later release.
-- The top synthesized to 35,718 cells against the 16,000 planned (its limit is 1.5 times 32,000).
-- The bank's write queue, at the largest allowed depth of 12, fills in the workload run and drops 147 demotions.
+- The bench asserts the bank's one-match invariant on its model of the bank, not on the RTL, because the bench reads no
+  signal inside the design.
+- The top synthesized to 35,718 cells against the 16,000 planned.
+- The bank's write queue, at the largest allowed depth of 12, drops 133 of the workload's 3,558 demotions (3.7%).
+- Release 1.0 has not been made.
 
 ## Building
 
