@@ -93,6 +93,59 @@ The detailed route of the 0.65 placement with blockages has no pass bound.
    * - Pass
      - Without blockages (05eea65)
      - With blockages
-   * - 0
-     - 27,754
-     - 20,807
+   * - 0 to 3
+     - 27,754, 8,513, 7,307, 2,353
+     - 20,807, 4,304, 3,517, 240
+   * - 4 to 11
+     - 1,371, 964, 713, 588, 477, 364, 242, 181
+     - 100, 36, 36, 10, 10, 10, 10, 10
+   * - 12 to 19
+     - 162, 88, 76, 52, 49, 59, 45, 45
+     - 10, 9, 12, 12, 8, 2, 2, 0
+   * - Time
+     - 3 left after 42 passes, about 4 h 40 min, not ended
+     - 0 after 20 passes, 1 h 34 min
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/btb_top.toml --record`` on the routed top (b59fa88) passed setup at every corner and mode
+(+26.5 ps at SS), slew, capacitance and the routing rules, and failed three checks::
+
+   fail connected/VSS: 140 pins and shapes are cut off: PHY_EDGE_ROW_0_2_Left_1143/VSS, FILLER_0_1356/VSS, ...
+   fail hold/func/FF: -0.002988 ns (at least 0), u_allocation.u_coalesce.record_slot[51]$_DFF_P_/QN to
+        u_counters.allocations_q[26]$_SDFF_PN0_/SI; 3 of 17905 endpoints miss
+   fail unlisted/func: 8 crossings with no [[crossing]] entry: scan_in[7] (asynchronous) to u_bank3.scan_in[1] (clk)
+
+Its DRC ran after the GDS was written (``--only drc,lvs``): no judged marker in the 160 sampled windows, and LVS
+found one open net, VSS, the same rail. The core fills the die, so the first row's ground rail runs along the die's
+south edge, and the grid builder left out its via stacks, which would reach past the edge. The crossing entry
+follows from the scan inputs' new exception.
+
+The post-route ECO (``make top-eco``, ``flow/btb_top/eco_fix.tcl``) copies the via stacks of the next ground rail
+onto the edge rail, after which OpenROAD's grid check reads ``All shapes on net VSS are connected``, and swaps
+cells on paths short of hold to a slower threshold voltage, whose cells have the same outline and pins. No wire
+changes::
+
+   eco: before setup    26.5 ps, hold    -3.0 ps
+   eco: round 1, 113 paths within 10 ps of hold, 107 cells swapped
+   eco: 108 cells on slower threshold voltages
+   eco: after  setup    26.5 ps, hold     7.8 ps
+
+The other own checks on the routed top: ``make top-physical`` passes (column 54.91 um, SLVT 6.4% of logic cells),
+``make scan-shift`` passes on both levels (602 s for the top), ``make scan-inputs`` passes.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the routed top before the ECO met setup in every run (+274.9 ps at FF, the banks' paths
++438.4 ps) and missed hold by 3.0 ps at FF at 12 endpoints, five of them ``fill_in`` port paths whose flat reference
+register lies 17 ps earlier than the top's own. The bank's view is never optimistic: on every port group the view's
+slack is at most the flat slack, by up to 57.0 ps on setup. The clock limits are missed::
+
+   flat_timing func SS: MISS clock limit: insertion delay, clk 731.4 ps over the 700.0 ps limit
+   flat_timing func SS: MISS clock limit: skew within top, clk 108.4 ps over the 75.0 ps limit
+   flat_timing func SS: MISS clock limit: skew top to u_bank0, clk 153.6 ps over the 75.0 ps limit
+
+The skew limits are taken over the spread of the register arrivals, the earliest to the latest, and the top's own
+spread already exceeds them at SS. The tree balances the mean arrivals of the gated groups, not their spread.
