@@ -13,7 +13,7 @@ of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four 
 
 Figures from the runs named. Every figure that rests on the register files or on the bank's memories is an estimate,
 because their Liberty views are typical-only (derated 10%). Sign-off figures come from `signoff run`, the others from the
-project's own scripts. The picture above is the first floorplan's routed top (commit 1f7dd99).
+project's own scripts. The picture above is the routed top after its ECO (commit be8b9b0).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
