@@ -8,13 +8,13 @@ proc eco_fail {message} {
 
 # Check the inputs
 set base_results $::env(ECO_BASE_RESULTS)
-foreach name {FLOW_SDC RCX_RULES SETUP_SLACK_MARGIN CORNERS} {
+foreach name {FLOW_SDC SETUP_SLACK_MARGIN CORNERS} {
   if {![env_var_exists_and_non_empty $name]} {
     eco_fail "$name is not set"
   }
 }
 set base_odb [file join $base_results 6_final.odb]
-foreach path [list $base_odb $::env(FLOW_SDC) $::env(RCX_RULES)] {
+foreach path [list $base_odb $::env(FLOW_SDC)] {
   if {![file readable $path]} {
     eco_fail "missing input $path"
   }
@@ -38,11 +38,13 @@ set block [ord::get_db_block]
 # Join the edge rails
 source flow/btb_top/edge_rails.tcl
 
-# Extract the routed wires and read them at every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(OBJECTS_DIR) eco_fix.spef]
-write_spef $spef
+# Read the finished layout's extracted parasitics at every corner
+# Extracting again in this session reorders the database's wires, and the GDS writer then merges
+# short segments away (five M2 shapes missing at sign-off's LVS), so the flow's own SPEF is read.
+set spef [file join $base_results 6_final.spef]
+if {![file readable $spef]} {
+  eco_fail "missing input $spef"
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -53,7 +55,7 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Report the worst setup and hold over every corner
-# The paths are searched afresh, since the scene totals are not kept up to date across replace_cell.
+# The paths are searched afresh, since the scene totals are not kept up to date across swaps.
 proc eco_worst {kind} {
   set paths [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
   set worst ""
@@ -72,7 +74,8 @@ proc eco_summary {label} {
 eco_summary before
 
 # Slow the cells on paths short of hold by a threshold voltage
-# Each threshold voltage's cell has the same outline and pins, so a swap needs no new wire. The margin
+# Each threshold voltage's cell has the same outline and pins, so a swap needs no new wire. The swap is
+# made on the database. The margin
 # covers the flat timing's port reference, which lies up to 17 ps from the top's own. A cell is
 # swapped only where its setup slack keeps the flow's margin with 15 ps to spare.
 set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 10}]
@@ -115,7 +118,7 @@ for {set round 1} {$round <= 8} {incr round} {
       if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
       set setup [get_property $pin slack_max]
       if {$setup ne "INF" && $setup < $setup_floor} continue
-      replace_cell $inst_name $target
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $target]
       dict set swaps $inst_name $target
       incr swapped
       break
