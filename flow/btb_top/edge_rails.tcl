@@ -5,11 +5,32 @@
 # builder drops the via stacks there because they would reach past the die. The rows along that edge
 # were left without ground. Each such rail gets a copy of the stacks that join the same net's rail two
 # rows further in, at the same places. The copies reach past the edge by less than the straps do.
+# A stack beside a port is left out, as the port's wire leaves the edge on M3 there.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set row_pitch [expr {2 * [[[lindex [$block getRows] 0] getBBox] dy]}]
 set m2 [[[ord::get_db] getTech] findLayer M2]
+# List the ports on the south and north edges, whose wires leave the edge on the first tracks
+set edge_pins {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin] + 500 || [$box yMax] >= [$die yMax] - 500} {
+    lappend edge_pins [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+
+# Tell whether a stack at x would stand within 0.3 um of a port
+proc near_edge_pin {x} {
+  foreach pin_x $::edge_pins {
+    if {abs($pin_x - $x) < 300} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set added 0
+set skipped 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
 
@@ -52,6 +73,10 @@ foreach net_name {VDD VSS} {
       if {[$box isVia]} {
         lassign [$box getViaXY] x y
         if {$y != $inner_y} continue
+        if {[$box getDX] < 1000 && [near_edge_pin $x]} {
+          incr skipped
+          continue
+        }
         set via [$box getBlockVia]
         if {$via eq "NULL"} {
           odb::dbSBox_create $swire [$box getTechVia] $x $edge_y [$box getWireShapeType]
@@ -61,6 +86,10 @@ foreach net_name {VDD VSS} {
         incr copies
       } elseif {[$box getTechLayer] ne $m2 && [[$box getTechLayer] getName] ne "M1" && \
                 ([$box yMin] + [$box yMax]) / 2 == $inner_y && [$box getDY] < $row_pitch / 4} {
+        if {[near_edge_pin [expr {([$box xMin] + [$box xMax]) / 2}]]} {
+          incr skipped
+          continue
+        }
         set shift [expr {$edge_y - $inner_y}]
         odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $shift}] \
           [$box xMax] [expr {[$box yMax] + $shift}] [$box getWireShapeType]
@@ -72,4 +101,4 @@ foreach net_name {VDD VSS} {
     incr added $copies
   }
 }
-puts "edge rails: $added shapes added"
+puts "edge rails: $added shapes added, $skipped left out beside ports"
