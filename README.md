@@ -28,24 +28,27 @@ project's own scripts. The picture above is the routed top after its ECO (commit
 | `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, 0, pass | same run | 06461c7 |
 | `btb_top` global routing | no overflow without `-allow_congestion` | 0 after 3 rounds | `make top-grt` (flow log) | a2c19fa |
 | `btb_top` detailed routing | 0 violations, no pass bound | 0 after 20 passes (1 h 34 min, 8 threads) | `make top-route` | a2c19fa |
-| `btb_top` setup at SS, hold at FF (sign-off) | met | +26.5 ps; -3.0 ps at 3 endpoints before the ECO, +7.8 ps after it (flow estimate) | `signoff run signoff/btb_top.toml` on the routed top; `make top-eco` | b59fa88, fceaa37 |
-| `btb_top` DRC, LVS, routing | clean | DRC 0 (160 sampled windows), routing clean, LVS one open (VSS rail on the south edge), joined by the ECO | `signoff run --only drc,lvs` | b59fa88 |
+| `btb_top` setup at SS, hold at FF (sign-off) | met | +27.0 ps, +7.8 ps (the ECO variant; -3.0 ps hold before the ECO) | `signoff run signoff/btb_top.toml --record -D top_results=build/btb_top/results/asap7/btb_top/eco` | 3ff43c5 |
+| `btb_top` DRC, LVS, routing | clean | DRC 0 (160 sampled windows), LVS pass, routing clean | same run | 3ff43c5 |
+| `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.86% (13.0 mV), 40.8 ps | same run | 3ff43c5 |
 | `btb_top` floorplan, physical and scan checks | every check | floorplan 101 of 101, physical PASS (column 54.91 um, SLVT 6.4%), scan shift PASS (both levels), scan inputs PASS | `make top-check top-physical scan-shift scan-inputs` | a2c19fa, b59fa88 |
 | Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | setup met (+274.9 ps at FF); hold -3.0 ps (FF) before the ECO; clock limits missed (see Status) | `make flat-timing` | b59fa88 |
-| `btb_top` sign-off verdict | SIGNOFF PASS | before the ECO: FAIL on hold (-3.0 ps), the south-edge ground rail and one crossing entry; the ECO variant's run had not ended at this commit | `signoff run signoff/btb_top.toml` | b59fa88 |
+| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | same run | 3ff43c5 |
 | Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | synthesis | a8e8e8d |
 
 ## Status
 
 Both levels are built from a clean checkout by `make`. The bank signs off. The top, on the specification's outline
 with soft placement blockages at the spine's mouths (`runs/btb_closure_mouths.rst`), routes globally with no overflow
-and in detail to zero violations, meets setup and passes DRC. Its post-route ECO (`make top-eco`) joins the ground rail on
-the die's south edge and swaps 108 cells to slower threshold voltages for hold, with no new wire. The top is not yet
-signed off: the ECO variant's sign-off had not ended at this commit.
+and in detail to zero violations. Its post-route ECO (`make top-eco`) joins the ground rail on the die's south edge and
+swaps 108 cells to slower threshold voltages for hold, with no new wire. The ECO variant signs off: `signoff run
+signoff/btb_top.toml --record` gives SIGNOFF PASS with 29 checks (commit 3ff43c5). Both levels are therefore signed off
+in separate runs of this session; one `make signoff` run from a clean checkout has not been made.
 
 Open:
 
-- The top's sign-off of the ECO variant, and flat timing, hand-off views and the integration notes' figures on it.
+- One `make signoff` run from a clean checkout, which also builds the hand-off views, and the integration notes' figures
+  of the signed-off top.
 - Flat timing's clock limits (`scripts/flat_timing.limits`) are missed: insertion 731.4 ps at SS against 700, the
   spread of the top's register arrivals 108.4 ps at SS against 75, and the spread over both levels 153 to 155 ps at SS
   and 87 ps at FF against 75. Sign-off's own clocks check passes. Closing them needs a new clock tree.
