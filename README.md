@@ -32,7 +32,7 @@ project's own scripts. The picture above is the routed top after its ECO (commit
 | `btb_top` DRC, LVS, routing | clean | DRC 0 (160 sampled windows), LVS pass, routing clean | same run | 3ff43c5 |
 | `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.86% (13.0 mV), 40.8 ps | same run | 3ff43c5 |
 | `btb_top` floorplan, physical and scan checks | every check | floorplan 101 of 101, physical PASS (column 54.91 um, SLVT 6.4%), scan shift PASS (both levels), scan inputs PASS | `make top-check top-physical scan-shift scan-inputs` | a2c19fa, b59fa88 |
-| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | setup met (+274.9 ps at FF); hold -3.0 ps (FF) before the ECO; clock limits missed (see Status) | `make flat-timing` | b59fa88 |
+| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | setup met (+274.9 ps at FF); hold -2.9 ps at FF and -0.2 ps at SS on `fill_in` and `rst_n` port paths at the flat reference; clock limits missed (see Status) | `make flat-timing` on the signed-off top | 3ff43c5 |
 | `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | same run | 3ff43c5 |
 | Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | synthesis | a8e8e8d |
 
@@ -49,6 +49,8 @@ Open:
 
 - One `make signoff` run from a clean checkout, which also builds the hand-off views, and the integration notes' figures
   of the signed-off top.
+- Flat timing misses hold by 2.9 ps at FF on 11 input port paths (`fill_in`, `rst_n`), where the flat reference register
+  lies 17 ps earlier than the top's own. The ECO's 10 ps margin was judged at the top's reference.
 - Flat timing's clock limits (`scripts/flat_timing.limits`) are missed: insertion 731.4 ps at SS against 700, the
   spread of the top's register arrivals 108.4 ps at SS against 75, and the spread over both levels 153 to 155 ps at SS
   and 87 ps at FF against 75. Sign-off's own clocks check passes. Closing them needs a new clock tree.
