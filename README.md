@@ -49,6 +49,9 @@ Open:
 
 - One `make signoff` run from a clean checkout, which also builds the hand-off views, and the integration notes' figures
   of the signed-off top.
+- `make handoff` writes all 18 views from the signed-off databases, and its content check fails on three: the top's GDS
+  reaches 23 nm past the outline at the south and north edges (the grid's M5 straps run past the die), and the SS and
+  FF SPEF of each level are identical, which the check forbids although the kit has one RC set. Neither is fixed.
 - Flat timing misses hold by 2.9 ps at FF on 11 input port paths (`fill_in`, `rst_n`), where the flat reference register
   lies 17 ps earlier than the top's own. The ECO's 10 ps margin was judged at the top's reference.
 - Flat timing's clock limits (`scripts/flat_timing.limits`) are missed: insertion 731.4 ps at SS against 700, the
