@@ -149,3 +149,19 @@ slack is at most the flat slack, by up to 57.0 ps on setup. The clock limits are
 
 The skew limits are taken over the spread of the register arrivals, the earliest to the latest, and the top's own
 spread already exceeds them at SS. The tree balances the mean arrivals of the gated groups, not their spread.
+
+Sign-off of the ECO variant
+---------------------------
+
+The first sign-off of the ECO variant found one M3 spacing fault between a copied via stack and the wire of the port
+``retire_record[182]``, so stacks within 0.3 um of a port are left out (three of nine remain, and the rail is joined).
+An earlier ECO that extracted the wires again in its own session reordered them, and the GDS writer merged five short
+M2 segments away, which LVS found; the ECO now reads the flow's SPEF. The final run (3ff43c5)::
+
+   figures: ... setup_slack_ns=0.027046 hold_slack_ns=0.007794 timed_endpoints=37302 ...
+   SIGNOFF PASS btb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Flat timing of this layout still misses hold by 2.9 ps at FF on 11 input port paths (``fill_in`` and ``rst_n``), whose
+flat reference register lies 17 ps earlier than the top's own, and the clock limits as before. ``make handoff`` wrote
+every view, and its check failed the top's GDS, which reaches 23 nm past the outline where the grid's M5 straps end,
+and the SS and FF SPEF files, which are identical because the kit has one RC set.

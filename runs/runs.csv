@@ -29,3 +29,8 @@ btb_top_grt_mouths_050,btb_top,5_1_grt,-31.8,-74,,0,,,,a2c19fa with density 0.50
 btb_top_cts_mouths,btb_top,4_cts,-75.7,,11.7,,,,,a2c19fa (mouth blockages, density 0.65; top registers' mean clock 620.3 ps)
 btb_top_grt_mouths,btb_top,5_1_grt,-35.7,-61,6.0,0,,,,a2c19fa (zero overflow after 3 rounds without -allow_congestion; flow estimate after repair)
 ci,both,ci,,,,,,,,b59fa88 (fresh clone, empty HOME, .ci/run with NUM_CORES=4: ci 1 passed in 12 min beside a detailed route; bench 838 per kcycle; mutants 100% / 90%; coverage 100% / 100%)
+btb_top_route,btb_top,5_route,,,,0,0,,,a2c19fa (mouth blockages, density 0.65; 0 router violations after 20 passes, 1 h 34 min at 8 threads)
+btb_top_signoff,btb_top,6_final,26.5,0,-3.0,0,0,6426,41537,b59fa88 (routed top before the ECO; FAIL: hold at FF on 3 SI endpoints, ground rail on the south edge open, one crossing entry; DRC and LVS by --only drc,lvs)
+btb_top_eco,btb_top,6_final,26.5,0,7.8,0,,,,3ff43c5 (make top-eco: 108 threshold-voltage swaps, edge-rail vias; flow estimate with the flow SDC)
+btb_top_signoff,btb_top,6_final,27.0,0,7.8,0,0,6426,41537,3ff43c5 (ECO variant; signoff run --record; SIGNOFF PASS, 29 checks; IR 1.86%)
+flat_timing,both,6_final,274.9,0,-2.9,,,,,3ff43c5 (make flat-timing; FF figures; hold misses on 11 input port paths at the flat reference; clock limits missed)
