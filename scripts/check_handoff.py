@@ -512,10 +512,16 @@ def compare(view, names, other_view, other_names):
     return True
 
 
-if len(sys.argv) != 2:
-    say("FAIL usage: check_handoff.py DIR")
+# With --one-rc-set, the corners' parasitics come from one set of extraction rules, as in this kit, whose
+# sign-off extracts once and writes that SPEF for every corner: the slow and fast SPEF must then be the
+# same file. Without it they must differ, so that a copy can't stand in for a missing extraction.
+arguments = sys.argv[1:]
+one_rc_set = "--one-rc-set" in arguments
+arguments = [argument for argument in arguments if argument != "--one-rc-set"]
+if len(arguments) != 1 or arguments[0].startswith("-"):
+    say("FAIL usage: check_handoff.py [--one-rc-set] DIR")
     sys.exit(2)
-folder = Path(sys.argv[1])
+folder = Path(arguments[0])
 if not folder.is_dir():
     say(f"FAIL no folder {folder}")
     sys.exit(1)
@@ -576,7 +582,13 @@ for level in LEVELS:
         if parasitics[corner]:
             say(f"{view}: design {level}, {parasitics[corner]['nets']} nets")
     if parasitics["slow"] and parasitics["fast"]:
-        if filecmp.cmp(folder / f"{level}_slow.spef", folder / f"{level}_fast.spef", shallow=False):
+        same = filecmp.cmp(folder / f"{level}_slow.spef", folder / f"{level}_fast.spef", shallow=False)
+        if one_rc_set:
+            if same:
+                say(f"{level}_fast.spef: the same extraction as {level}_slow.spef (one RC set)")
+            else:
+                fail(f"{level}_fast.spef", f"differs from {level}_slow.spef, though the kit has one RC set")
+        elif same:
             fail(f"{level}_fast.spef", f"identical to {level}_slow.spef")
         elif parasitics["slow"]["body"] == parasitics["fast"]["body"]:
             say(f"note: {level}_slow.spef and {level}_fast.spef differ only ahead of the first *D_NET")

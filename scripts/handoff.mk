@@ -60,8 +60,10 @@ HANDOFF_VIEWS = btb_top.gds btb_bank.gds btb_top.lef btb_bank.lef btb_top_slow.l
 # The check reads the GDS views with KLayout's Python module, which the flow's interpreter has.
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# The kit's extraction rules are one RC set, and sign-off writes its one extraction for every corner, so the
+# slow and fast SPEF of each level are the same file.
 handoff: handoff-inputs $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
-	$(HANDOFF_PYTHON) scripts/check_handoff.py $(HANDOFF_DIR)
+	$(HANDOFF_PYTHON) scripts/check_handoff.py --one-rc-set $(HANDOFF_DIR)
 
 handoff-inputs: $(HANDOFF_TOP_INPUTS) $(HANDOFF_BANK_INPUTS) $(HANDOFF_TOP_SPEF) $(HANDOFF_BANK_SPEF) \
                 $(sort $(HANDOFF_SOURCES))

@@ -90,20 +90,43 @@ proc slower_master {name} {
   return ""
 }
 
-set swaps {}
-for {set round 1} {$round <= 8} {incr round} {
-  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-    -slack_max $hold_margin]
-  if {![llength $paths]} break
-  # List each path's pins before the first swap, which outdates the paths
-  set path_pins {}
+# Input port paths get a wider margin at each corner. Flat timing refers the ports' budgets to a bank
+# register, whose clock arrives before the top's registers' mean (by 33.5 ps at SS and 17.0 ps at FF in
+# the signed-off layout of 3ff43c5), so a port path's hold slack there is that much smaller than here.
+set port_margins {slow 45 fast 30}
+if {[env_var_exists_and_non_empty ECO_PORT_HOLD_MARGIN]} {
+  set port_margins $::env(ECO_PORT_HOLD_MARGIN)
+}
+set data_inputs [all_inputs -no_clocks]
+
+# List each path's pins at once, since the next search or swap outdates the paths
+proc path_pin_lists {paths} {
+  set lists {}
   foreach path $paths {
     set names {}
     foreach point [get_property $path points] {
       lappend names [get_full_name [get_property $point pin]]
     }
-    lappend path_pins $names
+    lappend lists $names
   }
+  return $lists
+}
+
+set swaps {}
+for {set round 1} {$round <= 8} {incr round} {
+  set path_pins [path_pin_lists [find_timing_paths -path_delay min -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $hold_margin]]
+  set port_paths 0
+  dict for {corner margin} $port_margins {
+    if {[catch {sta::find_scene $corner} scene] || $scene eq "NULL" || $scene eq ""} {
+      eco_fail "no corner $corner for the port margin"
+    }
+    set found [path_pin_lists [find_timing_paths -path_delay min -scenes $corner -from $data_inputs \
+      -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]]
+    incr port_paths [llength $found]
+    lappend path_pins {*}$found
+  }
+  if {![llength $path_pins]} break
 
   set swapped 0
   foreach names $path_pins {
@@ -124,8 +147,8 @@ for {set round 1} {$round <= 8} {incr round} {
       break
     }
   }
-  puts [format "eco: round %d, %d paths within %.0f ps of hold, %d cells swapped" $round [llength $paths] \
-    $hold_margin $swapped]
+  puts [format "eco: round %d, %d paths within %.0f ps of hold (%d of them port paths within {%s}), %d cells swapped" \
+    $round [llength $path_pins] $hold_margin $port_paths $port_margins $swapped]
   if {!$swapped} break
 }
 puts "eco: [dict size $swaps] cells on slower threshold voltages"

@@ -29,6 +29,21 @@ else
   status=1
 fi
 
+# Pass a complete folder whose corners share one extraction, as the kit's one RC set gives
+fill_views "$work/one_rc_set"
+cp "$work/one_rc_set/btb_top_slow.spef" "$work/one_rc_set/btb_top_fast.spef"
+cp "$work/one_rc_set/btb_bank_slow.spef" "$work/one_rc_set/btb_bank_fast.spef"
+echo "case: one_rc_set"
+if $python scripts/check_handoff.py --one-rc-set "$work/one_rc_set" > "$work/one_rc_set.log" 2>&1; then
+  echo "case: pass one_rc_set"
+  passed=$((passed + 1))
+else
+  echo "case: FAIL one_rc_set failed the check ($work/one_rc_set.log)"
+  sed 's/^/case:   /' "$work/one_rc_set.log" | grep FAIL
+  failed=$((failed + 1))
+  status=1
+fi
+
 for case in tests/cases/handoff/*.sh; do
   name=$(basename "$case" .sh)
   [ "$name" = run ] && continue
@@ -43,6 +58,7 @@ for case in tests/cases/handoff/*.sh; do
     case "$step" in
       inputs) make --no-print-directory -k handoff-inputs ;;
       check) $python scripts/check_handoff.py "$views" ;;
+      check-one-rc-set) $python scripts/check_handoff.py --one-rc-set "$views" ;;
       *) echo "case: no step '$step'"; exit 3 ;;
     esac
   ) > "$case_work/run.log" 2>&1; then
