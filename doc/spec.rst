@@ -479,6 +479,14 @@ delay for each corner (280.9 ps at SS). If a branch could not be that early, the
 the root. The register files are clocked 60 ps ahead of the top's registers, as the bank clocks its memories. ``pclk`` has
 its own small tree in the APB logic, from its pin at the south centre.
 
+The tree is balanced on placement estimates, and routing moves its groups apart: on the routed top of commit 3ff43c5 the
+gated groups arrived up to 80 ps after the free tree at SS, and the banks' registers 64 ps ahead of the top's mean. The
+post-route ECO (``make top-eco``) therefore steps the threshold voltage of the clock cells, which changes no outline, pin or
+wire. It speeds up the trunk that all levels share and the trunks of the top's subtrees, then in rounds steps the largest
+subtrees whose registers all lie late to faster cells and those that lie early to slower ones, and undoes a round that
+doesn't narrow the spread or leaves less than 5 ps of setup slack. Last, it moves the banks' branches to slower cells while
+that brings the banks' mean nearer the top's. Hold is then repaired by the same ECO's own swaps.
+
 Clock limits
 ~~~~~~~~~~~~
 

@@ -73,6 +73,10 @@ proc eco_summary {label} {
 }
 eco_summary before
 
+# Narrow the clock's spread and bring the banks' branches to the top's registers
+source flow/btb_top/clock_skew.tcl
+eco_summary clock
+
 # Slow the cells on paths short of hold by a threshold voltage
 # Each threshold voltage's cell has the same outline and pins, so a swap needs no new wire. The swap is
 # made on the database. The margin
@@ -165,7 +169,7 @@ log_cmd write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 file copy -force [file join $base_results 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
 file copy -force [file join $base_results 6_final.sdc] [file join $::env(RESULTS_DIR) 6_final.sdc]
 set channel [open [file join $::env(REPORTS_DIR) 6_eco.rpt] w]
-puts $channel "ECO of $base_odb: [dict size $swaps] threshold voltage swaps, edge rails joined"
+puts $channel "ECO of $base_odb: $::clock_skew_steps clock cell steps, [dict size $swaps] threshold voltage swaps for hold, edge rails joined"
 dict for {name master} $swaps {
   puts $channel "$name $master"
 }

@@ -1,0 +1,296 @@
+# btb_top clock skew by threshold voltage
+
+# The tree was balanced on placement estimates, and routing left the register groups up to 80 ps apart at
+# SS: the gated groups came out later than the free tree, and the banks' branches earlier than the top's
+# registers. Each clock cell's threshold voltage is stepped here, which keeps its outline, pins and wires,
+# so the routed database stays as it is. A subtree whose registers all arrive late takes a faster cell,
+# one whose registers all arrive early a slower one, and the banks' branches then follow the top's mean.
+
+set clock_db [ord::get_db]
+set clock_block [ord::get_db_block]
+set clock_vts {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+
+proc clock_skew_fail {message} {
+  utl::error FLW 9075 "clock skew: $message"
+}
+
+proc clock_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Walk the tree from the clock port
+# Each clock cell records the register clock pins below it and whether a bank or a memory hangs below.
+proc clock_walk {net parent} {
+  set registers {}
+  set kinds {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      if {$name eq "btb_bank"} {
+        dict set kinds bank 1
+        lappend ::clock_bank_pins $iterm
+        dict set ::clock_bank_driver [$inst getName] $parent
+      } else {
+        dict set kinds memory 1
+      }
+    } elseif {[regexp {^(BUF|HB|INV|CKINV|ICG)} $name]} {
+      set output [clock_output_net $inst]
+      if {$output eq "NULL"} continue
+      lassign [clock_walk $output [$inst getName]] below below_kinds
+      dict set ::clock_cells [$inst getName] [list $inst $parent $below [dict keys $below_kinds]]
+      lappend registers {*}$below
+      foreach kind [dict keys $below_kinds] {
+        dict set kinds $kind 1
+      }
+    } else {
+      lappend registers [clock_pin_name $iterm]
+      dict set kinds top 1
+    }
+  }
+  return [list $registers $kinds]
+}
+
+set ::clock_cells {}
+set ::clock_bank_pins {}
+set ::clock_bank_driver {}
+clock_walk [[$clock_block findBTerm clk] getNet] ""
+if {![dict size $::clock_cells] || [llength $::clock_bank_pins] != 4} {
+  clock_skew_fail "found [dict size $::clock_cells] clock cells and [llength $::clock_bank_pins] bank clock pins"
+}
+
+# Step a cell's threshold voltage
+proc clock_vt_index {master} {
+  for {set index 0} {$index < [llength $::clock_vts]} {incr index} {
+    if {[string match "*[lindex $::clock_vts $index]" $master]} {
+      return $index
+    }
+  }
+  return -1
+}
+
+proc clock_step {inst step} {
+  set master [[$inst getMaster] getName]
+  set index [clock_vt_index $master]
+  set target_index [expr {$index + $step}]
+  if {$index < 0 || $target_index < 0 || $target_index >= [llength $::clock_vts]} {
+    return 0
+  }
+  set base [string range $master 0 end-[string length [lindex $::clock_vts $index]]]
+  set target [$::clock_db findMaster $base[lindex $::clock_vts $target_index]]
+  if {$target eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $target
+  return 1
+}
+
+# Read the late arrival at SS of every register below the tree
+proc clock_arrivals {} {
+  set arrivals {}
+  foreach pin_name $::clock_register_pins {
+    dict set arrivals $pin_name [get_property [get_pins $pin_name] arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc clock_range {arrivals} {
+  set values [dict values $arrivals]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [list $low $high $mean]
+}
+
+# List the cells that serve the top's registers alone
+set tunable {}
+set shared {}
+set ::clock_register_pins {}
+dict for {name entry} $::clock_cells {
+  lassign $entry inst parent registers kinds
+  if {$kinds eq "top"} {
+    dict set tunable $name $registers
+  } elseif {"top" in $kinds && "bank" in $kinds} {
+    lappend shared $inst
+  }
+  if {$parent eq ""} {
+    set ::clock_register_pins [lsort -unique [concat $::clock_register_pins $registers]]
+  }
+}
+set ::clock_register_pins [lsort -unique $::clock_register_pins]
+puts [format "clock skew: %d clock cells, %d serve the top's registers alone, %d registers" \
+  [dict size $::clock_cells] [dict size $tunable] [llength $::clock_register_pins]]
+
+set arrivals [clock_arrivals]
+lassign [clock_range $arrivals] low high mean
+puts [format "clock skew: before, registers %.1f to %.1f ps at SS (spread %.1f ps, mean %.1f ps)" \
+  $low $high [expr {$high - $low}] $mean]
+set start_spread [expr {$high - $low}]
+
+# Speed up the trunk that every level shares
+set trunk 0
+foreach inst $shared {
+  while {[clock_step $inst 1]} {
+    incr trunk
+  }
+}
+puts "clock skew: $trunk steps to faster cells on the shared trunk"
+
+# Speed up the trunks of the top's subtrees
+# They lie above the memories' branches too, which keeps the memories' lead. The banks' branches leave
+# the tree above them, so the top's registers come nearer the banks' and the insertion delay falls.
+set common 0
+set register_count [llength $::clock_register_pins]
+dict for {name entry} $::clock_cells {
+  lassign $entry inst parent registers kinds
+  if {"bank" in $kinds || [llength $registers] < $register_count / 3} continue
+  while {[clock_step $inst 1]} {
+    incr common
+  }
+}
+lassign [clock_range [clock_arrivals]] low high mean
+puts [format "clock skew: %d steps to faster cells on the top's trunks, registers %.1f to %.1f ps (mean %.1f ps)" \
+  $common $low $high $mean]
+
+# Read the worst setup slack over every corner
+proc clock_worst_setup {} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set setup_floor [expr {[env_var_exists_and_non_empty CLOCK_SKEW_SETUP_FLOOR] ? $::env(CLOCK_SKEW_SETUP_FLOOR) : 5.0}]
+
+# Pull the late subtrees in and push the early ones out
+# Each round steps, by one threshold voltage, the largest subtrees that hold registers in the latest quarter
+# of the spread and none that would then fall below the earliest, and the reverse. A round that doesn't
+# narrow the spread is undone.
+set steps {}
+set reach 6.0
+for {set round 1} {$round <= 24} {incr round} {
+  set arrivals [clock_arrivals]
+  lassign [clock_range $arrivals] low high mean
+  set band [expr {($high - $low) / 4.0}]
+  set wanted {}
+  dict for {name registers} $tunable {
+    if {![llength $registers]} continue
+    set values [lmap pin $registers {dict get $arrivals $pin}]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    if {$latest > $high - $band && $earliest - $reach >= $low} {
+      dict set wanted $name 1
+    } elseif {$earliest < $low + $band && $latest + $reach <= $high} {
+      dict set wanted $name -1
+    }
+  }
+  # Try both directions together, then each alone
+  set accepted 0
+  foreach directions {{1 -1} {1} {-1}} {
+    set moved {}
+    dict for {name step} $wanted {
+      if {$step ni $directions} continue
+      # Leave a cell to its parent when the parent moves the same way
+      set parent [lindex [dict get $::clock_cells $name] 1]
+      if {[dict exists $wanted $parent] && [dict get $wanted $parent] == $step} {
+        set parent_inst [lindex [dict get $::clock_cells $parent] 0]
+        if {[clock_vt_index [[$parent_inst getMaster] getName]] + $step in {0 1 2}} continue
+      }
+      set inst [lindex [dict get $::clock_cells $name] 0]
+      set before [[$inst getMaster] getName]
+      if {[clock_step $inst $step]} {
+        lappend moved [list $inst $before]
+      }
+    }
+    if {![llength $moved]} continue
+    lassign [clock_range [clock_arrivals]] new_low new_high new_mean
+    if {$new_high - $new_low < $high - $low - 0.5 && [clock_worst_setup] >= $setup_floor} {
+      set accepted 1
+      break
+    }
+    foreach entry $moved {
+      lassign $entry inst before
+      $inst swapMaster [$::clock_db findMaster $before]
+    }
+  }
+  if {!$accepted} {
+    puts "clock skew: round $round narrows the spread no further"
+    break
+  }
+  lappend steps {*}$moved
+  puts [format "clock skew: round %d, %d steps, registers %.1f to %.1f ps (spread %.1f ps)" $round \
+    [llength $moved] $new_low $new_high [expr {$new_high - $new_low}]]
+}
+
+# Move each bank's branch to the top's mean
+# A bank's registers arrive its view's mean insertion delay at SS after its clock pin.
+set arrivals [clock_arrivals]
+lassign [clock_range $arrivals] low high mean
+set bank_latency ""
+foreach {master latency_file} $::env(CLOCK_BLOCK_LATENCY) {
+  if {$master eq "btb_bank"} {
+    set channel [open $latency_file]
+    set bank_latency [string trim [read $channel]]
+    close $channel
+  }
+}
+if {![string is double -strict $bank_latency]} {
+  clock_skew_fail "no insertion delay for btb_bank in CLOCK_BLOCK_LATENCY"
+}
+
+# Step the bank branches together while that brings the banks' registers nearer the top's mean
+proc bank_offset {latency mean} {
+  set total 0.0
+  foreach pin $::clock_bank_pins {
+    set total [expr {$total + [get_property [get_pins [clock_pin_name $pin]] arrival_max_rise] + $latency - $mean}]
+  }
+  return [expr {$total / [llength $::clock_bank_pins]}]
+}
+set branch_cells {}
+dict for {name entry} $::clock_cells {
+  lassign $entry inst parent registers kinds
+  if {$kinds eq "bank"} {
+    lappend branch_cells $inst
+  }
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set offset [bank_offset $bank_latency $mean]
+  set step [expr {$offset < 0 ? -1 : 1}]
+  set moved {}
+  foreach inst $branch_cells {
+    set before [[$inst getMaster] getName]
+    if {[clock_step $inst $step]} {
+      lappend moved [list $inst $before]
+    }
+  }
+  if {![llength $moved]} break
+  set new_offset [bank_offset $bank_latency $mean]
+  if {abs($new_offset) >= abs($offset)} {
+    foreach entry $moved {
+      lassign $entry inst before
+      $inst swapMaster [$::clock_db findMaster $before]
+    }
+    break
+  }
+  lappend steps {*}$moved
+  puts [format "clock skew: bank branches stepped, %d cells, banks %.1f ps from the top's mean" [llength $moved] $new_offset]
+}
+
+lassign [clock_range [clock_arrivals]] low high mean
+puts [format "clock skew: after, registers %.1f to %.1f ps at SS (spread %.1f ps, mean %.1f ps, was %.1f ps), banks %.1f ps from the mean" \
+  $low $high [expr {$high - $low}] $mean $start_spread [bank_offset $bank_latency $mean]]
+set ::clock_skew_steps [expr {[llength $steps] + $trunk}]
