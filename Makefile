@@ -170,8 +170,8 @@ ci:
 # Sign-off of both levels from a clean build, then the project's own checks
 # Every check runs, and the target fails at the end if any failed.
 SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check top-check-floorplan-test flat-timing scan-shift \
-                 scan-inputs handoff check-physical-test power-sources-test flat-timing-cases scan-shift-cases \
-                 scan-inputs-cases handoff-cases
+                 scan-inputs handoff mutant-proofs one-match check-physical-test power-sources-test \
+                 flat-timing-cases scan-shift-cases scan-inputs-cases handoff-cases
 
 # Run the bank's sign-off before the top's, whose levels check reads it, and go on when one fails
 signoff: bank-views top-final

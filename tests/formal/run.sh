@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Proofs of the bank's surviving mutants
+# Proofs of the surviving mutants that no port shows
 # Usage: run.sh [OUT [NAME]]
-# Each proof compares the bank's RTL with a patched copy in a miter, by induction with yosys-smtbmc and
+# Each proof compares a module of the RTL with a patched copy in a miter, by induction with yosys-smtbmc and
 # yices, and must end PASS in both its prove and its cover task. Each case under tests/cases/formal spoils
 # a proof and must end in a counterexample. Anything else fails the run.
 set -u -o pipefail
@@ -21,13 +21,19 @@ for tool in yosys sby yosys-smtbmc yices-smt2 jq patch timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not on PATH"
 done
 yosys -p 'help read_slang' > /dev/null 2>&1 || fail "yosys has no read_slang"
-[ -f designs/btb_bank.json ] || fail "designs/btb_bank.json is missing"
-mapfile -t rtl < <(jq -r '.files[]' designs/btb_bank.json) || fail "designs/btb_bank.json has no file list"
-[ "${#rtl[@]}" -gt 0 ] || fail "designs/btb_bank.json lists no RTL"
-for file in "${rtl[@]}"; do
-  [ -f "$file" ] || fail "$file is missing"
-done
 mkdir -p "$out" || fail "cannot create $out"
+
+# take the RTL file list of the design that the next proofs read
+use_design() {
+  local json=$1
+  [ -f "$json" ] || fail "$json is missing"
+  mapfile -t rtl < <(jq -r '.files[]' "$json") || fail "$json has no file list"
+  [ "${#rtl[@]}" -gt 0 ] || fail "$json lists no RTL"
+  for file in "${rtl[@]}"; do
+    [ -f "$file" ] || fail "$file is missing"
+  done
+  echo "formal: reading the RTL of $json"
+}
 
 # Build one proof in OUT/NAME and run it.
 # prove NAME EXPECT MITER DESIGN_PATCH MITER_PATCH DEPTH COVER_DEPTH MODULE...
@@ -156,6 +162,7 @@ prove() {
 }
 
 # the bank's surviving mutants
+use_design designs/btb_bank.json
 prove way_priority PASS tests/formal/way_priority_miter.sv tests/formal/mutants/way_priority.patch "" 12 16 \
   btb_bank_lookup
 prove entry_clock PASS tests/formal/entry_clock_miter.sv tests/formal/mutants/entry_clock.patch "" 8 60 \
@@ -166,6 +173,15 @@ prove case_wrong_invariant FAIL tests/formal/way_priority_miter.sv tests/formal/
   tests/cases/formal/wrong_invariant.patch 12 - btb_bank_lookup
 prove case_demote_clock FAIL tests/formal/entry_clock_miter.sv tests/cases/formal/demote_clock.patch "" 8 - \
   btb_bank_queue btb_bank
+
+# the top's surviving mutant that no port shows
+use_design design.json
+prove coalesce_age PASS tests/formal/coalesce_age_miter.sv tests/formal/mutants/coalesce_age.patch "" 8 40 \
+  btb_coalesce
+
+# bad input of the top's proof
+prove case_coalesce_age_bit1 FAIL tests/formal/coalesce_age_miter.sv tests/cases/formal/coalesce_age_bit1.patch "" \
+  8 - btb_coalesce
 
 if [ "${#failed[@]}" -gt 0 ]; then
   echo "formal: FAIL ${failed[*]}"
