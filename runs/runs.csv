@@ -34,3 +34,8 @@ btb_top_signoff,btb_top,6_final,26.5,0,-3.0,0,0,6426,41537,b59fa88 (routed top b
 btb_top_eco,btb_top,6_final,26.5,0,7.8,0,,,,3ff43c5 (make top-eco: 108 threshold-voltage swaps, edge-rail vias; flow estimate with the flow SDC)
 btb_top_signoff,btb_top,6_final,27.0,0,7.8,0,0,6426,41537,3ff43c5 (ECO variant; signoff run --record; SIGNOFF PASS, 29 checks; IR 1.86%)
 flat_timing,both,6_final,274.9,0,-2.9,,,,,3ff43c5 (make flat-timing; FF figures; hold misses on 11 input port paths at the flat reference; clock limits missed)
+btb_top_eco,btb_top,6_final,26.5,0,7.8,0,,,,e8c6ae4 (make top-eco on the routed top of 3ff43c5: port paths' hold margin 45 ps SS / 30 ps FF; 368 swaps)
+flat_timing,both,6_final,271.8,0,-0.3,,,,,e8c6ae4 (make flat-timing-func_FF and func_SS on that ECO; hold -0.3 ps at fill_in_data[89]; clock limits missed as before)
+btb_top_eco,btb_top,6_final,9.3,0,1.0,0,,,,966062f (make top-eco on the routed top of 3ff43c5 with the clock step: top spread 108.4 -> 56.3 ps at SS, banks 7.5 ps ahead of the top's mean)
+btb_top_signoff,btb_top,6_final,9.4,0,1.0,0,0,,,966062f (that ECO variant; signoff run; SIGNOFF PASS, 30 checks; IR 1.86%; clock slew 40.8 ps)
+flat_timing,both,6_final,12.0,0,1.0,,,,,966062f (make flat-timing on that variant: func and shift PASS at SS and FF; insertion 682.9 ps; skew within top 56.3 ps; top to banks 70.6 ps SS / 63.0 ps FF; setup SS, hold FF)

@@ -1,0 +1,109 @@
+Clock skew and port hold: the top's post-route ECO
+==================================================
+
+These runs took the routed top of commit 3ff43c5 (the layout signed off there) through two changes to ``make top-eco``,
+then sign-off and flat timing. Neither change touches a wire, so the layout, its extraction and its GDS are those of
+3ff43c5 apart from cell masters. Runs used 8 threads for sign-off and 4 for the ECO and flat timing.
+
+Port hold at the flat reference
+-------------------------------
+
+Flat timing missed hold by 2.9 ps at FF on 11 input port paths (``fill_in_data`` into the fill stage, ``rst_n``). Flat
+timing refers the ports' budgets to a bank register, whose clock arrives 17.0 ps (FF) and 33.5 ps (SS) ahead of the
+top's register mean that the top's own constraints use. The ECO's 10 ps hold margin was judged at the top's reference.
+Commit e8c6ae4 gives input port paths their own margin, 45 ps at SS and 30 ps at FF. The ECO then swapped 368 cells
+(108 before), and flat timing at FF read -0.3 ps at ``fill_in_data[89]``: 146 port paths kept less than the margin
+with no slower cell left on them.
+
+Clock skew
+----------
+
+With the port margin, flat timing still failed the clock limits (specification, section Clock limits). A table of
+every register's late arrival at SS on the routed top, grouped by the gate or free tree above it, showed the cause.
+The tree was balanced on placement estimates, and routing spread its groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group (routed, SS)
+     - Earliest
+     - Mean
+     - Latest
+   * - Free tree, 2,684 registers
+     - 632.5 ps
+     - 650.4 ps
+     - 697.2 ps
+   * - Tracker candidate gate
+     - 623.0 ps
+     - 628 ps
+     - 636.6 ps
+   * - Fill stage gate, 575 registers
+     - 681.5 ps
+     - 703.9 ps
+     - 731.4 ps
+   * - Banks' registers (pin plus the view's 311.5 ps)
+     - 577.9 ps
+     - 610.6 ps
+     - 647.8 ps
+
+The same table at global route differed from the routed one by 4 to 35 ps from group to group, so balancing again at
+global route would not have placed the groups within the limits either. Commit 966062f adds a step to the ECO
+(``flow/btb_top/clock_skew.tcl``) that changes the clock cells' threshold voltage on the routed database, as
+described in the specification's section Clocking. Its log on this layout::
+
+   clock skew: before, registers 623.0 to 731.4 ps at SS (spread 108.4 ps, mean 674.4 ps)
+   clock skew: 12 steps to faster cells on the top's trunks, registers 590.1 to 707.7 ps (mean 646.8 ps)
+   clock skew: round 5, 67 steps, registers 623.2 to 679.5 ps (spread 56.3 ps)
+   clock skew: after, registers 623.0 to 679.3 ps at SS (spread 56.3 ps, mean 650.5 ps, was 108.4 ps), banks -7.5 ps from the mean
+   eco: clock  setup     9.4 ps, hold   -11.0 ps
+   eco: after  setup     9.3 ps, hold     1.0 ps
+
+Three earlier versions of the step were judged the same way before this one:
+
+* Every top clock cell at the fastest voltage and the bank branches at the slowest moved the whole top 60 ps earlier
+  but left its spread at 102.6 ps.
+* Rounds limited to subtrees that lie wholly in the latest quarter stopped at a spread of 63.5 ps, with the fill
+  stage's registers still at 714 ps.
+* Without the trunk step the banks stayed 29 ps ahead of the top's mean, with every bank branch cell already at the
+  slowest voltage.
+
+Results
+-------
+
+``signoff run signoff/btb_top.toml -D top_results=build/btb_top/results/asap7/btb_top/eco`` gives SIGNOFF PASS with 30
+checks on the new variant. ``make flat-timing`` on its exports passes all four runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ECO of 3ff43c5
+     - ECO with port margin and clock step
+   * - Sign-off setup (SS) and hold (FF)
+     - +27.0 ps, +7.8 ps
+     - +9.4 ps, +1.0 ps
+   * - Flat timing hold, FF and SS
+     - -2.9 ps, -0.2 ps
+     - +1.0 ps, +13.1 ps
+   * - Insertion delay, SS (limit 700 ps)
+     - 731.4 ps
+     - 682.9 ps
+   * - Skew within the top, SS (limit 75 ps)
+     - 108.4 ps
+     - 56.3 ps
+   * - Skew top to banks, SS (limit 75 ps)
+     - 153.4 to 154.9 ps
+     - 66.4 to 70.6 ps
+   * - Skew top to banks, FF (limit 75 ps)
+     - 86.6 to 86.8 ps
+     - 61.4 to 63.0 ps
+   * - Clock slew, TT (sign-off)
+     - 40.8 ps
+     - 40.8 ps
+
+The margins are thin. Setup at SS is now set by the input path ``fill_in_data[288]``, whose capture register moved
+earlier with the fill stage's subtree, and hold at FF by ``u_allocation.u_coalesce.record_slot[51]`` into the
+counters, for which no slower cell was left. The flat timing reports of this variant were not committed, because
+the release run repeats them.
