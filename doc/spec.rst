@@ -475,7 +475,7 @@ register tree, and there is no separate macro tree.
 The top builds its register tree from the root buffer, with the bank and register-file clock pins taken off it. Each bank
 pin then gets a branch of its own from the root net that arrives the bank registers' mean insertion delay ahead of the
 top's registers, so that the registers on both sides of a bank port see the same clock. The bank's views record that
-delay for each corner (280.9 ps at SS). If a branch could not be that early, the whole register tree would be delayed at
+delay for each corner (311.5 ps at SS in the views of 06461c7). If a branch could not be that early, the whole register tree would be delayed at
 the root. The register files are clocked 60 ps ahead of the top's registers, as the bank clocks its memories. ``pclk`` has
 its own small tree in the APB logic, from its pin at the south centre.
 
@@ -1172,10 +1172,17 @@ The minimum external delay is zero for hold. Each delay is taken from the regist
 mean over the level's registers (``at_mean_arrival``). In the bank's own timing that mean is over the bank's registers
 and memories. In the top's sign-off it is over the top's registers and register files and the four bank clock pins,
 which the bank's timing view presents as registers. Flat timing reads both levels in one session, so its mean is over
-every register of both levels and its reference register can differ from the top's. Every port path must meet hold under both
-references, which is why the top's hold repair keeps 15 ps in hand.
+every register and memory of both levels and its reference register can differ from the top's. Every port path must meet
+hold under both references. The top's hold repair therefore keeps 15 ps in hand, and its post-route ECO keeps 45 ps at SS
+and 30 ps at FF on paths from input ports, since flat timing's reference lay 33.5 ps (SS) and 17.0 ps (FF) ahead of the
+top's on the routed top of 3ff43c5.
 
 The bank's timing view must agree with flat timing on every port path. Its setup arcs are taken at a 320 ps input edge
 with the constraints' derates, its hold arcs with the derates at a sharp edge, and every input pin carries a 320 ps
 transition limit, which the top's repair and sign-off hold. Flat timing reports, for each port group and each of the
 four placements, the worst slack through the view beside the worst flat slack (section Flat timing).
+
+The view's outputs are not exact. One clock-to-output arc serves both of the top's checks, and the model takes it from
+the longest path, so the view reads hold on the ``result`` and ``event`` outputs better than flat timing does, by up to
+9.9 ps at FF and 24.9 ps at SS, and setup by up to 7.8 ps (``make flat-timing``, 966062f). Flat timing is therefore the
+check for those paths.
