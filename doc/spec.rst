@@ -483,8 +483,10 @@ The tree is balanced on placement estimates, and routing moves its groups apart:
 gated groups arrived up to 80 ps after the free tree at SS, and the banks' registers 64 ps ahead of the top's mean. The
 post-route ECO (``make top-eco``) therefore steps the threshold voltage of the clock cells, which changes no outline, pin or
 wire. It speeds up the trunk that all levels share and the trunks of the top's subtrees, then in rounds steps the largest
-subtrees whose registers all lie late to faster cells and those that lie early to slower ones, and undoes a round that
-doesn't narrow the spread or leaves less than 5 ps of setup slack. Last, it moves the banks' branches to slower cells while
+subtrees whose registers all lie late to faster cells and those that lie early to slower ones. It undoes a round that
+doesn't narrow the spread, leaves less than 5 ps of setup slack or takes a scan chain's hop below 0 ps of hold, and
+retries it without the subtrees above that hop, because a hop from one flop's QN to the next one's SI has no cell to
+slow. Last, it moves the banks' branches to slower cells while
 that brings the banks' mean nearer the top's. Hold is then repaired by the same ECO's own swaps.
 
 Clock limits

@@ -176,6 +176,50 @@ proc clock_worst_setup {} {
 }
 set setup_floor [expr {[env_var_exists_and_non_empty CLOCK_SKEW_SETUP_FLOOR] ? $::env(CLOCK_SKEW_SETUP_FLOOR) : 5.0}]
 
+# Read the worst hold slack at the scan inputs over every corner
+# A chain's hop from QN to SI has no cell that the hold swaps could slow but the launching flop, so a round must
+# keep these paths' hold at the floor (0 ps unless CLOCK_SKEW_SCAN_HOLD_FLOOR says otherwise), or where the round
+# found it. The subtrees above the worst hop are held back and the round is tried again.
+set scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SI"]
+if {![llength $scan_inputs]} {
+  clock_skew_fail "no scan flop SI pins"
+}
+proc clock_worst_scan_hold {} {
+  set worst ""
+  set ::clock_scan_path {}
+  foreach path [find_timing_paths -path_delay min -to $::scan_inputs -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set ::clock_scan_path [list [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+# List the clock cells above a register
+proc clock_cells_above {pin_name} {
+  regsub {/[A-Z]+$} $pin_name /CLK clock_pin
+  set pin [get_pins -quiet $clock_pin]
+  if {$pin eq ""} {
+    return {}
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return {}
+  }
+  set name [[[$net getFirstOutput] getInst] getName]
+  set cells {}
+  while {[dict exists $::clock_cells $name]} {
+    lappend cells $name
+    set name [lindex [dict get $::clock_cells $name] 1]
+  }
+  return $cells
+}
+set scan_hold_floor [expr {[env_var_exists_and_non_empty CLOCK_SKEW_SCAN_HOLD_FLOOR] ? \
+  $::env(CLOCK_SKEW_SCAN_HOLD_FLOOR) : 0.0}]
+
 # Pull the late subtrees in and push the early ones out
 # Each round steps, by one threshold voltage, the largest subtrees that hold registers in the latest quarter
 # of the spread and none that would then fall below the earliest, and the reverse. A round that doesn't
@@ -199,33 +243,52 @@ for {set round 1} {$round <= 24} {incr round} {
     }
   }
   # Try both directions together, then each alone
+  set scan_hold [clock_worst_scan_hold]
   set accepted 0
+  # A step that leaves a scan hop short of hold is held back on that hop's clock paths, and the round tried again.
+  set held {}
   foreach directions {{1 -1} {1} {-1}} {
-    set moved {}
-    dict for {name step} $wanted {
-      if {$step ni $directions} continue
-      # Leave a cell to its parent when the parent moves the same way
-      set parent [lindex [dict get $::clock_cells $name] 1]
-      if {[dict exists $wanted $parent] && [dict get $wanted $parent] == $step} {
-        set parent_inst [lindex [dict get $::clock_cells $parent] 0]
-        if {[clock_vt_index [[$parent_inst getMaster] getName]] + $step in {0 1 2}} continue
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+      set moved {}
+      dict for {name step} $wanted {
+        if {$step ni $directions || [dict exists $held $name]} continue
+        # Leave a cell to its parent when the parent moves the same way
+        set parent [lindex [dict get $::clock_cells $name] 1]
+        if {[dict exists $wanted $parent] && [dict get $wanted $parent] == $step && ![dict exists $held $parent]} {
+          set parent_inst [lindex [dict get $::clock_cells $parent] 0]
+          if {[clock_vt_index [[$parent_inst getMaster] getName]] + $step in {0 1 2}} continue
+        }
+        set inst [lindex [dict get $::clock_cells $name] 0]
+        set before [[$inst getMaster] getName]
+        if {[clock_step $inst $step]} {
+          lappend moved [list $inst $before]
+        }
       }
-      set inst [lindex [dict get $::clock_cells $name] 0]
-      set before [[$inst getMaster] getName]
-      if {[clock_step $inst $step]} {
-        lappend moved [list $inst $before]
+      if {![llength $moved]} break
+      lassign [clock_range [clock_arrivals]] new_low new_high new_mean
+      set narrower [expr {$new_high - $new_low < $high - $low - 0.5 && [clock_worst_setup] >= $setup_floor}]
+      set scan_ok [expr {[clock_worst_scan_hold] >= min($scan_hold_floor, $scan_hold)}]
+      if {$narrower && $scan_ok} {
+        set accepted 1
+        break
       }
+      foreach entry $moved {
+        lassign $entry inst before
+        $inst swapMaster [$::clock_db findMaster $before]
+      }
+      if {!$narrower} break
+      set blocking 0
+      foreach pin $::clock_scan_path {
+        foreach name [clock_cells_above $pin] {
+          if {[dict exists $wanted $name] && ![dict exists $held $name]} {
+            dict set held $name 1
+            incr blocking
+          }
+        }
+      }
+      if {!$blocking} break
     }
-    if {![llength $moved]} continue
-    lassign [clock_range [clock_arrivals]] new_low new_high new_mean
-    if {$new_high - $new_low < $high - $low - 0.5 && [clock_worst_setup] >= $setup_floor} {
-      set accepted 1
-      break
-    }
-    foreach entry $moved {
-      lassign $entry inst before
-      $inst swapMaster [$::clock_db findMaster $before]
-    }
+    if {$accepted} break
   }
   if {!$accepted} {
     puts "clock skew: round $round narrows the spread no further"
