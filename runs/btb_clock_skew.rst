@@ -103,7 +103,49 @@ checks on the new variant. ``make flat-timing`` on its exports passes all four r
      - 40.8 ps
      - 40.8 ps
 
-The margins are thin. Setup at SS is now set by the input path ``fill_in_data[288]``, whose capture register moved
-earlier with the fill stage's subtree, and hold at FF by ``u_allocation.u_coalesce.record_slot[51]`` into the
-counters, for which no slower cell was left. The flat timing reports of this variant were not committed, because
-the release run repeats them.
+The margins of this version were thin. Setup at SS was set by the input path ``fill_in_data[288]``, whose capture
+register moved earlier with the fill stage's subtree, and hold at FF by the scan hop from
+``u_allocation.u_coalesce.record_slot[51]`` to the SI pin of a counter register. Every path left under 10 ps of hold
+after the swaps was such a hop from one flop's QN to the next one's SI, with a launching flop already at the slowest
+voltage, so no swap could mend it.
+
+Scan hops
+---------
+
+Commit fe89979 makes each round keep the scan hops' hold at 0 ps at least, and retries a round without the subtrees
+above the worst hop. A floor of 5 ps (and of 2 ps) stopped the rounds at a spread of 77.9 to 78.4 ps, because the
+earliest registers could then not be slowed. With the floor at 0 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Clock step of 966062f
+     - With the scan hop floor (fe89979)
+   * - Top registers at SS, spread
+     - 623.0 to 679.3 ps, 56.3 ps
+     - 611.3 to 683.4 ps, 72.1 ps
+   * - Banks against the top's mean
+     - 7.5 ps ahead
+     - 5.7 ps ahead
+   * - Flow setup and hold after the ECO
+     - +9.3 ps, +1.0 ps
+     - +14.8 ps, +10.0 ps
+   * - Sign-off setup (SS) and hold (FF)
+     - +9.4 ps, +1.0 ps
+     - +17.4 ps, +10.0 ps
+   * - Flat timing, hold at FF
+     - +1.0 ps
+     - +4.4 ps
+   * - Skew top to banks, SS and FF (limit 75 ps)
+     - 66.4 to 70.6 ps, 61.4 to 63.0 ps
+     - 71.6 to 74.6 ps, 63.8 to 65.4 ps
+   * - Insertion delay, SS (limit 700 ps)
+     - 682.9 ps
+     - 683.4 ps
+
+The sign-off figures of the second column come from ``signoff run signoff/btb_top.toml --only slack,clocks`` (both
+checks pass), and those of the first from the full run above. Flat timing passes all four runs with both versions. The
+second keeps hold margin and leaves the skew across levels 0.4 ps inside its limit. The flat timing reports of these
+variants were not committed, because the release run repeats them.

@@ -39,3 +39,6 @@ flat_timing,both,6_final,271.8,0,-0.3,,,,,e8c6ae4 (make flat-timing-func_FF and 
 btb_top_eco,btb_top,6_final,9.3,0,1.0,0,,,,966062f (make top-eco on the routed top of 3ff43c5 with the clock step: top spread 108.4 -> 56.3 ps at SS, banks 7.5 ps ahead of the top's mean)
 btb_top_signoff,btb_top,6_final,9.4,0,1.0,0,0,,,966062f (that ECO variant; signoff run; SIGNOFF PASS, 30 checks; IR 1.86%; clock slew 40.8 ps)
 flat_timing,both,6_final,12.0,0,1.0,,,,,966062f (make flat-timing on that variant: func and shift PASS at SS and FF; insertion 682.9 ps; skew within top 56.3 ps; top to banks 70.6 ps SS / 63.0 ps FF; setup SS, hold FF)
+btb_top_eco,btb_top,6_final,14.8,0,10.0,0,,,,fe89979 (make top-eco on the routed top of 3ff43c5 with the scan hop floor: top spread 72.1 ps at SS, banks 5.7 ps ahead of the top's mean)
+btb_top_signoff,btb_top,6_final,17.4,0,10.0,,,,,fe89979 (that ECO variant; signoff run --only slack,clocks; both pass; clock slew 40.8 ps)
+flat_timing,both,6_final,17.3,0,4.4,,,,,fe89979 (make flat-timing on that variant: func and shift PASS at SS and FF; insertion 683.4 ps; skew within top 72.1 ps; top to banks 74.6 ps SS / 65.4 ps FF; setup SS, hold FF)
