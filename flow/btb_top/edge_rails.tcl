@@ -11,11 +11,11 @@ set die [$block getDieArea]
 set row_pitch [expr {2 * [[[lindex [$block getRows] 0] getBBox] dy]}]
 set m2 [[[ord::get_db] getTech] findLayer M2]
 # List the ports on the south and north edges, whose wires leave the edge on the first tracks
-set edge_pins {}
+set ::edge_pins {}
 foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   if {[$box yMin] <= [$die yMin] + 500 || [$box yMax] >= [$die yMax] - 500} {
-    lappend edge_pins [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ::edge_pins [expr {([$box xMin] + [$box xMax]) / 2}]
   }
 }
 
