@@ -138,31 +138,6 @@ puts [format "clock skew: before, registers %.1f to %.1f ps at SS (spread %.1f p
   $low $high [expr {$high - $low}] $mean]
 set start_spread [expr {$high - $low}]
 
-# Speed up the trunk that every level shares
-set trunk 0
-foreach inst $shared {
-  while {[clock_step $inst 1]} {
-    incr trunk
-  }
-}
-puts "clock skew: $trunk steps to faster cells on the shared trunk"
-
-# Speed up the trunks of the top's subtrees
-# They lie above the memories' branches too, which keeps the memories' lead. The banks' branches leave
-# the tree above them, so the top's registers come nearer the banks' and the insertion delay falls.
-set common 0
-set register_count [llength $::clock_register_pins]
-dict for {name entry} $::clock_cells {
-  lassign $entry inst parent registers kinds
-  if {"bank" in $kinds || [llength $registers] < $register_count / 3} continue
-  while {[clock_step $inst 1]} {
-    incr common
-  }
-}
-lassign [clock_range [clock_arrivals]] low high mean
-puts [format "clock skew: %d steps to faster cells on the top's trunks, registers %.1f to %.1f ps (mean %.1f ps)" \
-  $common $low $high $mean]
-
 # Read the worst setup slack over every corner
 proc clock_worst_setup {} {
   set worst ""
@@ -220,6 +195,65 @@ proc clock_cells_above {pin_name} {
 set scan_hold_floor [expr {[env_var_exists_and_non_empty CLOCK_SKEW_SCAN_HOLD_FLOOR] ? \
   $::env(CLOCK_SKEW_SCAN_HOLD_FLOOR) : 0.0}]
 
+# Keep a phase only where it narrows the spread and keeps setup and the scan hops' hold
+# A phase is undone when it widens the spread, or takes setup below the floor (or below where the ECO found
+# it) or a scan hop below its floor.
+set setup_start [clock_worst_setup]
+set scan_hold_start [clock_worst_scan_hold]
+proc clock_phase_keep {moved low high} {
+  lassign [clock_range [clock_arrivals]] new_low new_high new_mean
+  if {$new_high - $new_low <= $high - $low + 0.5
+      && [clock_worst_setup] >= min($::setup_floor, $::setup_start)
+      && [clock_worst_scan_hold] >= min($::scan_hold_floor, $::scan_hold_start)} {
+    return 1
+  }
+  foreach entry $moved {
+    lassign $entry inst before
+    $inst swapMaster [$::clock_db findMaster $before]
+  }
+  return 0
+}
+
+# Speed up the trunk that every level shares
+lassign [clock_range [clock_arrivals]] low high mean
+set moved {}
+foreach inst $shared {
+  set before [[$inst getMaster] getName]
+  set count 0
+  while {[clock_step $inst 1]} {
+    incr count
+  }
+  if {$count} {
+    lappend moved [list $inst $before]
+  }
+}
+set trunk [expr {[clock_phase_keep $moved $low $high] ? [llength $moved] : 0}]
+puts "clock skew: $trunk cells of the shared trunk moved to faster cells"
+
+# Speed up the trunks of the top's subtrees
+# They lie above the memories' branches too, which keeps the memories' lead. The banks' branches leave
+# the tree above them, so the top's registers come nearer the banks' and the insertion delay falls.
+lassign [clock_range [clock_arrivals]] low high mean
+set moved {}
+set register_count [llength $::clock_register_pins]
+dict for {name entry} $::clock_cells {
+  lassign $entry inst parent registers kinds
+  if {"bank" in $kinds || [llength $registers] < $register_count / 3} continue
+  set before [[$inst getMaster] getName]
+  set count 0
+  while {[clock_step $inst 1]} {
+    incr count
+  }
+  if {$count} {
+    lappend moved [list $inst $before]
+  }
+}
+set common [expr {[clock_phase_keep $moved $low $high] ? [llength $moved] : 0}]
+incr trunk $common
+lassign [clock_range [clock_arrivals]] low high mean
+puts [format "clock skew: %d cells of the top's trunks moved to faster cells, registers %.1f to %.1f ps (mean %.1f ps)" \
+  $common $low $high $mean]
+
 # Pull the late subtrees in and push the early ones out
 # Each round steps, by one threshold voltage, the largest subtrees that hold registers in the latest quarter
 # of the spread and none that would then fall below the earliest, and the reverse. A round that doesn't
@@ -266,7 +300,8 @@ for {set round 1} {$round <= 24} {incr round} {
       }
       if {![llength $moved]} break
       lassign [clock_range [clock_arrivals]] new_low new_high new_mean
-      set narrower [expr {$new_high - $new_low < $high - $low - 0.5 && [clock_worst_setup] >= $setup_floor}]
+      set narrower [expr {$new_high - $new_low < $high - $low - 0.5
+        && [clock_worst_setup] >= min($setup_floor, $setup_start)}]
       set scan_ok [expr {[clock_worst_scan_hold] >= min($scan_hold_floor, $scan_hold)}]
       if {$narrower && $scan_ok} {
         set accepted 1
@@ -342,7 +377,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   if {![llength $moved]} break
   set new_offset [bank_offset $bank_latency $mean]
-  if {abs($new_offset) >= abs($offset)} {
+  if {abs($new_offset) >= abs($offset) || [clock_worst_setup] < min($setup_floor, $setup_start)} {
     foreach entry $moved {
       lassign $entry inst before
       $inst swapMaster [$::clock_db findMaster $before]

@@ -77,6 +77,54 @@ eco_summary before
 source flow/btb_top/clock_skew.tcl
 eco_summary clock
 
+# Speed up the cells on paths short of setup by a threshold voltage
+# The swap goes to the cell nearest the endpoint that has a faster twin and keeps 15 ps of hold.
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_floor 15
+set setup_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  set path_pins {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                  -slack_max $setup_target] {
+    set names {}
+    foreach point [get_property $path points] {
+      lappend names [get_full_name [get_property $point pin]]
+    }
+    lappend path_pins $names
+  }
+  if {![llength $path_pins]} break
+  set swapped 0
+  foreach names $path_pins {
+    for {set index [expr {[llength $names] - 2}]} {$index >= 0} {incr index -1} {
+      set pin [get_pins -quiet [lindex $names $index]]
+      if {$pin eq ""} continue
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set target ""
+      foreach {from to} $faster {
+        if {[string match "*$from" $master]} {
+          set target [string range $master 0 end-[string length $from]]$to
+          break
+        }
+      }
+      if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+      set hold [get_property $pin slack_min]
+      if {$hold ne "INF" && $hold < $hold_floor} continue
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $target]
+      incr swapped
+      incr setup_swaps
+      break
+    }
+  }
+  puts [format "eco: setup round %d, %d paths within %.0f ps, %d cells swapped" $round [llength $path_pins] \
+    $setup_target $swapped]
+  if {!$swapped} break
+}
+puts "eco: $setup_swaps cells on faster threshold voltages"
+eco_summary setup
+
 # Slow the cells on paths short of hold by a threshold voltage
 # Each threshold voltage's cell has the same outline and pins, so a swap needs no new wire. The swap is
 # made on the database. The margin
@@ -169,7 +217,7 @@ log_cmd write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 file copy -force [file join $base_results 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
 file copy -force [file join $base_results 6_final.sdc] [file join $::env(RESULTS_DIR) 6_final.sdc]
 set channel [open [file join $::env(REPORTS_DIR) 6_eco.rpt] w]
-puts $channel "ECO of $base_odb: $::clock_skew_steps clock cell steps, [dict size $swaps] threshold voltage swaps for hold, edge rails joined"
+puts $channel "ECO of $base_odb: $::clock_skew_steps clock cell steps, $setup_swaps swaps for setup, [dict size $swaps] threshold voltage swaps for hold, edge rails joined"
 dict for {name master} $swaps {
   puts $channel "$name $master"
 }
