@@ -42,3 +42,8 @@ flat_timing,both,6_final,12.0,0,1.0,,,,,966062f (make flat-timing on that varian
 btb_top_eco,btb_top,6_final,14.8,0,10.0,0,,,,fe89979 (make top-eco on the routed top of 3ff43c5 with the scan hop floor: top spread 72.1 ps at SS, banks 5.7 ps ahead of the top's mean)
 btb_top_signoff,btb_top,6_final,17.4,0,10.0,,,,,fe89979 (that ECO variant; signoff run --only slack,clocks; both pass; clock slew 40.8 ps)
 flat_timing,both,6_final,17.3,0,4.4,,,,,fe89979 (make flat-timing on that variant: func and shift PASS at SS and FF; insertion 683.4 ps; skew within top 72.1 ps; top to banks 74.6 ps SS / 65.4 ps FF; setup SS, hold FF)
+btb_bank_signoff,btb_bank,6_final,71.5,0,4.4,0,0,1863,,ad8424b (clean make signoff run; SIGNOFF PASS, 28 checks; repeats 06461c7 exactly)
+btb_top_route,btb_top,5_route,,,,0,0,,,e8c6ae4 (clean make signoff run, first invocation; GRT 0 overflow after 3 rounds; DRT 0 violations after 23 passes, 2 h 6 min at 8 threads)
+btb_top_eco,btb_top,6_final,7.1,0,8.8,0,,,,ad8424b (clean run: base setup -0.5 ps; clock spread 134.9 -> 105.3 ps at SS; 366 hold swaps)
+btb_top_signoff,btb_top,6_final,-0.2,-0.2,8.8,0,0,6438,41583,ad8424b (clean run; SIGNOFF FAIL: setup -0.24 ps, port register skew 56.5 ps, slew 343 ps at 15 pins, record; IR 1.68%)
+flat_timing,both,6_final,15.4,0,4.4,,,,,ad8424b (clean run: setup and hold met; clock limits missed: insertion 761.4 ps, top skew 105.3 ps, cross 122.2 ps SS / 87.6 ps FF)
