@@ -32,8 +32,8 @@ stages up to the top's routing from its first invocation (e8c6ae4), the rest fro
 | `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | clean run | ad8424b |
 | `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same run | ad8424b |
 | `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, DRC 0, LVS pass | same run | ad8424b |
-| `btb_top` global routing | no overflow without `-allow_congestion` | 0 after 3 rounds | clean run (flow log) | ad8424b |
-| `btb_top` detailed routing | 0 violations, no pass bound | 0 after 23 passes (2 h 6 min, 8 threads, on a shared machine) | clean run (flow log) | ad8424b |
+| `btb_top` global routing | no overflow without `-allow_congestion` | 0 after 3 rounds | clean run (flow log) | e8c6ae4 |
+| `btb_top` detailed routing | 0 violations, no pass bound | 0 after 23 passes (2 h 6 min, 8 threads, on a shared machine) | clean run (flow log) | e8c6ae4 |
 | `btb_top` setup at SS, hold at FF (sign-off) | met | **-0.24 ps** (1 endpoint, `fill_in_data[264]`), +8.8 ps (the ECO variant) | clean run, top sign-off | ad8424b |
 | `btb_top` DRC, LVS, routing | clean | DRC 0, LVS pass, routing clean | same run | ad8424b |
 | `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.68% (11.8 mV), 40.0 ps | same run | ad8424b |
@@ -42,7 +42,7 @@ stages up to the top's routing from its first invocation (e8c6ae4), the rest fro
 | Clock limits (flat timing, SS) | insertion 700 ps, skew 75 ps within and across levels | **missed**: insertion 761.4 ps, skew within the top 105.3 ps, top to banks up to 122.2 ps (SS) and 87.6 ps (FF). On the layout of 3ff43c5 the ECO met all of them (`runs/btb_clock_skew.rst`) | same | ad8424b |
 | Floorplan, physical and scan checks | every check | four-state PASS; physical PASS both levels (column 54.91 um, top SLVT 4.3%); floorplan 101 of 101 and its bad inputs; scan shift PASS, 11 chains (3,899 and 3,904 flops in the top); scan inputs PASS | clean run | ad8424b |
 | Hand-off views and their content check | every view passes | 18 views written; 17 pass, the top's GDS fails (23 nm past the outline) | clean run, `make handoff` | ad8424b |
-| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | clean run, synthesis | ad8424b |
+| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | clean run, synthesis | e8c6ae4 |
 | CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 10 min 29 s | `.ci/run` | 48a36f5 |
 
 ## Status
