@@ -44,7 +44,7 @@ Invocations
        then pass the setup floor. Stopped by hand during the bad-input tests.
    * - 5
      - ad8424b
-     - from 02:44
+     - 02:44 to 04:01
      - See the figures below.
 
 Both moves of the clone during the first invocation changed only the post-route ECO, tests and documents, which no
@@ -164,8 +164,8 @@ Own checks
    * - ``mutant-proofs``
      - every proof proven and every case refuted
 
-``one-match`` and the bad-input tests of the own checks ran after this record was written; their results are in the
-run's log only.
+``one-match`` passed (every bench test with the checks, and both bad inputs failed on them), and so did every bad-input
+test of the own checks. The run ended at 04:01 with ``signoff: failed: top-signoff flat-timing handoff``.
 
 Causes and next steps
 ---------------------
