@@ -40,6 +40,10 @@ SETTING_STAGES = {
 }
 
 # stage, inputs, results (globs in the results folder)
+# A stage counts as built only when its last result (DONE) exists: a stage that stopped part way leaves
+# earlier results, and its logs, which the flow would otherwise take as a finished stage.
+DONE = {"synth": "1_synth.odb", "floorplan": "2_floorplan.odb", "place": "3_place.odb", "cts": "4_cts.odb",
+        "grt": "5_1_grt.odb", "route": "5_route.odb", "finish": "6_final.gds", "views": "btb_bank.lef"}
 LEVELS = {
     "bank": {
         "work": "build/btb_bank",
@@ -172,7 +176,8 @@ def main():
         paths = [p for pattern in outputs for p in glob.glob(os.path.join(results, pattern))]
         if adopt is not None:
             stamps[stage] = digest
-        if stamps.get(stage) == digest and paths:
+        done = os.path.exists(os.path.join(results, DONE[stage]))
+        if stamps.get(stage) == digest and paths and done:
             when = base + 10 * (index + 1)
             for path in paths:
                 os.utime(path, (when, when))
@@ -181,7 +186,8 @@ def main():
                 adopt = None
         else:
             changed = index
-            print(f"stage_sync: {sys.argv[1]} {stage} {'changed' if stamps.get(stage) else 'new'}")
+            state = "changed" if stamps.get(stage) != digest else "unfinished" if paths else "not built"
+            print(f"stage_sync: {sys.argv[1]} {stage} {state if stamps.get(stage) else 'new'}")
 
     # Date the reports and logs after every result
     # The flow's report targets depend on the results, so a report older than its dated result would
@@ -193,14 +199,18 @@ def main():
             if os.path.isfile(path):
                 os.utime(path, (after, after))
 
-    # Remove the results from the first changed stage on
+    # Remove the results, logs and reports from the first changed or unfinished stage on
     if changed is not None:
         removed = 0
+        folders = [results] + [os.path.join(work, folder, "asap7", level["design"], "base")
+                               for folder in ("logs", "reports")]
         for stage, inputs, outputs in level["stages"][changed:]:
             for pattern in outputs:
-                for path in glob.glob(os.path.join(results, pattern)):
-                    os.remove(path)
-                    removed += 1
+                for folder in folders:
+                    for path in glob.glob(os.path.join(folder, pattern)):
+                        if os.path.isfile(path):
+                            os.remove(path)
+                            removed += 1
         print(f"stage_sync: {sys.argv[1]} {removed} results removed from {level['stages'][changed][0]} on")
 
     os.makedirs(work, exist_ok=True)

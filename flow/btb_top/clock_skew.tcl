@@ -334,6 +334,143 @@ for {set round 1} {$round <= 24} {incr round} {
     [llength $moved] $new_low $new_high [expr {$new_high - $new_low}]]
 }
 
+# Bring the port registers within the port skew limit
+# Sign-off holds every register on a port path within 5% of the period of the registers' mean clock
+# arrival, at every corner, each register taken midway between its early and late arrival. The port
+# registers are the capture registers of paths from the data inputs, other than paths under a delay
+# limit, and the launch registers of the outputs' paths. Arrivals and the mean come from the SDC's clock
+# arrival helper, which the port budgets use too. A round steps, by one threshold voltage, the
+# clock cell nearest each register beyond the target that can move its way, and is kept only where it
+# brings the worst register nearer the mean, keeps the spread and keeps setup and the scan hops' hold.
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend port_inputs $port
+  }
+}
+set ::port_registers {}
+foreach path [find_timing_paths -path_delay max -from $port_inputs -group_path_count 1000000 -endpoint_path_count 1] {
+  regsub {/[A-Z]+$} [get_full_name [get_property $path endpoint]] /CLK clock_pin
+  dict set ::port_registers $clock_pin 1
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+  regsub {/[A-Z]+$} [get_full_name $pin] /CLK clock_pin
+  dict set ::port_registers $clock_pin 1
+}
+set port_period [get_property [get_clocks clk] period]
+set port_limit [expr {0.05 * $port_period}]
+set port_target [expr {[env_var_exists_and_non_empty CLOCK_SKEW_PORT_TARGET] ? \
+  $::env(CLOCK_SKEW_PORT_TARGET) : $port_limit - 6.0}]
+
+# Return the port registers' offsets from the mean in ps, {pin {corner offset}}, and the worst offset
+proc port_offsets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict size $means]} {
+    clock_skew_fail "no clock arrival for clk"
+  }
+  set offsets {}
+  set worst 0.0
+  dict for {pin corners} $pins {
+    set pin_name [get_full_name $pin]
+    if {![dict exists $::port_registers $pin_name]} continue
+    dict for {corner time} $corners {
+      set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+      dict set offsets $pin_name $corner $offset
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+  }
+  return [list $offsets $worst]
+}
+lassign [port_offsets] offsets port_worst
+if {[dict size $offsets] < 100} {
+  clock_skew_fail "found [dict size $offsets] port registers with a clock arrival"
+}
+puts [format "clock skew: %d port registers, worst %.1f ps from the mean (limit %.2f ps, target %.1f ps)" \
+  [dict size $offsets] $port_worst $port_limit $port_target]
+set port_steps 0
+lassign [clock_range [clock_arrivals]] low high mean
+set port_spread [expr {$high - $low}]
+# A port register's chain hop may fall a little short of hold here, since the hold swaps below can slow
+# its launching flop. The final hold is checked after them.
+set port_scan_hold_floor [expr {[env_var_exists_and_non_empty CLOCK_SKEW_PORT_SCAN_HOLD_FLOOR] ? \
+  $::env(CLOCK_SKEW_PORT_SCAN_HOLD_FLOOR) : -3.0}]
+set port_held {}
+for {set round 1} {$round <= 12 && abs($port_worst) > $port_target} {incr round} {
+  # A round that leaves a scan hop short of hold is held back on that hop's clock paths and tried again
+  set accepted 0
+  for {set attempt 1} {$attempt <= 8} {incr attempt} {
+    set wanted {}
+    dict for {pin_name corners} $offsets {
+      set late 0
+      set early 0
+      foreach offset [dict values $corners] {
+        if {$offset > $port_target} {set late 1}
+        if {$offset < -$port_target} {set early 1}
+      }
+      if {$late == $early} continue
+      set step [expr {$late ? 1 : -1}]
+      foreach name [clock_cells_above $pin_name] {
+        if {[dict exists $port_held $name]} break
+        set inst [lindex [dict get $::clock_cells $name] 0]
+        if {[clock_vt_index [[$inst getMaster] getName]] + $step in {0 1 2}} {
+          if {![dict exists $wanted $name]} {
+            dict set wanted $name $step
+          }
+          break
+        }
+      }
+    }
+    set moved {}
+    dict for {name step} $wanted {
+      set inst [lindex [dict get $::clock_cells $name] 0]
+      set before [[$inst getMaster] getName]
+      if {[clock_step $inst $step]} {
+        lappend moved [list $inst $before]
+      }
+    }
+    if {![llength $moved]} break
+    lassign [port_offsets] new_offsets new_worst
+    lassign [clock_range [clock_arrivals]] new_low new_high new_mean
+    set new_setup [clock_worst_setup]
+    set new_scan_hold [clock_worst_scan_hold]
+    set better [expr {abs($new_worst) < abs($port_worst) - 0.2 && $new_high - $new_low <= $port_spread + 0.5
+      && $new_setup >= min($setup_floor, $setup_start)}]
+    set scan_ok [expr {$new_scan_hold >= min($port_scan_hold_floor, $scan_hold_start)}]
+    if {$better && $scan_ok} {
+      set accepted 1
+      break
+    }
+    foreach entry $moved {
+      lassign $entry inst before
+      $inst swapMaster [$::clock_db findMaster $before]
+    }
+    puts [format "clock skew: port round %d attempt %d undone (worst %.1f ps, spread %.1f ps, setup %.1f ps, scan hop hold %.1f ps)" \
+      $round $attempt $new_worst [expr {$new_high - $new_low}] $new_setup $new_scan_hold]
+    if {!$better} break
+    set blocking 0
+    foreach pin $::clock_scan_path {
+      foreach name [clock_cells_above $pin] {
+        if {[dict exists $wanted $name] && ![dict exists $port_held $name]} {
+          dict set port_held $name 1
+          incr blocking
+        }
+      }
+    }
+    if {!$blocking} break
+  }
+  if {!$accepted} break
+  set offsets $new_offsets
+  set port_worst $new_worst
+  set port_spread [expr {$new_high - $new_low}]
+  lappend steps {*}$moved
+  incr port_steps [llength $moved]
+  puts [format "clock skew: port round %d, %d steps, worst port register %.1f ps from the mean, spread %.1f ps" \
+    $round [llength $moved] $port_worst $port_spread]
+}
+puts [format "clock skew: %d port steps, worst port register %.1f ps from the mean" $port_steps $port_worst]
+
 # Move each bank's branch to the top's mean
 # A bank's registers arrive its view's mean insertion delay at SS after its clock pin.
 set arrivals [clock_arrivals]

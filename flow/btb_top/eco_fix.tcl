@@ -77,10 +77,63 @@ eco_summary before
 source flow/btb_top/clock_skew.tcl
 eco_summary clock
 
+# Repair the slew limit by a faster driver
+# Routing left some nets' edges over the SDC's slew limit. Each violating pin's driver steps to a faster
+# threshold voltage, which keeps its outline and wires. The hold swaps below leave these drivers alone.
+proc slew_violators {} {
+  set pins {}
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scene $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      set line [string trim $line]
+      if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+          || [regexp {^-+$} $line]} continue
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin_name]} {
+        eco_fail "slew report: unparsed line '$line'"
+      }
+      dict set pins $pin_name 1
+    }
+  }
+  return [dict keys $pins]
+}
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+proc faster_master {name} {
+  foreach {from to} $::faster {
+    if {[string match "*$from" $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+set slew_drivers {}
+for {set round 1} {$round <= 3} {incr round} {
+  set violators [slew_violators]
+  if {![llength $violators]} break
+  set swapped 0
+  set drivers {}
+  foreach pin_name $violators {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    dict set drivers [[$net getFirstOutput] getInst] 1
+  }
+  foreach inst [dict keys $drivers] {
+    set target [faster_master [[$inst getMaster] getName]]
+    if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
+    $inst swapMaster [[ord::get_db] findMaster $target]
+    dict set slew_drivers [$inst getName] $target
+    incr swapped
+  }
+  puts "eco: slew round $round, [llength $violators] pins over the limit, $swapped drivers swapped"
+  if {!$swapped} break
+}
+set slew_left [llength [slew_violators]]
+puts "eco: [dict size $slew_drivers] drivers on faster threshold voltages for slew, $slew_left pins left over the limit"
+
 # Speed up the cells on paths short of setup by a threshold voltage
 # The swap goes to the cell nearest the endpoint that has a faster twin and keeps 15 ps of hold.
-set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
-set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set setup_target [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 12}]
 set hold_floor 15
 set setup_swaps 0
 for {set round 1} {$round <= 8} {incr round} {
@@ -189,6 +242,7 @@ for {set round 1} {$round <= 8} {incr round} {
       set cell [get_cells -of_objects $pin]
       set inst_name [get_full_name $cell]
       set master [get_property $cell ref_name]
+      if {[dict exists $slew_drivers $inst_name]} continue
       set target [slower_master $master]
       if {$target eq "" || [[ord::get_db] findMaster $target] eq "NULL"} continue
       set setup [get_property $pin slack_max]
@@ -206,9 +260,12 @@ for {set round 1} {$round <= 8} {incr round} {
 puts "eco: [dict size $swaps] cells on slower threshold voltages"
 eco_summary after
 
-# Keep setup
+# Keep setup and hold
 if {[eco_worst max] < 0} {
   eco_fail "setup fails after the swaps"
+}
+if {[eco_worst min] < 0} {
+  eco_fail "hold fails after the swaps"
 }
 
 # Write the ECO variant
@@ -217,7 +274,7 @@ log_cmd write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 file copy -force [file join $base_results 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
 file copy -force [file join $base_results 6_final.sdc] [file join $::env(RESULTS_DIR) 6_final.sdc]
 set channel [open [file join $::env(REPORTS_DIR) 6_eco.rpt] w]
-puts $channel "ECO of $base_odb: $::clock_skew_steps clock cell steps, $setup_swaps swaps for setup, [dict size $swaps] threshold voltage swaps for hold, edge rails joined"
+puts $channel "ECO of $base_odb: $::clock_skew_steps clock cell steps, [dict size $slew_drivers] swaps for slew, $setup_swaps swaps for setup, [dict size $swaps] threshold voltage swaps for hold, edge rails joined"
 dict for {name master} $swaps {
   puts $channel "$name $master"
 }
