@@ -149,3 +149,53 @@ The sign-off figures of the second column come from ``signoff run signoff/btb_to
 checks pass), and those of the first from the full run above. Flat timing passes all four runs with both versions. The
 second keeps hold margin and leaves the skew across levels 0.4 ps inside its limit. The flat timing reports of these
 variants were not committed, because the release run repeats them.
+
+Port registers and slew on the clean run's layout (dda0cd4)
+-----------------------------------------------------------
+
+The clean run of ad8424b left three misses after the ECO (``runs/btb_signoff_clean.rst``): setup -0.24 ps, the port
+registers 56.5 ps from the mean against 55.55 ps, and slew over 320 ps at 15 pins. Commit dda0cd4 adds to the ECO:
+
+- a port phase in the clock step. It lists the 978 port registers as sign-off does (capture registers of the data
+  inputs' paths outside delay limits, launch registers of the outputs' paths) and reads their arrivals and the mean
+  from the SDC's clock arrival helper. Each round steps the clock cell nearest each register beyond 49.6 ps (5% of the
+  period less 6 ps) by one threshold voltage. A round is kept only where the worst register comes nearer the mean, the
+  spread doesn't widen, setup holds and the scan hops keep -3 ps of hold, which the hold swaps then restore;
+- a slew phase, which steps each violating pin's driver to a faster threshold voltage and keeps it out of the hold
+  swaps;
+- a setup margin of 12 ps in place of 5, since sign-off read 7.3 ps less than the flow on the fill input paths;
+- a final hold check beside the setup check.
+
+The figures come from the working build: the ECO on a copy of the clean run's routed top
+(``ECO_BASE_RESULTS`` at that database, 8 threads), then ``do-6_report do-gds`` and ``signoff run signoff/btb_top.toml
+--record`` on that variant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ECO of ad8424b (clean run)
+     - ECO of dda0cd4
+   * - Top registers at SS after the step, spread
+     - 656.1 to 761.4 ps, 105.3 ps
+     - 96.7 ps after the port phase
+   * - Worst port register from the mean (sign-off, limit 55.55 ps)
+     - 56.5 ps, 9 of 978 over
+     - 48.6 ps in the ECO; clocks check passes
+   * - Flow setup and hold after the ECO
+     - +7.1 ps, +8.8 ps
+     - +14.3 ps, +6.0 ps
+   * - Sign-off setup (SS) and hold (FF)
+     - -0.24 ps, +8.8 ps
+     - +7.8 ps, +6.0 ps
+   * - Slew over 320 ps (sign-off, SS)
+     - 15 pins, worst 343.0 ps
+     - 7 pins, worst 331.9 ps (3 at TT, 7 at FF)
+
+The port phase took three steps in two rounds, on the fill stage's gated subtree (``clkbuf_2_2__f_u_fill_stage.beat_clk``
+and its neighbours, from LVT to SLVT). Its first attempt left a scan hop at -1.1 ps; the hold swaps slowed the launching
+flops, and hold ended at +6.0 ps. Every slew pin lies on one net, ``net10585``: a BUFx5 drives 38 AND3 inputs spread over
+35 um, with 108 ps of wire delay to the farthest. Its driver is now SLVT, and the wire alone keeps 7 pins over the limit.
+That net needs a buffer and a new route, which this ECO does not make. The paths through it have over 500 ps of setup
+slack.

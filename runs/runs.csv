@@ -47,3 +47,6 @@ btb_top_route,btb_top,5_route,,,,0,0,,,e8c6ae4 (clean make signoff run, first in
 btb_top_eco,btb_top,6_final,7.1,0,8.8,0,,,,ad8424b (clean run: base setup -0.5 ps; clock spread 134.9 -> 105.3 ps at SS; 366 hold swaps)
 btb_top_signoff,btb_top,6_final,-0.2,-0.2,8.8,0,0,6438,41583,ad8424b (clean run; SIGNOFF FAIL: setup -0.24 ps, port register skew 56.5 ps, slew 343 ps at 15 pins, record; IR 1.68%)
 flat_timing,both,6_final,15.4,0,4.4,,,,,ad8424b (clean run: setup and hold met; clock limits missed: insertion 761.4 ps, top skew 105.3 ps, cross 122.2 ps SS / 87.6 ps FF)
+btb_top_eco,btb_top,6_final,14.3,0,6.0,0,,,,dda0cd4 (ECO on a copy of the clean run's routed top: port phase 3 steps, worst port register 48.6 ps; spread 96.7 ps at SS; slew driver stepped; 338 hold swaps)
+btb_top_signoff,btb_top,6_final,7.8,0,6.0,0,0,6438,,dda0cd4 (that ECO variant; signoff run --record; slack and clocks pass; electrical 7 slew pins at 331.9 ps; DRC and LVS clean; IR 1.68%)
+flat_timing,both,6_final,22.7,0,4.4,,,,,dda0cd4 (make flat-timing on that variant: setup and hold met; clock limits missed: insertion 752.8 ps, top skew 96.7 ps, cross 113.5 ps SS / 84.3 ps FF)
