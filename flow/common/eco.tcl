@@ -26,6 +26,24 @@ foreach path [list $base_odb $::env(FLOW_SDC) $::env(RCX_RULES)] {
 if {[file normalize $base_results] eq [file normalize $::env(RESULTS_DIR)]} {
   eco_fail "the base and the ECO variant share $base_results"
 }
+# ECO_REPAIR lists the repairs (design, setup, hold, scan; all by default), and ECO_REROUTE says which
+# wires are destroyed before detailed routing: every signal wire (all, the default) or the touched nets'.
+set repairs {design setup hold scan}
+if {[env_var_exists_and_non_empty ECO_REPAIR]} {
+  set repairs $::env(ECO_REPAIR)
+}
+foreach repair $repairs {
+  if {$repair ni {design setup hold scan}} {
+    eco_fail "ECO_REPAIR: no repair $repair"
+  }
+}
+set reroute all
+if {[env_var_exists_and_non_empty ECO_REROUTE]} {
+  set reroute $::env(ECO_REROUTE)
+}
+if {$reroute ni {all touched}} {
+  eco_fail "ECO_REROUTE: $reroute is neither all nor touched"
+}
 set start [clock seconds]
 set_thread_count $::env(NUM_CORES)
 puts "eco: $base_odb into $::env(RESULTS_DIR) on $::env(NUM_CORES) threads"
@@ -43,8 +61,24 @@ set block [ord::get_db_block]
 
 # Extract the routed wires and read them at every corner
 # The platform has one extraction corner, so each timing corner reads the same SPEF.
+# With ECO_EXTRACT = 0 the base's own SPEF is read instead, and the round's result is timed on it: at the
+# top, extracting in this session reorders the database's wires, and the GDS writer then merges short
+# segments away (flow/btb_top/eco_fix.tcl). The final report extracts the result.
 define_process_corner -ext_model_index 0 X
 proc eco_extract {name} {
+  if {[env_var_exists_and_non_empty ECO_EXTRACT] && !$::env(ECO_EXTRACT)} {
+    if {$name ne "before"} {
+      return
+    }
+    set spef [file join $::base_results 6_final.spef]
+    if {![file readable $spef]} {
+      eco_fail "missing input $spef"
+    }
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    return
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(OBJECTS_DIR) eco_$name.spef]
   write_spef $spef
@@ -154,16 +188,23 @@ if {[env_var_exists_and_non_empty REPAIR_FREED_CELLS]} {
 # Repair slew, capacitance and fanout
 # New and changed nets have no wires until they are routed, so the resizer times them without
 # wire (EST-0027), while every other net keeps its extracted parasitics.
-puts "eco: repairing slew, capacitance and fanout"
-repair_design_helper
+if {"design" in $repairs} {
+  puts "eco: repairing slew, capacitance and fanout"
+  repair_design_helper
+}
 
 # Repair setup, then hold
-puts "eco: repairing setup with $::env(SETUP_SLACK_MARGIN) ps and hold with $::env(HOLD_SLACK_MARGIN) ps in hand"
-repair_timing_helper -setup
-repair_timing_helper -hold
+if {"setup" in $repairs} {
+  puts "eco: repairing setup with $::env(SETUP_SLACK_MARGIN) ps in hand"
+  repair_timing_helper -setup
+}
+if {"hold" in $repairs} {
+  puts "eco: repairing hold with $::env(HOLD_SLACK_MARGIN) ps in hand"
+  repair_timing_helper -hold
+}
 
 # Repair the scan inputs' hold with their own margin
-if {[llength $::scan_flops] && [env_var_exists_and_non_empty SCAN_HOLD_SLACK_MARGIN]} {
+if {"scan" in $repairs && [llength $::scan_flops] && [env_var_exists_and_non_empty SCAN_HOLD_SLACK_MARGIN]} {
   puts "eco: repairing scan input hold with $::env(SCAN_HOLD_SLACK_MARGIN) ps in hand"
   unset_disable_timing -from CLK -to SI $::scan_flops
   repair_timing -hold -hold_margin $::env(SCAN_HOLD_SLACK_MARGIN) -verbose
@@ -253,13 +294,15 @@ foreach {name pins} [eco_nets $block] {
 }
 puts "eco: [dict size $touched] nets touched"
 
-# Destroy every signal wire and keep the guides
-# This router rebuilds every net from its guides and keeps the wires it finds as obstacles. A round
-# that destroyed the touched nets' wires alone ended its first pass with 491,399 violations and
-# crashed (checkConnectivity), so the whole block is routed again from the guides.
+# Destroy every signal wire and keep the guides, or the touched nets' wires alone
+# This router rebuilds every net from its guides and keeps the wires it finds as obstacles. On the bank, a
+# round that destroyed the touched nets' wires alone ended its first pass with 491,399 violations and
+# crashed (checkConnectivity), so the bank is routed again from the guides. The top, whose detailed route
+# takes two hours, reroutes the touched nets alone.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  if {$reroute eq "touched" && ![dict exists $touched [$net getName]]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
