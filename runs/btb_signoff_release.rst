@@ -1,0 +1,45 @@
+make signoff for release 1.0
+============================
+
+The release run: ``make signoff`` once, in a fresh clone of 4ba86ed with an empty build folder, started at 08:52:56 UTC
+on 2026-12-23 with ``time make signoff``. Flow runs use 8 threads. CI (15 min 2 s) ran beside the bank's detailed
+routing, and a 4-thread ECO trial on a copy of the routed bank (``runs/btb_top_trials.rst``) beside the top's first
+detailed routing passes. The machine of this run was slower than that of the clean run: the same stages took 1.4 to
+1.6 times as long.
+
+Flow
+----
+
+.. list-table:: Stage times from the flow logs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - ``btb_bank``
+     - ``btb_top``
+   * - Synthesis to placement
+     - 6 min
+     - 15 min
+   * - Clock tree
+     - 2 min
+     - 10 min
+   * - Global routing
+     - 3 min, no overflow
+     - 14 min, no overflow (22.4% of the resources used)
+   * - Detailed routing
+     - 40 min, 0 violations
+     - running at the time of writing (third pass at 13:00)
+   * - Finish
+     - 2 min
+     - not reached at the time of writing
+
+The top's detailed routing began at 10:27 and ended its first two passes with 21,203 and 4,365 violations, as the
+clean run's did, which is consistent with the layout repeating that run's exactly. The first pass took 36 min, the
+second 68 min and the third about 50 min.
+
+State
+-----
+
+At 13:00 the run was in the top's third detailed routing pass. The clean run needed 77 minutes from the top's finish
+stage to the end of ``make signoff``, so on this machine the run cannot end within the eight hours of the session that
+started it. Release 1.0 is not marked on it.

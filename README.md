@@ -9,74 +9,83 @@ of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four 
 
 ![btb_top after routing](runs/btb_top_route.png)
 
-Release 1.0 has not been made. The `make signoff` run from a fresh clone (`runs/btb_signoff_clean.rst`) needed five
-invocations, and its top misses sign-off by small margins, so the run that the release needs is still to be made.
+Release 1.0 has not been made. The bank signs off. The top's layout from a clean checkout (the clean run,
+`runs/btb_signoff_clean.rst`) meets setup, hold and the port-register limit after the post-route ECO of dda0cd4, and
+misses sign-off on slew at 7 pins of one net. Flat timing meets setup and hold and misses the clock limits. A `make signoff`
+run in one piece from a fresh clone of 4ba86ed, the release run, was started and had not ended when this was written
+(`runs/btb_signoff_release.rst`).
 
 ## Targets and results
 
 Figures from the runs named. Every figure that rests on the register files or on the bank's memories is an estimate,
 because their Liberty views are typical-only (derated 10%). Sign-off figures come from `signoff run`, the others from the
-project's own scripts. "Clean run" is the `make signoff` run of `runs/btb_signoff_clean.rst`: a fresh clone and an empty build folder,
-stages up to the top's routing from its first invocation (e8c6ae4), the rest from its last (ad8424b).
+project's own scripts. "Clean run" is the `make signoff` run of `runs/btb_signoff_clean.rst`: a fresh clone and an empty
+build folder, stages up to the top's routing from its first invocation (e8c6ae4), the rest from its last (ad8424b).
+"ECO of dda0cd4" is that commit's `make top-eco` on a copy of the clean run's routed top, followed by `signoff run
+signoff/btb_top.toml --record` (`runs/btb_clock_skew.rst`, section Port registers and slew on the clean run's layout);
+its figures are those of `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 838 | clean run, top sign-off (bench `+test=workload`) | ad8424b |
-| First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | ad8424b |
-| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | ad8424b |
-| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90% (survivors 96 and 104); bank 93% / 100% | same run, both sign-offs | ad8424b |
+| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 838 | ECO of dda0cd4, top sign-off (bench `+test=workload`) | dda0cd4 |
+| First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | dda0cd4 |
+| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | dda0cd4 |
+| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90% (survivors 96 and 104); bank 93% / 100% | top: `signoff run --only mutants`; bank: clean run | 4ba86ed; ad8424b |
 | Surviving mutants proved equivalent | every survivor that no port shows | bank 2 of 2, top 1 of 2 (96); top 104 survives, see Status | `make mutant-proofs` in the clean run's clone (4 min 29 s) | 48a36f5 |
 | Bank one-match invariant on the RTL | no two ways of a set match | all 12 bench tests pass with the check; 2 bad inputs fail on it | `make one-match` in the clean run's clone (7 min 45 s) | 48a36f5 |
-| Line and branch coverage over all runs | 90% / 90% | top 100% / 100%, bank 100% / 100% | clean run, top sign-off | ad8424b |
-| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | clean run, top sign-off (`die_area_um2`) | ad8424b |
+| Line and branch coverage over all runs | 90% / 90% | top 100% / 100%, bank 100% / 100% | clean run, both sign-offs | ad8424b |
+| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | ECO of dda0cd4, top sign-off (`die_area_um2`) | dda0cd4 |
 | `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | clean run | ad8424b |
 | `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same run | ad8424b |
 | `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, DRC 0, LVS pass | same run | ad8424b |
 | `btb_top` global routing | no overflow without `-allow_congestion` | 0 after 3 rounds | clean run (flow log) | e8c6ae4 |
 | `btb_top` detailed routing | 0 violations, no pass bound | 0 after 23 passes (2 h 6 min, 8 threads, on a shared machine) | clean run (flow log) | e8c6ae4 |
-| `btb_top` setup at SS, hold at FF (sign-off) | met | **-0.24 ps** (1 endpoint, `fill_in_data[264]`), +8.8 ps (the ECO variant) | clean run, top sign-off | ad8424b |
-| `btb_top` DRC, LVS, routing | clean | DRC 0, LVS pass, routing clean | same run | ad8424b |
-| `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.68% (11.8 mV), 40.0 ps | same run | ad8424b |
-| `btb_top` sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: slack, clocks (port registers 56.5 ps from the mean, limit 55.6), electrical (slew 343 ps at 15 pins, limit 320), record | same run | ad8424b |
-| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | setup and hold met (+15.4 ps and +14.1 ps at SS, +4.4 ps hold at FF); clock limits missed | clean run, `make flat-timing` | ad8424b |
-| Clock limits (flat timing, SS) | insertion 700 ps, skew 75 ps within and across levels | **missed**: insertion 761.4 ps, skew within the top 105.3 ps, top to banks up to 122.2 ps (SS) and 87.6 ps (FF). On the layout of 3ff43c5 the ECO met all of them (`runs/btb_clock_skew.rst`) | same | ad8424b |
+| `btb_top` setup at SS, hold at FF (sign-off) | met | +7.8 ps, +6.0 ps | ECO of dda0cd4 | dda0cd4 |
+| `btb_top` registers on port paths | within 55.6 ps of the mean | 48.6 ps (in the ECO); clocks check passes | same | dda0cd4 |
+| `btb_top` slew at SS | 320 ps | **331.9 ps at 7 pins** of one net (3 pins at TT, 7 at FF) | same | dda0cd4 |
+| `btb_top` DRC, LVS, routing | clean | DRC 0, LVS pass, routing clean | same | dda0cd4 |
+| `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.68%, clock slew within the limit | same | dda0cd4 |
+| `btb_top` sign-off verdict | SIGNOFF PASS | **not passed**: electrical fails on the slew pins; every other check passed. The run's verdict was FAIL because `signoff/pending` still held rows for the items that it closed; it has not been run again since those rows were removed | same | dda0cd4 |
+| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | setup +22.7 ps, hold +14.1 ps at SS and +4.4 ps at FF; clock limits missed | `make flat-timing` on the ECO of dda0cd4 | dda0cd4 |
+| Clock limits (flat timing) | insertion 700 ps at SS, skew 75 ps within and across levels | **missed**: insertion 752.8 ps, skew within the top 96.7 ps, top to banks 112.0 to 113.5 ps (SS) and 83.7 to 84.3 ps (FF). On the layout of 3ff43c5 the ECO met all of them (`runs/btb_clock_skew.rst`) | same | dda0cd4 |
 | Floorplan, physical and scan checks | every check | four-state PASS; physical PASS both levels (column 54.91 um, top SLVT 4.3%); floorplan 101 of 101 and its bad inputs; scan shift PASS, 11 chains (3,899 and 3,904 flops in the top); scan inputs PASS | clean run | ad8424b |
 | Hand-off views and their content check | every view passes | 18 views written; 17 pass, the top's GDS fails (23 nm past the outline) | clean run, `make handoff` | ad8424b |
 | Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | clean run, synthesis | e8c6ae4 |
-| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 10 min 29 s | `.ci/run` | 48a36f5 |
+| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 15 min 2 s, beside the release run's bank routing | `.ci/run` | 4ba86ed |
 
 ## Status
 
 The bank is closed: it signs off in the clean run and repeats its layout of 06461c7 exactly. The top is open. Its
 layout of 3ff43c5 signed off (SIGNOFF PASS with 30 checks) and met every flat timing and clock limit with the post-route
-ECO of 966062f and fe89979 (`runs/btb_clock_skew.rst`). The clean run rebuilt the top from synthesis with the functional
-SDC's scan-input exception, and that layout came out with a wider clock (134.9 ps of spread at SS before the ECO,
-against 108.4) and a setup margin of -0.5 ps after routing. The ECO then left it 0.24 ps short of setup.
+ECO of 966062f and fe89979 (`runs/btb_clock_skew.rst`). The clean run rebuilt the top from synthesis and came out with
+a wider clock. The ECO of dda0cd4 closed that layout's setup and port-register misses, and left slew at 7 pins and
+the clock limits of flat timing.
 
 Closed, with the run that showed it:
 
 - Global routing without overflow and detailed routing to zero violations with no pass bound (clean run).
 - `btb_bank` SIGNOFF PASS, 28 checks, IR 0.54% (clean run).
-- Top DRC, LVS, routing, IR (1.68%), clock slew (40.0 ps), coverage, mutants and bench (clean run).
-- Flat timing's setup and hold at SS and FF in both modes (clean run).
+- Top setup (+7.8 ps), hold (+6.0 ps) and registers on port paths (48.6 ps against 55.6 ps) at sign-off, with DRC,
+  LVS, routing and IR (1.68%) clean (ECO of dda0cd4).
+- Flat timing's setup and hold at SS and FF in both modes (ECO of dda0cd4).
 - The four-state, physical, floorplan and scan checks (clean run; see the run record for each).
-- The top's finish stage from a clean checkout: the edge rails are now joined ahead of the final report (3f69a02, 8d08c0a).
 - Mutant 96 proved equivalent, the bank's one-match invariant checked on the RTL (48a36f5).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Top setup at SS: -0.24 ps at `fill_in_data[264]` (clean run). The flow's own timing read +7.1 ps after the ECO.
-- Top registers on port paths: 56.5 ps from the mean against 55.6 ps, nine fill stage registers (clean run). The clock
-  step has no term for port registers yet. A phase that steps the leaf cells above late port registers was written and
-  tried on the clean run's base, but it found 52 port registers where sign-off counts 978, so it was not kept.
-- Top slew: 343 ps at SS against 320 ps at 15 pins (clean run), left by the flow's repair.
-- Flat timing's clock limits on the clean run's layout: insertion 761.4 ps, skew within the top 105.3 ps, top to banks
-  up to 122.2 ps at SS. Three attempts at the clock are recorded in `runs/btb_clock_skew.rst`. The ECO's clock step met
-  the limits on the layout of 3ff43c5 but not on this one, where its trunk phases could not keep setup.
+- Top slew: 331.9 ps at SS against 320 ps at 7 pins, all on one net (`net10585`, a buffer driving 38 gate inputs over
+  35 um), after the ECO stepped its driver to SLVT (ECO of dda0cd4). It needs a buffer and a new route of the net. A
+  reroute of the touched nets alone was tried on the bank: it routes clean, but costs about as much as a full detailed
+  route (`runs/btb_top_trials.rst`), so the fix belongs before detailed routing.
+- Flat timing's clock limits on the clean run's layout: insertion 752.8 ps, skew within the top 96.7 ps, top to banks
+  up to 113.5 ps at SS (ECO of dda0cd4). Attempts are recorded in `runs/btb_clock_skew.rst` (threshold-voltage steps,
+  trunk phases, a port phase) and `runs/btb_top_trials.rst` (an SLVT tree, through global routing only).
 - The hand-off check fails the top's GDS, which reaches 23 nm past the outline at the north and south edges (supply via
-  stacks on the edge rails and the straps over them). The fix is to inset the core by one row at both edges.
-- One `make signoff` run in one piece. `scripts/stage_sync.py` records a stage's inputs before the stage runs, so a
-  failed stage's log was kept and dated in the clean run, and had to be removed by hand.
+  stacks on the edge rails and the straps over them). Insetting the core by one row at both edges was tried through
+  global routing (`runs/btb_top_trials.rst`) and is not in the flow.
+- Release 1.0: one `make signoff` run in one piece from a fresh clone, recorded. The release run of 4ba86ed needed
+  over two hours for the top's first three detailed routing passes alone on this machine
+  (`runs/btb_signoff_release.rst`).
 
 Known weaknesses:
 
