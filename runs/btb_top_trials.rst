@@ -70,7 +70,11 @@ The mode routes clean. It is not cheaper than a full route, though: the router's
 whatever the number of touched nets. This round's detailed route took 4 h 45 min of CPU time (1 h 15 min at 4 threads),
 and the bank's whole detailed route in the release run 4 h 30 min (38 min at 8 threads). On the top, whose detailed route
 takes over two hours, a slew round of this kind would cost about as much as routing the top again. Repairing those
-nets before detailed routing is therefore the better place for the fix.
+nets before detailed routing would be the better place for the fix, but the flow's estimates do not see the miss: on
+the release run's placed and globally routed top, the placement estimate puts the worst slew on ``net10585`` at
+142.5 ps at SS, against 343 ps at sign-off after routing (clean run, before the ECO stepped its driver). No margin on
+the repair at placement or global routing would buffer that net, so a rule such as a limit on fanout or wire length of
+repeated nets, or the slew ECO above with its full routing cost, is left to choose.
 
 The patch
 ---------

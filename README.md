@@ -12,8 +12,8 @@ of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four 
 Release 1.0 has not been made. The bank signs off. The top's layout from a clean checkout (the clean run,
 `runs/btb_signoff_clean.rst`) meets setup, hold and the port-register limit after the post-route ECO of dda0cd4, and
 misses sign-off on slew at 7 pins of one net. Flat timing meets setup and hold and misses the clock limits. A `make signoff`
-run in one piece from a fresh clone of 4ba86ed, the release run, was started and had not ended when this was written
-(`runs/btb_signoff_release.rst`).
+run in one piece from a fresh clone of 4ba86ed, the release run, was started and had not ended when this was written:
+it takes about eight hours on this machine (`runs/btb_signoff_release.rst`).
 
 ## Targets and results
 
@@ -83,9 +83,10 @@ Open, each listed in `signoff/pending` with its figure:
 - The hand-off check fails the top's GDS, which reaches 23 nm past the outline at the north and south edges (supply via
   stacks on the edge rails and the straps over them). Insetting the core by one row at both edges was tried through
   global routing (`runs/btb_top_trials.rst`) and is not in the flow.
-- Release 1.0: one `make signoff` run in one piece from a fresh clone, recorded. The release run of 4ba86ed needed
-  over two hours for the top's first three detailed routing passes alone on this machine
-  (`runs/btb_signoff_release.rst`).
+- Release 1.0: one `make signoff` run in one piece from a fresh clone, recorded. The release run of 4ba86ed repeated
+  the clean run's layout through the top's routing passes it reached, but on this machine `make signoff` takes about
+  eight hours, four to five of them in the top's detailed routing, so it could not end in the session that started
+  it (`runs/btb_signoff_release.rst`).
 
 Known weaknesses:
 
