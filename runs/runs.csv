@@ -51,3 +51,4 @@ btb_top_eco,btb_top,6_final,14.3,0,6.0,0,,,,dda0cd4 (ECO on a copy of the clean 
 btb_top_signoff,btb_top,6_final,7.8,0,6.0,0,0,6438,,dda0cd4 (that ECO variant; signoff run --record; slack and clocks pass; electrical 7 slew pins at 331.9 ps; DRC and LVS clean; IR 1.68%)
 flat_timing,both,6_final,22.7,0,4.4,,,,,dda0cd4 (make flat-timing on that variant: setup and hold met; clock limits missed: insertion 752.8 ps, top skew 96.7 ps, cross 113.5 ps SS / 84.3 ps FF)
 btb_bank_eco_trial,btb_bank,6_final,70.0,0,7.9,0,,,,4ba86ed (flow/common/eco.tcl with ECO_REPAIR=design ECO_REROUTE=touched ECO_EXTRACT=0 and 50% slew and cap margins on the release run's routed bank: 320 buffers; detailed route 0 violations after 18 passes in 1 h 15 min at 4 threads; runs/btb_top_trials.rst)
+btb_top_route,btb_top,5_route,,,,0,,,,4ba86ed (release run make signoff from a fresh clone: GRT 0 overflow; DRT at 96 violations after 7 passes, 4 h 6 min in at 14:33, the clean run's sequence; the run could not end in its session; runs/btb_signoff_release.rst)
