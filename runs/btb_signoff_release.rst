@@ -35,7 +35,8 @@ Flow
 
 The top's detailed routing began at 10:27 and ended its first two passes with 21,203 and 4,365 violations, as the
 clean run's did, which is consistent with the layout repeating that run's exactly. Its passes ended with 21,203, 4,365,
-3,332, 431, 267, 107 and 96 violations, the clean run's sequence. The first pass took 36 min, the second 68 min and the
+3,332, 431, 267, 107, 96 and 49 violations, the clean run's sequence, and it stood at 22 violations after its tenth
+pass at 15:25, about 5 h in. The first pass took 36 min, the second 68 min and the
 third about 50 min.
 
 State
