@@ -162,6 +162,7 @@ ci:
 	$(MAKE) fourstate
 	$(MAKE) bank-check
 	$(MAKE) check-floorplan-test
+	$(MAKE) flat-timing-tables-test
 	signoff run signoff/btb_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff_ci_bank_early
 	$(MAKE) top-synth TOP_BANK_VIEWS=build/btb_bank_views
 	signoff run signoff/btb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D bank_views=build/btb_bank_views \

@@ -1184,6 +1184,14 @@ with the constraints' derates, its hold arcs with the derates at a sharp edge, a
 transition limit, which the top's repair and sign-off hold. Flat timing reports, for each port group and each of the
 four placements, the worst slack through the view beside the worst flat slack (section Flat timing).
 
+The budgets hold in every placement. The table gives each port group's worst flat slack in each of the four placements,
+setup at SS and hold at FF, from the flat timing reports in ``runs/flat_timing``. ``make flat-timing-tables`` writes it
+from those reports, and its caption names the run that made them.
+
+.. include:: flat_timing_tables.inc
+   :start-after: .. table-begin: placements
+   :end-before: .. table-end: placements
+
 The view's outputs are not exact. One clock-to-output arc serves both of the top's checks, and the model takes it from
 the longest path, so the view reads hold on the ``result`` and ``event`` outputs better than flat timing does, by up to
 9.9 ps at FF and 24.9 ps at SS, and setup by up to 7.8 ps (``make flat-timing``, 966062f). Flat timing is therefore the

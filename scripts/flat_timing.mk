@@ -41,3 +41,17 @@ $(addprefix flat-timing-,$(FLAT_TIMING_RUNS)): flat-timing-%:
 # Bad inputs, each of which must fail a functional run at SS
 flat-timing-cases:
 	$(FLAT_TIMING_SETTINGS) tests/cases/flat_timing/run.sh
+
+# Tables of the documents from the reports
+# FLAT_TIMING_LABEL names the run that made the reports, as the tables' captions give it. The specification and
+# the integration notes include the tables from doc/flat_timing_tables.inc.
+FLAT_TIMING_TABLES ?= doc/flat_timing_tables.inc
+
+.PHONY: flat-timing-tables flat-timing-tables-test
+flat-timing-tables:
+	@test -n "$(FLAT_TIMING_LABEL)" || { echo "flat-timing-tables: set FLAT_TIMING_LABEL to the run of the reports"; exit 1; }
+	python3 scripts/flat_timing_tables.py $(FLAT_TIMING_REPORTS) "$(FLAT_TIMING_LABEL)" $(FLAT_TIMING_TABLES)
+
+# The script on the committed reports and on spoiled copies of them
+flat-timing-tables-test:
+	tests/cases/flat_timing_tables/run.sh
