@@ -2,6 +2,10 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
+# The top's detailed routing runs on 14 threads. Its first five passes take about 24 CPU-hours and scale with
+# the thread count (about 3 h 20 min at 8 threads), while its later passes run on one thread. The router's
+# result depends on the count, so this count is pinned too.
+TOP_ROUTE_CORES := 14
 
 # DFFHQx4 has no scan twin, so synthesis must not use it. The platform sets DONT_USE_CELLS with '=',
 # which only make's command line overrides.

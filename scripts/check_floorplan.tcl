@@ -239,9 +239,17 @@ foreach macro $macros {
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
-  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
-                    [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
-  verdict {$inside && [$macro getPlacementStatus] in {FIRM LOCKED COVER}} "$name fixed inside the core"
+  # The top's banks stand flush with the die's corners, past the core's inset rows at the north and south
+  # edges, so each must lie inside the die. Every other macro must lie inside the core.
+  set region $core
+  set region_name core
+  if {[dict exists $target bank_master] && [[$macro getMaster] getName] eq [dict get $target bank_master]} {
+    set region $die
+    set region_name die
+  }
+  set inside [expr {[$box xMin] >= [$region xMin] && [$box yMin] >= [$region yMin] &&
+                    [$box xMax] <= [$region xMax] && [$box yMax] <= [$region yMax]}]
+  verdict {$inside && [$macro getPlacementStatus] in {FIRM LOCKED COVER}} "$name fixed inside the $region_name"
   verdict {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0} "$name on the manufacturing grid"
 
   set master_name [[$macro getMaster] getName]
@@ -362,7 +370,7 @@ verdict {$in_halo == 0} "no cell within the macro halos ($::env(MACRO_ROWS_HALO_
 # Plain channels between macros
 # Each pair of macros that face each other is measured across the stretch where both overlap. Rows and
 # any third macro fill the gap, and the widest stretch that nothing fills is a plain channel. Gaps to
-# the die's edge are not counted.
+# the die's edge, and the strip outside the core along it, are not counted.
 puts "check: plain channels"
 set fillers {}
 set row_height 0
@@ -420,6 +428,14 @@ for {set first 0} {$first < [llength $macros]} {incr first} {
       set vertical 0
       set along0 [expr {min($ax1, $bx1)}]
       set along1 [expr {max($ax0, $bx0)}]
+    }
+    # The core's inset rows at the die's edge belong to the edge, not to the channel
+    if {$vertical} {
+      set across0 [expr {max($across0, [$core xMin])}]
+      set across1 [expr {min($across1, [$core xMax])}]
+    } else {
+      set across0 [expr {max($across0, [$core yMin])}]
+      set across1 [expr {min($across1, [$core yMax])}]
     }
     incr facing
 

@@ -59,8 +59,10 @@ export ABC_AREA               = 0
 # Floorplan
 # The outline is the specification's (Die area): 198.99 x 397.98 um. die.tcl reports how both
 # synthesized netlists fill it.
+# The core leaves one row out at the north and south edges, so that the rails and their via stacks stay
+# inside the outline; the banks stand flush with the die's corners.
 export DIE_AREA            = 0 0 198.99 397.98
-export CORE_AREA           = 0 0 198.99 397.98
+export CORE_AREA           = 0 0.27 198.99 397.71
 export PRE_FLOORPLAN_TCL   = flow/btb_top/die.tcl
 export BANK_NETLIST        = build/btb_bank/results/asap7/btb_bank/base/1_2_yosys.v
 export MACRO_PLACEMENT_TCL = flow/btb_top/floorplan.tcl
@@ -88,7 +90,10 @@ export SLEW_MARGIN      = 20
 export CAP_MARGIN       = 20
 
 # Clock tree and repair
-export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L
+# SLVT tree buffers: with LVT the routed tree's insertion reached 761 ps at SS and the registers spread
+# over 135 ps; on one placement the estimated insertion fell from 748 to 705 ps and the spread from 129 to
+# 102 ps with SLVT.
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL      = flow/btb_top/clock_prepare.tcl
 export POST_CTS_TCL     = flow/btb_top/clock_finish.tcl

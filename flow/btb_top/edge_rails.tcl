@@ -1,11 +1,13 @@
 # btb_top edge rails
 
 # Join the rails that lie on the die's edge to the straps above them
-# The core fills the die, so the first row's ground rail runs along the die's south edge, and the grid
+# Where the core fills the die, the first row's ground rail runs along the die's south edge, and the grid
 # builder drops the via stacks there because they would reach past the die. The rows along that edge
 # were left without ground. Each such rail gets a copy of the stacks that join the same net's rail two
 # rows further in, at the same places. The copies reach past the edge by less than the straps do.
 # A stack beside a port is left out, as the port's wire leaves the edge on M3 there.
+# The core now leaves a row out at the north and south edges (config.mk), so no rail lies on an edge
+# and this step finds nothing to join.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set row_pitch [expr {2 * [[[lindex [$block getRows] 0] getBBox] dy]}]

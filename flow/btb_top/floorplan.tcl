@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getCoreArea]
+set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
@@ -71,9 +71,23 @@ set placements [list \
   [list u_bank1 $east_x $north_y MY] \
   [list u_bank2 $west_x 0.0 MX] \
   [list u_bank3 $east_x 0.0 R180]]
+# The banks reach past the core's inset rows to the die's edges, where place_macro refuses them
+# (MPL-0034), so their outlines' lower left corners are set in the database.
+proc place_fixed {name x y orient} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set box [$inst getBBox]
+  lassign [$inst getLocation] origin_x origin_y
+  $inst setLocation [expr {$origin_x + round($x * $dbu) - [$box xMin]}] \
+    [expr {$origin_y + round($y * $dbu) - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+}
 foreach placement $placements {
   lassign $placement name x y orient
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  place_fixed $name $x $y $orient
   set box [[$block findInst $name] getBBox]
   puts [format "floorplan: %-8s %-4s at %8.3f %8.3f" $name $orient \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]

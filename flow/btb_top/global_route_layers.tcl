@@ -54,3 +54,9 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Repair slew after global routing against 35% in hand instead of the 20% of placement
+# On the clean run's layout the routed slew of net10585 (38 loads over 35 um) came out 1.55 times its
+# estimate on the global routes (343 against 222 ps at SS), so a routed 320 ps limit needs the estimate
+# under 208 ps.
+set ::env(SLEW_MARGIN) 35

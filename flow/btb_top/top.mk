@@ -45,7 +45,7 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(TOP_SYNC)
-	$(TOP_FLOW) route
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 top-final: top-route $(BANK_RESULTS)/6_final.gds
 	$(TOP_SYNC)
