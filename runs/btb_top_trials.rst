@@ -1,9 +1,9 @@
 Top layout trials after the clean run
 =====================================
 
-Two trials aimed at the top's last open items: the GDS reaching past the outline, the clock limits of flat timing, and
-the slew pins that the post-route ECO cannot mend without new wire. Neither has reached a signed-off layout, and neither
-change is in the flow. Both are recorded here so that they can be taken up again.
+Three trials aimed at the top's last open items: the GDS reaching past the outline, the clock limits of flat timing, and
+the slew pins that the post-route ECO cannot mend without new wire. None has reached a signed-off layout. The third,
+which joins the first's floorplan and clock tree to a slew repair after global routing, is in the flow since cee130a.
 
 Core inset and an SLVT clock tree
 ---------------------------------
@@ -75,6 +75,58 @@ the release run's placed and globally routed top, the placement estimate puts th
 142.5 ps at SS, against 343 ps at sign-off after routing (clean run, before the ECO stepped its driver). No margin on
 the repair at placement or global routing would buffer that net, so a rule such as a limit on fanout or wire length of
 repeated nets, or the slew ECO above with its full routing cost, is left to choose.
+
+Core inset, SLVT clock tree and slew repair after global routing (cee130a)
+--------------------------------------------------------------------------
+
+Inputs: a2a1f4d with the floorplan, clock tree and floorplan check parts of the patch below (not its two-round ECO),
+and a slew margin of 35% for the repair after global routing (``flow/btb_top/global_route_layers.tcl``). The margin
+follows from ``net10585``: its worst routed slew in the clean run, 343 ps, was 1.55 times its estimate on the global
+routes, 222 ps, so a routed 320 ps needs the estimate under 208 ps. The floorplan check takes a bank inside the die and
+every other macro inside the core, so the bank's own check is unchanged.
+
+Run on 2026-12-23 with ``make top-grt NUM_CORES=4`` in a clone, with a copy of the release run's bank (its views are
+identical to those of the clean run), from 16:24 to 17:56 beside the release run's detailed routing. The figures
+come from ``scripts/grt_estimates.tcl`` on each ``5_1_grt.odb`` (``ESTIMATE_PINS="_43440_/C _43330_/C"``), from the
+flow's global routing log and from ``make top-check``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure at global routing
+     - Release run of 4ba86ed
+     - Trial
+   * - Overflow, resources used
+     - 0, 22.44%
+     - 0, 22.61%
+   * - Slew repair after global routing
+     - 20% margin
+     - 35% margin: 133 buffers in 81 nets, 4 cells resized
+   * - Slew at ``_43440_/C`` and ``_43330_/C`` (loads of ``net10585`` in the clean run), SS
+     - 221.8 and 221.6 ps, one driver (``place10586``)
+     - 128.9 and 152.1 ps, two drivers (``place9667``, ``place9669``)
+   * - Pins over 256 ps, over 320 ps
+     - 9, 0
+     - 23, 0
+   * - Clock arrival at the top's 7,803 ``clk`` registers, SS
+     - 651.0 to 795.5 ps (spread 144.5 ps)
+     - 635.1 to 733.8 ps (spread 98.7 ps)
+   * - Worst setup and hold slack at SS
+     - +23.7 ps, +18.6 ps
+     - +26.1 ps, +14.4 ps
+   * - Supply shapes, y extent (die 0 to 397.98 um)
+     - -0.022 to 398.003 um
+     - 0.247 to 397.770 um
+   * - Floorplan check on the placed top, its bad inputs, and the bank's check and bad inputs
+     - 101 of 101
+     - 101 of 101 (banks inside the die, register files inside the core); every bad input missed as expected; the
+       bank 52 of 52
+
+Estimates on global routes are not routed figures. After detailed routing, the clean run's registers spread over
+134.9 ps against the 144.5 ps estimated here for the same layout, and its slew reached 343 ps against 222 ps. The
+trial was not routed, so its routed clock limits, slew and GDS are not known. The 23 pins over 256 ps were not listed.
+A ``make signoff`` of cee130a was started in a fresh clone at 18:37 (``runs/btb_signoff_release.rst``).
 
 The patch
 ---------

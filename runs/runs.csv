@@ -5,50 +5,51 @@ btb_bank_place,btb_bank,3_place,109.0,0,-14.1,0,,1692,10728,d54f78d
 btb_bank_route,btb_bank,6_final,20.9,0,4.4,0,0,1878,11969,d54f78d
 btb_bank_route,btb_bank,6_final,8.4,0,4.8,0,0,1865,11924,6eadc53
 btb_top_cts,btb_top,4_cts,1.2,0,10.9,11,,,,cd338f0 (flow estimates; overflow from the 15-round global route)
-btb_top_grt,btb_top,5_1_grt,26.3,0,5.5,11,,,,ae60699 (flow estimates; hold 5.5 on scan inputs, 15.0 functional)
+btb_top_grt,btb_top,5_1_grt,26.3,0,5.5,11,,,,"ae60699 (flow estimates; hold 5.5 on scan inputs, 15.0 functional)"
 btb_top_grt_reserve,btb_top,5_1_grt,,,,18,,,,1d8aa42 (scratch global route on 5_1_grt.odb; reserve 0.4/0.3/0.25/0.15/0.1 on M2 to M6; first detailed pass 40183 against 49667)
 btb_top_route,btb_top,5_route,,,,11,654,,,1d8aa42 (eight detailed passes in 3 h 10 min at 8 threads; drc = router violations)
 btb_top_signoff,btb_top,6_final,-81.3,-8670,2.8,11,141,6454,41733,1f7dd99 (signoff run; drc = DRC markers; 609 router violations; IR 4.17%)
 btb_bank_signoff,btb_bank,6_final,8.4,0,4.8,0,0,1865,11924,1f7dd99 (signoff run again in make signoff; SIGNOFF PASS)
 btb_bank_route,btb_bank,6_final,74.4,0,3.7,0,0,1862,11960,048ea73 (72.036 x 181.44 um before the 20% slew margin; sign-off missed slew on 43 pins; DRT 0 after the sixth pass)
 btb_bank_signoff,btb_bank,6_final,71.5,0,4.4,0,0,1863,11967,048ea73 (signoff run --record; SIGNOFF PASS; IR 0.54%)
-btb_top_place,btb_top,3_place,68.3,0,,,,,,a8e8e8d (cross-shaped top; flow estimate with ideal clocks; 35,718 cells at synthesis)
-btb_top_cts,btb_top,4_cts,-51.3,,11.7,,,,,a8e8e8d (after the post-tree repair; 6 endpoints, worst u_bank0/scan_in[0])
+btb_top_place,btb_top,3_place,68.3,0,,,,,,"a8e8e8d (cross-shaped top; flow estimate with ideal clocks; 35,718 cells at synthesis)"
+btb_top_cts,btb_top,4_cts,-51.3,,11.7,,,,,"a8e8e8d (after the post-tree repair; 6 endpoints, worst u_bank0/scan_in[0])"
 btb_top_grt,btb_top,5_1_grt,,,,1125,,,,a8e8e8d (reserve 0.25 on M2 to M6; overflow after 15 rounds; stopped)
 btb_top_grt_reserve,btb_top,5_1_grt,,,,5,,,,a8e8e8d (reserve 0.25/0.20/0.10 on M2/M3/M4-M6; overflow after 30 rounds; GRT-0116; trials on the same database left 12 after 15 and 2 after 35)
 btb_top_grt_trim,btb_top,5_1_grt,,,,23,,,,a8e8e8d (M6 obstruction trimmed to the router's tiles; overflow after 30 rounds; stopped)
 btb_top_grt_m7,btb_top,5_1_grt,,,,2,,,,a8e8e8d (trial: M7 closed over the banks as well; overflow after 15 rounds)
 btb_top_grt_final,btb_top,5_1_grt,-31.6,-63,6.1,0,,,,a8e8e8d + M7 closed over the banks and M6 obstruction trimmed (reserve 0.25/0.20/0.10; zero overflow after 22 rounds without -allow_congestion; flow estimate)
-btb_top_route,btb_top,5_2_route,,,,0,3,,,05eea65 (no pass bound; 10 router violations after pass 28, 3 after pass 42, about 4 h 40 min; still running at the record; drc = router violations)
+btb_top_route,btb_top,5_2_route,,,,0,3,,,"05eea65 (no pass bound; 10 router violations after pass 28, 3 after pass 42, about 4 h 40 min; still running at the record; drc = router violations)"
 btb_bank_signoff,btb_bank,6_final,71.5,0,4.4,0,0,1863,11966,06461c7 (rebuilt from synthesis in an empty build folder; signoff run --record; SIGNOFF PASS; same layout as 048ea73)
 btb_top_place,btb_top,3_place,87.6,0,,,,,,0ed64cc (placement density 0.50; make top-timing; GPL utilization 26.9%)
 btb_top_cts,btb_top,4_cts,-30.5,,10.2,,,,,0ed64cc (density 0.50; top registers' mean clock 648.1 ps at SS)
-btb_top_grt,btb_top,5_1_grt,,,,80,,,,0ed64cc (density 0.50; about 80 overflowing tiles after 30 rounds, 60 at the east mouth; GRT-0273 at round 50; stopped)
+btb_top_grt,btb_top,5_1_grt,,,,80,,,,"0ed64cc (density 0.50; about 80 overflowing tiles after 30 rounds, 60 at the east mouth; GRT-0273 at round 50; stopped)"
 btb_top_cts_mouths_050,btb_top,4_cts,-103.6,,14.6,,,,,a2c19fa with density 0.50 (trial; mouth blockages; top registers' mean clock 700.6 ps)
 btb_top_grt_mouths_050,btb_top,5_1_grt,-31.8,-74,,0,,,,a2c19fa with density 0.50 (trial; zero overflow after 4 rounds; detailed route stopped in its first pass)
-btb_top_cts_mouths,btb_top,4_cts,-75.7,,11.7,,,,,a2c19fa (mouth blockages, density 0.65; top registers' mean clock 620.3 ps)
+btb_top_cts_mouths,btb_top,4_cts,-75.7,,11.7,,,,,"a2c19fa (mouth blockages, density 0.65; top registers' mean clock 620.3 ps)"
 btb_top_grt_mouths,btb_top,5_1_grt,-35.7,-61,6.0,0,,,,a2c19fa (zero overflow after 3 rounds without -allow_congestion; flow estimate after repair)
-ci,both,ci,,,,,,,,b59fa88 (fresh clone, empty HOME, .ci/run with NUM_CORES=4: ci 1 passed in 12 min beside a detailed route; bench 838 per kcycle; mutants 100% / 90%; coverage 100% / 100%)
-btb_top_route,btb_top,5_route,,,,0,0,,,a2c19fa (mouth blockages, density 0.65; 0 router violations after 20 passes, 1 h 34 min at 8 threads)
-btb_top_signoff,btb_top,6_final,26.5,0,-3.0,0,0,6426,41537,b59fa88 (routed top before the ECO; FAIL: hold at FF on 3 SI endpoints, ground rail on the south edge open, one crossing entry; DRC and LVS by --only drc,lvs)
-btb_top_eco,btb_top,6_final,26.5,0,7.8,0,,,,3ff43c5 (make top-eco: 108 threshold-voltage swaps, edge-rail vias; flow estimate with the flow SDC)
-btb_top_signoff,btb_top,6_final,27.0,0,7.8,0,0,6426,41537,3ff43c5 (ECO variant; signoff run --record; SIGNOFF PASS, 29 checks; IR 1.86%)
+ci,both,ci,,,,,,,,"b59fa88 (fresh clone, empty HOME, .ci/run with NUM_CORES=4: ci 1 passed in 12 min beside a detailed route; bench 838 per kcycle; mutants 100% / 90%; coverage 100% / 100%)"
+btb_top_route,btb_top,5_route,,,,0,0,,,"a2c19fa (mouth blockages, density 0.65; 0 router violations after 20 passes, 1 h 34 min at 8 threads)"
+btb_top_signoff,btb_top,6_final,26.5,0,-3.0,0,0,6426,41537,"b59fa88 (routed top before the ECO; FAIL: hold at FF on 3 SI endpoints, ground rail on the south edge open, one crossing entry; DRC and LVS by --only drc,lvs)"
+btb_top_eco,btb_top,6_final,26.5,0,7.8,0,,,,"3ff43c5 (make top-eco: 108 threshold-voltage swaps, edge-rail vias; flow estimate with the flow SDC)"
+btb_top_signoff,btb_top,6_final,27.0,0,7.8,0,0,6426,41537,"3ff43c5 (ECO variant; signoff run --record; SIGNOFF PASS, 29 checks; IR 1.86%)"
 flat_timing,both,6_final,274.9,0,-2.9,,,,,3ff43c5 (make flat-timing; FF figures; hold misses on 11 input port paths at the flat reference; clock limits missed)
 btb_top_eco,btb_top,6_final,26.5,0,7.8,0,,,,e8c6ae4 (make top-eco on the routed top of 3ff43c5: port paths' hold margin 45 ps SS / 30 ps FF; 368 swaps)
 flat_timing,both,6_final,271.8,0,-0.3,,,,,e8c6ae4 (make flat-timing-func_FF and func_SS on that ECO; hold -0.3 ps at fill_in_data[89]; clock limits missed as before)
-btb_top_eco,btb_top,6_final,9.3,0,1.0,0,,,,966062f (make top-eco on the routed top of 3ff43c5 with the clock step: top spread 108.4 -> 56.3 ps at SS, banks 7.5 ps ahead of the top's mean)
-btb_top_signoff,btb_top,6_final,9.4,0,1.0,0,0,,,966062f (that ECO variant; signoff run; SIGNOFF PASS, 30 checks; IR 1.86%; clock slew 40.8 ps)
-flat_timing,both,6_final,12.0,0,1.0,,,,,966062f (make flat-timing on that variant: func and shift PASS at SS and FF; insertion 682.9 ps; skew within top 56.3 ps; top to banks 70.6 ps SS / 63.0 ps FF; setup SS, hold FF)
-btb_top_eco,btb_top,6_final,14.8,0,10.0,0,,,,fe89979 (make top-eco on the routed top of 3ff43c5 with the scan hop floor: top spread 72.1 ps at SS, banks 5.7 ps ahead of the top's mean)
-btb_top_signoff,btb_top,6_final,17.4,0,10.0,,,,,fe89979 (that ECO variant; signoff run --only slack,clocks; both pass; clock slew 40.8 ps)
-flat_timing,both,6_final,17.3,0,4.4,,,,,fe89979 (make flat-timing on that variant: func and shift PASS at SS and FF; insertion 683.4 ps; skew within top 72.1 ps; top to banks 74.6 ps SS / 65.4 ps FF; setup SS, hold FF)
-btb_bank_signoff,btb_bank,6_final,71.5,0,4.4,0,0,1863,,ad8424b (clean make signoff run; SIGNOFF PASS, 28 checks; repeats 06461c7 exactly)
-btb_top_route,btb_top,5_route,,,,0,0,,,e8c6ae4 (clean make signoff run, first invocation; GRT 0 overflow after 3 rounds; DRT 0 violations after 23 passes, 2 h 6 min at 8 threads)
+btb_top_eco,btb_top,6_final,9.3,0,1.0,0,,,,"966062f (make top-eco on the routed top of 3ff43c5 with the clock step: top spread 108.4 -> 56.3 ps at SS, banks 7.5 ps ahead of the top's mean)"
+btb_top_signoff,btb_top,6_final,9.4,0,1.0,0,0,,,"966062f (that ECO variant; signoff run; SIGNOFF PASS, 30 checks; IR 1.86%; clock slew 40.8 ps)"
+flat_timing,both,6_final,12.0,0,1.0,,,,,"966062f (make flat-timing on that variant: func and shift PASS at SS and FF; insertion 682.9 ps; skew within top 56.3 ps; top to banks 70.6 ps SS / 63.0 ps FF; setup SS, hold FF)"
+btb_top_eco,btb_top,6_final,14.8,0,10.0,0,,,,"fe89979 (make top-eco on the routed top of 3ff43c5 with the scan hop floor: top spread 72.1 ps at SS, banks 5.7 ps ahead of the top's mean)"
+btb_top_signoff,btb_top,6_final,17.4,0,10.0,,,,,"fe89979 (that ECO variant; signoff run --only slack,clocks; both pass; clock slew 40.8 ps)"
+flat_timing,both,6_final,17.3,0,4.4,,,,,"fe89979 (make flat-timing on that variant: func and shift PASS at SS and FF; insertion 683.4 ps; skew within top 72.1 ps; top to banks 74.6 ps SS / 65.4 ps FF; setup SS, hold FF)"
+btb_bank_signoff,btb_bank,6_final,71.5,0,4.4,0,0,1863,,"ad8424b (clean make signoff run; SIGNOFF PASS, 28 checks; repeats 06461c7 exactly)"
+btb_top_route,btb_top,5_route,,,,0,0,,,"e8c6ae4 (clean make signoff run, first invocation; GRT 0 overflow after 3 rounds; DRT 0 violations after 23 passes, 2 h 6 min at 8 threads)"
 btb_top_eco,btb_top,6_final,7.1,0,8.8,0,,,,ad8424b (clean run: base setup -0.5 ps; clock spread 134.9 -> 105.3 ps at SS; 366 hold swaps)
-btb_top_signoff,btb_top,6_final,-0.2,-0.2,8.8,0,0,6438,41583,ad8424b (clean run; SIGNOFF FAIL: setup -0.24 ps, port register skew 56.5 ps, slew 343 ps at 15 pins, record; IR 1.68%)
-flat_timing,both,6_final,15.4,0,4.4,,,,,ad8424b (clean run: setup and hold met; clock limits missed: insertion 761.4 ps, top skew 105.3 ps, cross 122.2 ps SS / 87.6 ps FF)
-btb_top_eco,btb_top,6_final,14.3,0,6.0,0,,,,dda0cd4 (ECO on a copy of the clean run's routed top: port phase 3 steps, worst port register 48.6 ps; spread 96.7 ps at SS; slew driver stepped; 338 hold swaps)
+btb_top_signoff,btb_top,6_final,-0.2,-0.2,8.8,0,0,6438,41583,"ad8424b (clean run; SIGNOFF FAIL: setup -0.24 ps, port register skew 56.5 ps, slew 343 ps at 15 pins, record; IR 1.68%)"
+flat_timing,both,6_final,15.4,0,4.4,,,,,"ad8424b (clean run: setup and hold met; clock limits missed: insertion 761.4 ps, top skew 105.3 ps, cross 122.2 ps SS / 87.6 ps FF)"
+btb_top_eco,btb_top,6_final,14.3,0,6.0,0,,,,"dda0cd4 (ECO on a copy of the clean run's routed top: port phase 3 steps, worst port register 48.6 ps; spread 96.7 ps at SS; slew driver stepped; 338 hold swaps)"
 btb_top_signoff,btb_top,6_final,7.8,0,6.0,0,0,6438,,dda0cd4 (that ECO variant; signoff run --record; slack and clocks pass; electrical 7 slew pins at 331.9 ps; DRC and LVS clean; IR 1.68%)
-flat_timing,both,6_final,22.7,0,4.4,,,,,dda0cd4 (make flat-timing on that variant: setup and hold met; clock limits missed: insertion 752.8 ps, top skew 96.7 ps, cross 113.5 ps SS / 84.3 ps FF)
+flat_timing,both,6_final,22.7,0,4.4,,,,,"dda0cd4 (make flat-timing on that variant: setup and hold met; clock limits missed: insertion 752.8 ps, top skew 96.7 ps, cross 113.5 ps SS / 84.3 ps FF)"
 btb_bank_eco_trial,btb_bank,6_final,70.0,0,7.9,0,,,,4ba86ed (flow/common/eco.tcl with ECO_REPAIR=design ECO_REROUTE=touched ECO_EXTRACT=0 and 50% slew and cap margins on the release run's routed bank: 320 buffers; detailed route 0 violations after 18 passes in 1 h 15 min at 4 threads; runs/btb_top_trials.rst)
-btb_top_route,btb_top,5_route,,,,0,,,,4ba86ed (release run make signoff from a fresh clone: GRT 0 overflow; DRT at 96 violations after 7 passes, 4 h 6 min in at 14:33, the clean run's sequence; the run could not end in its session; runs/btb_signoff_release.rst)
+btb_top_route,btb_top,5_route,,,,0,,,,"4ba86ed (release run make signoff from a fresh clone: GRT 0 overflow; DRT at 96 violations after 7 passes, 4 h 6 min in at 14:33, the clean run's sequence; the run could not end in its session; runs/btb_signoff_release.rst)"
+btb_top_grt_trial,btb_top,5_1_grt,26.1,0,14.4,0,,,,"a2a1f4d with the core inset, SLVT tree and 35% slew margin after global routing (in the flow since cee130a); make top-grt NUM_CORES=4; scripts/grt_estimates.tcl: slew on net10585's loads 129 to 152 ps (was 222), top clk registers 635.1 to 733.8 ps (was 651.0 to 795.5), supply shapes inside the die; runs/btb_top_trials.rst"

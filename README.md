@@ -11,9 +11,12 @@ of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four 
 
 Release 1.0 has not been made. The bank signs off. The top's layout from a clean checkout (the clean run,
 `runs/btb_signoff_clean.rst`) meets setup, hold and the port-register limit after the post-route ECO of dda0cd4, and
-misses sign-off on slew at 7 pins of one net. Flat timing meets setup and hold and misses the clock limits. A `make signoff`
-run in one piece from a fresh clone of 4ba86ed, the release run, was started and had not ended when this was written:
-it takes about eight hours on this machine (`runs/btb_signoff_release.rst`).
+misses sign-off on slew at 7 pins of one net. Flat timing meets setup and hold and misses the clock limits. The release
+run, `make signoff` from a fresh clone of 4ba86ed, takes about eight hours on this machine, longer than one session, and
+was in its second invocation when this was written (`runs/btb_signoff_release.rst`). Since cee130a the flow insets the
+top's core by a row at the north and south edges, builds the top's clock tree from SLVT buffers and repairs slew after
+global routing with 35% in hand, which at global routing clears the three open items' causes (`runs/btb_top_trials.rst`);
+that flow has not yet been routed. The figures below come from the layouts named in each row, not from cee130a.
 
 ## Targets and results
 
@@ -71,7 +74,8 @@ Closed, with the run that showed it:
 - The four-state, physical, floorplan and scan checks (clean run; see the run record for each).
 - Mutant 96 proved equivalent, the bank's one-match invariant checked on the RTL (48a36f5).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure. The figures are those of the clean run's layout; cee130a
+changes the flow for each of the first three items, and its `make signoff` run has not yet reached detailed routing.
 
 - Top slew: 331.9 ps at SS against 320 ps at 7 pins, all on one net (`net10585`, a buffer driving 38 gate inputs over
   35 um), after the ECO stepped its driver to SLVT (ECO of dda0cd4). It needs a buffer and a new route of the net. A
@@ -103,12 +107,14 @@ The project needs the tools of this machine: `signoff` (the sign-off command, wh
 in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog 13,
 SymbiYosys with Yices for the mutant proofs, KLayout's Python module (`$PYTHON_EXE`) for the hand-off check, Python 3, and
 `rumur` (Debian package) for the protocol models. The build folder is `build/`. Flow runs use 8 threads (`NUM_CORES` in the
-Makefile), which makes them repeat exactly. `scripts/stage_sync.py` runs before each flow stage: it keeps the results of
-every stage whose inputs are unchanged by content, and removes those from the first changed stage on.
+Makefile) and the top's detailed routing 14 (`TOP_ROUTE_CORES`), which makes them repeat exactly. `scripts/stage_sync.py`
+runs before each flow stage: it keeps the results of every stage whose inputs are unchanged by content, and removes
+those from the first changed stage on. A `make signoff` that was stopped can therefore be started again in the same
+clone: it keeps every finished stage and runs the stopped one again from its start.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks, coverage and mutants, four-state check, the bank through placement, floorplan check and its bad inputs, early sign-off of both levels |
+| `make ci` | The test command: function checks, coverage and mutants, four-state check, the bank through placement, floorplan check and its bad inputs, the flat timing tables script on its bad inputs, early sign-off of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the bank and then on the top's ECO variant, then every own check and bad-input test and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels in `build/handoff`, after sign-off |
 | `make bench`, `make fourstate`, `make model` | The testbench through `signoff run --only design,bench`, the four-state reset check, the Murphi models |
@@ -119,6 +125,8 @@ every stage whose inputs are unchanged by content, and removes those from the fi
 | `make top-check`, `make bank-physical`, `make top-physical` | Floorplan and scan targets on the placed top; SLVT share, utilization, channels and the column on the final databases |
 | `make top-congestion-image` | The congestion map at global routing (`runs/btb_top_congestion.png`) |
 | `make flat-timing` | Flat timing of both levels in `sta` with each level's extracted parasitics, `func` and `shift` at SS and FF |
+| `make flat-timing-tables FLAT_TIMING_LABEL=...` | The flat timing tables of the specification and the integration notes (`doc/flat_timing_tables.inc`, generated) from the reports in `runs/flat_timing` |
+| `scripts/grt_estimates.tcl` | Slew, clock arrival, slack and supply-shape extent of a globally routed top, for comparing changes before detailed routing (usage in the script) |
 | `make scan-shift` | Scan shift simulation through every chain of the bank and of the top |
 | `make power-sources` | The bump and landing feed points for sign-off's drop analysis |
 
