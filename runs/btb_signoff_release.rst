@@ -1,11 +1,37 @@
 make signoff for release 1.0
 ============================
 
-The release run: ``make signoff`` in a fresh clone of 4ba86ed with an empty build folder. On this machine one run takes
-about eight hours, longer than a session, so it has needed more than one invocation in the same clone, with no file
-changed between them. ``scripts/stage_sync.py`` keeps every stage whose inputs are unchanged by content, so a later
-invocation starts again at the first stage without results. A stage that a stop cut short is run again from its start.
-Flow runs use 8 threads.
+The release run is ``make signoff`` in a fresh clone of e02acd2 with an empty build folder, started at 19:27:54 (UTC,
+2026-12-23, a new session). e02acd2 carries the flow of cee130a: the top's core inset by a row at the north and south
+edges, an SLVT clock tree, slew repair after global routing with 35% in hand, and the top's detailed routing at 14
+threads. Every other flow stage runs on 8 threads. The earlier attempts are described under Earlier attempts: neither
+ended, and their build folders did not survive the machine's replacement between sessions.
+
+Release run of e02acd2
+----------------------
+
+.. list-table:: Invocations
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Run
+     - Time (UTC, 2026-12-23)
+     - Outcome
+   * - 1
+     - from 19:27:54
+     - Both levels from an empty build folder. CI (``.ci/run`` with an empty ``HOME``, fresh clone of e02acd2) ran
+       beside the bank's first stages.
+
+Earlier attempts
+----------------
+
+Release run of 4ba86ed
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a fresh clone of 4ba86ed, in two invocations in the same clone, with no file changed between them.
+``scripts/stage_sync.py`` keeps every stage whose inputs are unchanged by content, so the second invocation started
+again at the first stage without results. A stage that a stop cut short is run again from its start. Flow runs used 8
+threads, the top's detailed routing included.
 
 .. list-table:: Invocations
    :header-rows: 1
@@ -26,9 +52,6 @@ Flow runs use 8 threads.
        (``stage_sync: ... unchanged``), and the top's detailed routing started again from its first pass. The trial of
        ``runs/btb_top_trials.rst`` (4 threads, to 17:56) and the first stages of the cee130a run (below, from 18:37)
        ran beside it.
-
-Flow
-----
 
 .. list-table:: Stage times of the first invocation, from the flow logs
    :header-rows: 1
@@ -77,7 +100,7 @@ a time and its CPU time equals its elapsed time, so more threads would not short
    * - 2
      - 3,332
      - 52 min 59 s (06:27:55 CPU)
-     - running at the time of writing
+     - 48 min 58 s
    * - 3
      - 431
      - 37 min 55 s (03:57:38 CPU)
@@ -115,29 +138,21 @@ a time and its CPU time equals its elapsed time, so more threads would not short
      - 3 min 59 s (00:04:31 CPU)
      - not reached
 
-State
------
+The second invocation was in pass 3 when the session's stop ended it, about 2 h 45 min into the routing. The next
+session's machine held neither clone's build folder, so this run cannot be continued and has no routed top.
 
-At 18:45 the second invocation was in the top's third detailed routing pass. At the first invocation's pace its
-routing ends about five hours after its start, near 21:30, and the steps after it take about two hours more, so the
-run may not end before this session stops. If it does not, a third invocation in the same clone keeps every stage
-through the top's routing, if that ended, and runs the finish, the ECO, both sign-offs and the own checks again.
-Release 1.0 is not marked at the time of writing.
+Run of cee130a
+~~~~~~~~~~~~~~
 
-On this machine ``make signoff`` takes about eight hours: about 1 h 20 min to the top's global routing, about five
-hours of the top's detailed routing at 8 threads, and about two hours after it. cee130a runs the top's detailed
-routing at 14 threads, which should take its first five passes from about 3 h 20 min to about 2 h; its later passes
-run on one thread and take about 1 h 30 min whatever the count.
+A ``make signoff`` in a fresh clone of cee130a (core inset, SLVT clock tree, slew repair after global routing, the
+top's detailed routing at 14 threads) started at 18:37 beside the second invocation above, meant to stop when the top's
+detailed routing began, so as not to share the machine with the release run's routing. The session's stop ended it in
+the bank's detailed routing, and its build folder was not on the next session's machine. e02acd2 differs from cee130a only in
+records and ``scripts/grt_estimates.tcl``, which no flow stage reads, so the release run above repeats what this run
+would have built.
 
-Other runs of the day
----------------------
-
-- A ``make signoff`` in a fresh clone of aeb6cf5 (which differs from 4ba86ed in documents and in options of
-  ``flow/common/eco.tcl`` whose defaults are unchanged) started at 15:47 and was stopped at 16:21 in the bank's first
-  detailed routing pass, when the figures showed this machine no faster than in the first invocation: the bank's pin
-  access took 1 min 36 s (1 min 2 s in the first invocation) and its first pass 9 min 56 s (8 min 2 s), with the same
-  5,243 violations, beside a 4-thread job. The release run's second invocation took its place.
-- A ``make signoff`` in a fresh clone of cee130a (core inset, SLVT clock tree, slew repair after global routing, the
-  top's detailed routing at 14 threads) started at 18:37. It is stopped by hand when the top's detailed routing starts,
-  so that it does not share the machine with the release run's routing and sign-off, and is to be started again in
-  the same clone, where it keeps every finished stage.
+A ``make signoff`` in a fresh clone of aeb6cf5 (which differs from 4ba86ed in documents and in options of
+``flow/common/eco.tcl`` whose defaults are unchanged) started at 15:47 and was stopped at 16:21 in the bank's first
+detailed routing pass, when the figures showed this machine no faster than in the first invocation: the bank's pin
+access took 1 min 36 s (1 min 2 s in the first invocation) and its first pass 9 min 56 s (8 min 2 s), with the same
+5,243 violations, beside a 4-thread job. The release run's second invocation took its place.
