@@ -167,6 +167,7 @@ ci:
 	$(MAKE) bank-check
 	$(MAKE) check-floorplan-test
 	$(MAKE) flat-timing-tables-test
+	$(MAKE) signoff-tables-test
 	signoff run signoff/btb_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff_ci_bank_early
 	$(MAKE) top-synth TOP_BANK_VIEWS=build/btb_bank_views
 	signoff run signoff/btb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D bank_views=build/btb_bank_views \
@@ -187,6 +188,16 @@ signoff: bank-views top-final
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed"
+
+# Sign-off tables of the documents (doc/signoff_tables.inc, generated) from both levels' report.json
+.PHONY: signoff-tables signoff-tables-test
+signoff-tables:
+	@test -n "$(SIGNOFF_TABLES_LABEL)" || { echo "signoff-tables: set SIGNOFF_TABLES_LABEL to the run of the reports"; exit 1; }
+	python3 scripts/signoff_tables.py build/signoff/btb_bank/report.json build/signoff/btb_top/report.json \
+	  "$(SIGNOFF_TABLES_LABEL)" doc/signoff_tables.inc
+
+signoff-tables-test:
+	tests/cases/signoff_tables/run.sh
 
 # Four-state reset check
 .PHONY: fourstate

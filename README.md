@@ -114,7 +114,7 @@ clone: it keeps every finished stage and runs the stopped one again from its sta
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks, coverage and mutants, four-state check, the bank through placement, floorplan check and its bad inputs, the flat timing tables script on its bad inputs, early sign-off of both levels |
+| `make ci` | The test command: function checks, coverage and mutants, four-state check, the bank through placement, floorplan check and its bad inputs, the flat timing and sign-off tables scripts on their bad inputs, early sign-off of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the bank and then on the top's ECO variant, then every own check and bad-input test and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels in `build/handoff`, after sign-off |
 | `make bench`, `make fourstate`, `make model` | The testbench through `signoff run --only design,bench`, the four-state reset check, the Murphi models |
@@ -126,6 +126,8 @@ clone: it keeps every finished stage and runs the stopped one again from its sta
 | `make top-congestion-image` | The congestion map at global routing (`runs/btb_top_congestion.png`) |
 | `make flat-timing` | Flat timing of both levels in `sta` with each level's extracted parasitics, `func` and `shift` at SS and FF |
 | `make flat-timing-tables FLAT_TIMING_LABEL=...` | The flat timing tables of the specification and the integration notes (`doc/flat_timing_tables.inc`, generated) from the reports in `runs/flat_timing` |
+| `make signoff-tables SIGNOFF_TABLES_LABEL=...` | The sign-off tables of the integration notes and the release notes (`doc/signoff_tables.inc`, generated) from both levels' `report.json` |
+| `scripts/drt_passes.py LOG` | The detailed routing passes of a flow log (violations, elapsed and CPU time) as a table, for the run records |
 | `scripts/grt_estimates.tcl` | Slew, clock arrival, slack and supply-shape extent of a globally routed top, for comparing changes before detailed routing (usage in the script) |
 | `make scan-shift` | Scan shift simulation through every chain of the bank and of the top |
 | `make power-sources` | The bump and landing feed points for sign-off's drop analysis |
