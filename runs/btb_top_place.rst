@@ -15,6 +15,10 @@ derate by 10%.
 .. image:: btb_top_place.png
    :width: 240
 
+The picture was drawn again from the placed top of the release run (``make signoff`` of e02acd2, the core inset by
+a row at the north and south edges; run record "make signoff for release 1.0"). The figures below are those of the
+run that this record describes.
+
 Floorplan
 ---------
 
