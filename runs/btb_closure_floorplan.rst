@@ -108,7 +108,9 @@ hold.
 
 The congestion map of that global route (``make top-congestion-image``, ``runs/btb_top_congestion.png``)
 shows the crossing as the most used region and the spine's arms and the column's ends as the least. The
-banks show as full because the top has no capacity over them.
+banks show as full because the top has no capacity over them. The picture was drawn again from the release run's
+global route (``make signoff`` of e02acd2, 0 overflow, 22.61% of the resources used; ``flow/btb_top/congestion_image.tcl``
+on its ``5_1_grt.odb``), and shows the same pattern.
 
 The port-path report on the globally routed top (``scripts/bank_port_paths.tcl`` on ``5_1_grt.odb``, SS,
 functional constraints, the bank's corrected views) gives every bank's inputs 106 to 192 ps of slack and its
