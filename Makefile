@@ -168,6 +168,7 @@ ci:
 	$(MAKE) check-floorplan-test
 	$(MAKE) flat-timing-tables-test
 	$(MAKE) signoff-tables-test
+	$(MAKE) drt-passes-test
 	signoff run signoff/btb_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff_ci_bank_early
 	$(MAKE) top-synth TOP_BANK_VIEWS=build/btb_bank_views
 	signoff run signoff/btb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D bank_views=build/btb_bank_views \
@@ -198,6 +199,11 @@ signoff-tables:
 
 signoff-tables-test:
 	tests/cases/signoff_tables/run.sh
+
+# The detailed routing pass table's script on a short log and on spoiled copies of it
+.PHONY: drt-passes-test
+drt-passes-test:
+	tests/cases/drt_passes/run.sh
 
 # Four-state reset check
 .PHONY: fourstate

@@ -53,3 +53,4 @@ flat_timing,both,6_final,22.7,0,4.4,,,,,"dda0cd4 (make flat-timing on that varia
 btb_bank_eco_trial,btb_bank,6_final,70.0,0,7.9,0,,,,4ba86ed (flow/common/eco.tcl with ECO_REPAIR=design ECO_REROUTE=touched ECO_EXTRACT=0 and 50% slew and cap margins on the release run's routed bank: 320 buffers; detailed route 0 violations after 18 passes in 1 h 15 min at 4 threads; runs/btb_top_trials.rst)
 btb_top_route,btb_top,5_route,,,,0,,,,"4ba86ed (release run make signoff from a fresh clone: GRT 0 overflow; DRT at 96 violations after 7 passes, 4 h 6 min in at 14:33, the clean run's sequence; the run could not end in its session; runs/btb_signoff_release.rst)"
 btb_top_grt_trial,btb_top,5_1_grt,26.1,0,14.4,0,,,,"a2a1f4d with the core inset, SLVT tree and 35% slew margin after global routing (in the flow since cee130a); make top-grt NUM_CORES=4; scripts/grt_estimates.tcl: slew on net10585's loads 129 to 152 ps (was 222), top clk registers 635.1 to 733.8 ps (was 651.0 to 795.5), supply shapes inside the die; runs/btb_top_trials.rst"
+ci,both,ci,,,,,,,,"e02acd2 (fresh clone, empty HOME, .ci/run: ci 1 passed in 18 min 5 s beside the release run's bank flow; bench 838 per kcycle; mutants 100% / 90%; coverage 100% / 100%)"

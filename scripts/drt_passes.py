@@ -4,7 +4,7 @@
 Usage: drt_passes.py LOG [CAPTION]
 
 Reads the log of ORFS's detailed routing step (5_2_route.log) after its last
-"Start detail routing." line and prints, for each optimization iteration, the
+"Start detail routing." line and prints, for each iteration (optimization or guides tiles), the
 violation count and the iteration's elapsed and CPU time (the last DRT-0267
 line of the iteration). A pass that has started but not ended is printed as
 running. Exits with status 1 on a log without a detailed routing start, on an
@@ -14,7 +14,7 @@ import re
 import sys
 
 START = re.compile(r"Start detail routing\.")
-ITER = re.compile(r"Start (\d+)(?:st|nd|rd|th) optimization iteration")
+ITER = re.compile(r"Start (\d+)(?:st|nd|rd|th) ([a-z ]+?) iteration")
 VIOL = re.compile(r"Number of violations = (\d+)\.")
 TIME = re.compile(r"cpu time = (\d+):(\d\d):(\d\d), elapsed time = (\d+):(\d\d):(\d\d)")
 DONE = re.compile(r"Complete detail routing\.")
@@ -59,7 +59,7 @@ def parse(path):
         if m:
             if current is not None and current["viol"] is None:
                 fail(f"{path}: pass {current['pass']} has no violation count before the next pass")
-            current = {"pass": int(m.group(1)), "viol": None, "cpu": None, "elapsed": None}
+            current = {"pass": int(m.group(1)), "kind": m.group(2), "viol": None, "cpu": None, "elapsed": None}
             passes.append(current)
             continue
         m = VIOL.search(line)
@@ -77,7 +77,7 @@ def parse(path):
             complete = True
             break
     if not passes:
-        fail(f"{path}: no optimization iteration after the last start")
+        fail(f"{path}: no iteration after the last start")
     for p in passes:
         if p["viol"] is not None and p["elapsed"] is None:
             fail(f"{path}: pass {p['pass']} ended without a time line")
@@ -94,14 +94,14 @@ def main():
     caption = sys.argv[2] if len(sys.argv) == 3 else "Detailed routing passes (elapsed time, CPU time)"
     print(f".. list-table:: {caption}")
     print("   :header-rows: 1")
-    print("   :widths: 10 20 35 35")
+    print("   :widths: 8 22 16 27 27")
     print()
-    print("   * - Pass\n     - Violations\n     - Elapsed\n     - CPU")
+    print("   * - Pass\n     - Kind\n     - Violations\n     - Elapsed\n     - CPU")
     for p in passes:
         if p["viol"] is None:
-            print(f"   * - {p['pass']}\n     - running\n     -\n     -")
+            print(f"   * - {p['pass']}\n     - {p['kind']}\n     - running\n     -\n     -")
         else:
-            print(f"   * - {p['pass']}\n     - {p['viol']:,}\n     - {elapsed_text(p['elapsed'])}"
+            print(f"   * - {p['pass']}\n     - {p['kind']}\n     - {p['viol']:,}\n     - {elapsed_text(p['elapsed'])}"
                   f"\n     - {cpu_text(p['cpu'])}")
     total = sum(p["elapsed"] for p in passes if p["elapsed"] is not None)
     state = "complete" if complete else "not complete"

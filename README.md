@@ -114,7 +114,7 @@ clone: it keeps every finished stage and runs the stopped one again from its sta
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks, coverage and mutants, four-state check, the bank through placement, floorplan check and its bad inputs, the flat timing and sign-off tables scripts on their bad inputs, early sign-off of both levels |
+| `make ci` | The test command: function checks, coverage and mutants, four-state check, the bank through placement, floorplan check and its bad inputs, the flat timing, sign-off and routing-pass table scripts on their bad inputs, early sign-off of both levels |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the bank and then on the top's ECO variant, then every own check and bad-input test and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels in `build/handoff`, after sign-off |
 | `make bench`, `make fourstate`, `make model` | The testbench through `signoff run --only design,bench`, the four-state reset check, the Murphi models |
