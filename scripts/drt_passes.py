@@ -18,6 +18,7 @@ ITER = re.compile(r"Start (\d+)(?:st|nd|rd|th) ([a-z ]+?) iteration")
 VIOL = re.compile(r"Number of violations = (\d+)\.")
 TIME = re.compile(r"cpu time = (\d+):(\d\d):(\d\d), elapsed time = (\d+):(\d\d):(\d\d)")
 DONE = re.compile(r"Complete detail routing\.")
+SKIP = re.compile(r"Skipping iteration (\d+)")
 
 
 def fail(msg):
@@ -62,6 +63,14 @@ def parse(path):
             current = {"pass": int(m.group(1)), "kind": m.group(2), "viol": None, "cpu": None, "elapsed": None}
             passes.append(current)
             continue
+        m = SKIP.search(line)
+        if m:
+            if current is not None and current["viol"] is None:
+                fail(f"{path}: pass {current['pass']} has no violation count before the next pass")
+            passes.append({"pass": int(m.group(1)), "kind": "skipped", "viol": None, "cpu": None, "elapsed": None,
+                           "skipped": True})
+            current = None
+            continue
         m = VIOL.search(line)
         if m:
             if current is None:
@@ -79,6 +88,8 @@ def parse(path):
     if not passes:
         fail(f"{path}: no iteration after the last start")
     for p in passes:
+        if p.get("skipped"):
+            continue
         if p["viol"] is not None and p["elapsed"] is None:
             fail(f"{path}: pass {p['pass']} ended without a time line")
     for i, p in enumerate(passes):
@@ -98,7 +109,9 @@ def main():
     print()
     print("   * - Pass\n     - Kind\n     - Violations\n     - Elapsed\n     - CPU")
     for p in passes:
-        if p["viol"] is None:
+        if p.get("skipped"):
+            print(f"   * - {p['pass']}\n     - skipped by the router\n     -\n     -\n     -")
+        elif p["viol"] is None:
             print(f"   * - {p['pass']}\n     - {p['kind']}\n     - running\n     -\n     -")
         else:
             print(f"   * - {p['pass']}\n     - {p['kind']}\n     - {p['viol']:,}\n     - {elapsed_text(p['elapsed'])}"

@@ -11,7 +11,7 @@ mkdir -p "$work"
 status=0
 
 if python3 scripts/drt_passes.py "$log" > "$work/intact.rst" 2> "$work/intact.log" \
-   && grep -q "Routing complete; 3 passes" "$work/intact.rst" && grep -q "stubborn tiles" "$work/intact.rst"; then
+   && grep -q "Routing complete; 4 passes" "$work/intact.rst" && grep -q "stubborn tiles" "$work/intact.rst" && grep -q "skipped by the router" "$work/intact.rst"; then
   echo "case: pass intact log gives the table"
 else
   echo "case: FAIL intact log: $(cat "$work/intact.log")"
