@@ -195,6 +195,27 @@ proc clock_cells_above {pin_name} {
 set scan_hold_floor [expr {[env_var_exists_and_non_empty CLOCK_SKEW_SCAN_HOLD_FLOOR] ? \
   $::env(CLOCK_SKEW_SCAN_HOLD_FLOOR) : 0.0}]
 
+# Read the worst hold slack over every path and corner
+# The threshold-voltage swaps after this step could not mend every hold miss that it made: on the release
+# run's layout the steps took hold from -1.2 to -19.8 ps and the swaps left -6.3 ps (FLW-9070). So every
+# phase, round and bank step below is also undone when it takes hold below the floor (0 ps unless
+# CLOCK_SKEW_HOLD_FLOOR says otherwise), or below where the ECO found it.
+proc clock_worst_hold {} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set hold_floor [expr {[env_var_exists_and_non_empty CLOCK_SKEW_HOLD_FLOOR] ? $::env(CLOCK_SKEW_HOLD_FLOOR) : 0.0}]
+set hold_start [clock_worst_hold]
+proc clock_hold_ok {} {
+  return [expr {[clock_worst_hold] >= min($::hold_floor, $::hold_start)}]
+}
+
 # Keep a phase only where it narrows the spread and keeps setup and the scan hops' hold
 # A phase is undone when it widens the spread, or takes setup below the floor (or below where the ECO found
 # it) or a scan hop below its floor.
@@ -204,7 +225,7 @@ proc clock_phase_keep {moved low high} {
   lassign [clock_range [clock_arrivals]] new_low new_high new_mean
   if {$new_high - $new_low <= $high - $low + 0.5
       && [clock_worst_setup] >= min($::setup_floor, $::setup_start)
-      && [clock_worst_scan_hold] >= min($::scan_hold_floor, $::scan_hold_start)} {
+      && [clock_worst_scan_hold] >= min($::scan_hold_floor, $::scan_hold_start) && [clock_hold_ok]} {
     return 1
   }
   foreach entry $moved {
@@ -301,7 +322,7 @@ for {set round 1} {$round <= 24} {incr round} {
       if {![llength $moved]} break
       lassign [clock_range [clock_arrivals]] new_low new_high new_mean
       set narrower [expr {$new_high - $new_low < $high - $low - 0.5
-        && [clock_worst_setup] >= min($setup_floor, $setup_start)}]
+        && [clock_worst_setup] >= min($setup_floor, $setup_start) && [clock_hold_ok]}]
       set scan_ok [expr {[clock_worst_scan_hold] >= min($scan_hold_floor, $scan_hold)}]
       if {$narrower && $scan_ok} {
         set accepted 1
@@ -436,7 +457,7 @@ for {set round 1} {$round <= 12 && abs($port_worst) > $port_target} {incr round}
     set new_setup [clock_worst_setup]
     set new_scan_hold [clock_worst_scan_hold]
     set better [expr {abs($new_worst) < abs($port_worst) - 0.2 && $new_high - $new_low <= $port_spread + 0.5
-      && $new_setup >= min($setup_floor, $setup_start)}]
+      && $new_setup >= min($setup_floor, $setup_start) && [clock_hold_ok]}]
     set scan_ok [expr {$new_scan_hold >= min($port_scan_hold_floor, $scan_hold_start)}]
     if {$better && $scan_ok} {
       set accepted 1
@@ -514,7 +535,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   if {![llength $moved]} break
   set new_offset [bank_offset $bank_latency $mean]
-  if {abs($new_offset) >= abs($offset) || [clock_worst_setup] < min($setup_floor, $setup_start)} {
+  if {abs($new_offset) >= abs($offset) || [clock_worst_setup] < min($setup_floor, $setup_start) || ![clock_hold_ok]} {
     foreach entry $moved {
       lassign $entry inst before
       $inst swapMaster [$::clock_db findMaster $before]
