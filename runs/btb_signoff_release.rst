@@ -18,9 +18,196 @@ Release run of e02acd2
      - Time (UTC, 2026-12-23)
      - Outcome
    * - 1
-     - from 19:27:54
-     - Both levels from an empty build folder. CI (``.ci/run`` with an empty ``HOME``, fresh clone of e02acd2) ran
-       beside the bank's first stages.
+     - 19:27:54 to 00:06 (24 December)
+     - Both levels from an empty build folder through the top's finish, then the sign-off loop. ``btb_bank``:
+       SIGNOFF PASS, 28 checks. The top's post-route ECO stopped with FLW-9070: its clock step narrowed the spread of
+       the top's registers from 94.4 to 76.8 ps but took hold from -1.2 to -19.8 ps, and the threshold-voltage swaps
+       left -6.3 ps. With no ECO database, the top's sign-off did not run, and every own check that reads the top's
+       final layout failed on the missing file (below). Stopped by hand during ``mutant-proofs``. CI (``.ci/run``
+       with an empty ``HOME``, fresh clone of e02acd2, 18 min 5 s) ran beside the bank's first stages.
+   * - 2
+     - from 00:06:11
+     - 68bd26f: the ECO's clock step is undone wherever it takes the worst hold below 0 ps or below where the ECO
+       found it. The clone was moved to 68bd26f at the end of the first invocation, during
+       ``mutant-proofs``. Of the flow's files that changes only ``flow/btb_top/clock_skew.tcl``, which the ECO alone
+       reads; the rest are documents, records, table scripts and their tests, and new ``make ci`` targets. Every stage of both levels through the top's finish
+       was kept (``stage_sync: ... unchanged``).
+
+Flow
+~~~~
+
+.. list-table:: Stage times of the first invocation, from the flow logs (elapsed)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - ``btb_bank``
+     - ``btb_top`` (14 threads in detailed routing, 8 elsewhere)
+   * - Synthesis
+     - 1 min
+     - 3 min
+   * - Floorplan
+     - 2 min
+     - 4 min
+   * - Placement
+     - 5 min
+     - 14 min
+   * - Clock tree
+     - 2 min
+     - 13 min
+   * - Global routing
+     - 3 min, no overflow
+     - 14 min, no overflow (22.61% of the resources used)
+   * - Detailed routing
+     - 42 min, 0 violations after 4 passes
+     - 2 h 20 min, 0 violations after 23 passes
+   * - Fill, GDS merge and final report
+     - 3 min
+     - 10 min
+
+The bank repeats its earlier layout: the same 5,243 violations after the first routing pass, and the same sign-off
+figures as the clean run (setup +71.5 ps, hold +4.4 ps). The top's layout is new, since the core inset, the SLVT
+tree and the slew repair after global routing change it from placement on. At global routing
+``scripts/grt_estimates.tcl`` reads the same figures as the trial of ``runs/btb_top_trials.rst``: no pin over 320
+ps, 23 over 256 ps, the top's registers from 635.1 to 733.8 ps at SS, setup +26.1 ps and hold +14.4 ps, and supply
+shapes from 0.247 to 397.770 um.
+
+The top's detailed routing converged in 23 passes. Its first five passes used the 14 threads (CPU time about 12
+times the elapsed time); the later ones mostly ran on one. ``scripts/drt_passes.py`` wrote the table from the flow
+log:
+
+.. list-table:: The top's detailed routing passes (14 threads)
+   :header-rows: 1
+   :widths: 8 22 16 27 27
+
+   * - Pass
+     - Kind
+     - Violations
+     - Elapsed
+     - CPU
+   * - 0
+     - optimization
+     - 18,722
+     - 24 min 50 s
+     - 05:04:01
+   * - 1
+     - optimization
+     - 3,557
+     - 31 min 18 s
+     - 06:31:52
+   * - 2
+     - optimization
+     - 2,709
+     - 25 min 10 s
+     - 05:05:17
+   * - 3
+     - optimization
+     - 183
+     - 14 min 9 s
+     - 02:35:07
+   * - 4
+     - optimization
+     - 47
+     - 8 min 26 s
+     - 00:28:30
+   * - 5
+     - guides tiles
+     - 40
+     - 9 min 10 s
+     - 00:10:36
+   * - 6
+     - guides tiles
+     - 39
+     - 1 min 42 s
+     - 00:02:18
+   * - 7
+     - guides tiles
+     - 39
+     - 1 min 47 s
+     - 00:02:22
+   * - 8
+     - stubborn tiles
+     - 10
+     - 10 min 26 s
+     - 01:59:33
+   * - 9
+     - guides tiles
+     - 10
+     - 1 min 13 s
+     - 00:01:24
+   * - 10
+     - guides tiles
+     - 10
+     - 1 min 11 s
+     - 00:01:21
+   * - 11
+     - stubborn tiles
+     - 6
+     - 1 min 45 s
+     - 00:20:35
+   * - 12
+     - guides tiles
+     - 6
+     - 0 min 6 s
+     - 00:00:11
+   * - 13
+     - stubborn tiles
+     - 6
+     - 1 min 14 s
+     - 00:13:49
+   * - 14
+     - skipped by the router
+     -
+     -
+     -
+   * - 15
+     - guides tiles
+     - 6
+     - 0 min 7 s
+     - 00:00:12
+   * - 16
+     - stubborn tiles
+     - 5
+     - 1 min 9 s
+     - 00:13:11
+   * - 17
+     - optimization
+     - 11
+     - 0 min 10 s
+     - 00:00:18
+   * - 18
+     - guides tiles
+     - 11
+     - 0 min 7 s
+     - 00:00:12
+   * - 19
+     - stubborn tiles
+     - 5
+     - 0 min 52 s
+     - 00:09:57
+   * - 20
+     - guides tiles
+     - 2
+     - 0 min 3 s
+     - 00:00:05
+   * - 21
+     - guides tiles
+     - 2
+     - 0 min 2 s
+     - 00:00:03
+   * - 22
+     - stubborn tiles
+     - 0
+     - 0 min 19 s
+     - 00:03:22
+
+Own checks of the first invocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fourstate``, ``bank-physical`` and ``top-check`` (101 of 101 on the placed top) passed, and so did every bad input of
+``top-check-floorplan-test``. ``top-physical``, ``flat-timing`` (all four runs), the top's ``scan-shift``,
+``scan-inputs`` and ``handoff`` failed, each on the ECO's missing database or netlist; the bank's ``scan-shift``
+passed (2 chains, 2,617 flops, 61 s).
 
 Earlier attempts
 ----------------
