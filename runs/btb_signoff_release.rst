@@ -30,7 +30,10 @@ Release run of e02acd2
      - 68bd26f: the ECO's clock step is undone wherever it takes the worst hold below 0 ps or below where the ECO
        found it. The clone was moved to 68bd26f at the end of the first invocation, during
        ``mutant-proofs``. Of the flow's files that changes only ``flow/btb_top/clock_skew.tcl``, which the ECO alone
-       reads; the rest are documents, records, table scripts and their tests, and new ``make ci`` targets. Every stage of both levels through the top's finish
+       reads; the rest are documents, records, table scripts and their tests, and new ``make ci`` targets.
+       At 00:22, during the ECO variant's final report and before the top's sign-off, the clone was moved again, to
+       8fa5f24, which removes the top's slew row from ``signoff/pending`` after the ECO had counted no pin over the
+       limit (a row under which nothing fails would make the verdict FAIL). Every stage of both levels through the top's finish
        was kept (``stage_sync: ... unchanged``).
 
 Flow
@@ -200,6 +203,34 @@ log:
      - 0
      - 0 min 19 s
      - 00:03:22
+
+Post-route ECO
+~~~~~~~~~~~~~~
+
+The routed base read setup +13.8 ps and hold -1.2 ps, and its top registers spread from 614.6 to 709.0 ps at SS
+(94.4 ps). In the first invocation the clock step narrowed the spread in four rounds and moved the bank branches to
+the top's mean, at the cost of hold::
+
+   clock skew: round 4, 14 steps, registers 623.8 to 700.6 ps (spread 76.8 ps)
+   clock skew: after, registers 623.7 to 700.5 ps at SS (spread 76.8 ps, mean 662.2 ps, was 94.4 ps), banks -2.7 ps from the mean
+   eco: clock  setup    17.6 ps, hold   -19.8 ps
+   eco: round 4, 220 paths within 10 ps of hold (208 of them port paths within {slow 45 fast 30}), 0 cells swapped
+   eco: after  setup    16.3 ps, hold    -6.3 ps
+   [ERROR FLW-9070] eco: hold fails after the swaps
+
+With the hold floor of 68bd26f, the second invocation's step undid its first subtree round, which would have taken
+hold below -1.2 ps, and kept one bank branch step::
+
+   clock skew: round 1 narrows the spread no further
+   clock skew: 979 port registers, worst 49.4 ps from the mean (limit 55.55 ps, target 49.6 ps)
+   clock skew: bank branches stepped, 16 cells, banks -11.4 ps from the top's mean
+   clock skew: after, registers 614.5 to 709.0 ps at SS (spread 94.5 ps, mean 653.3 ps, was 94.4 ps), banks -11.3 ps from the mean
+   eco: 0 drivers on faster threshold voltages for slew, 0 pins left over the limit
+   eco: 231 cells on slower threshold voltages
+   eco: after  setup    13.9 ps, hold     9.0 ps
+   eco: done in 216 s
+
+The spread of 94.5 ps is over the specification's 75 ps skew limit within the top, which flat timing judges.
 
 Own checks of the first invocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
