@@ -1194,5 +1194,5 @@ from those reports, and its caption names the run that made them.
 
 The view's outputs are not exact. One clock-to-output arc serves both of the top's checks, and the model takes it from
 the longest path, so the view reads hold on the ``result`` and ``event`` outputs better than flat timing does, by up to
-9.9 ps at FF and 24.9 ps at SS, and setup by up to 7.8 ps (``make flat-timing``, 966062f). Flat timing is therefore the
+9.6 ps at FF and 19.8 ps at SS, and setup by up to 8.8 ps (``make flat-timing``, release run, 8fa5f24). Flat timing is therefore the
 check for those paths.
