@@ -33,7 +33,14 @@ Release run of e02acd2
        reads; the rest are documents, records, table scripts and their tests, and new ``make ci`` targets.
        At 00:22, during the ECO variant's final report and before the top's sign-off, the clone was moved again, to
        8fa5f24, which removes the top's slew row from ``signoff/pending`` after the ECO had counted no pin over the
-       limit (a row under which nothing fails would make the verdict FAIL). Every stage of both levels through the top's finish
+       limit (a row under which nothing fails would make the verdict FAIL). ``btb_bank``: SIGNOFF PASS, 28 checks;
+       ``btb_top``: SIGNOFF PASS, 30 checks. Every own check passed but ``flat-timing``, which fails on the clock
+       limits alone.
+   * - after
+     - 01:19 to 02:22
+     - In the same clone, at 8fa5f24, beside the own checks: ``signoff run signoff/btb_bank.toml --release`` and
+       ``signoff run signoff/btb_top.toml --release -D top_results=build/btb_top/results/asap7/btb_top/eco``, each with
+       its own ``--out``. Both SIGNOFF PASS. Every stage of both levels through the top's finish
        was kept (``stage_sync: ... unchanged``).
 
 Flow
@@ -231,6 +238,81 @@ hold below -1.2 ps, and kept one bank branch step::
    eco: done in 216 s
 
 The spread of 94.5 ps is over the specification's 75 ps skew limit within the top, which flat timing judges.
+
+Sign-off
+~~~~~~~~
+
+.. list-table:: Second invocation (8fa5f24)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``btb_bank``
+     - ``btb_top`` (ECO variant)
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks (outline goals included)
+   * - Verdict with ``--release``
+     - SIGNOFF PASS (``--out build/signoff/btb_bank_release``)
+     - SIGNOFF PASS (``--out build/signoff/btb_top_release``)
+   * - Setup at SS, hold at FF
+     - +71.5 ps, +4.4 ps
+     - +13.9 ps (fill tracker's candidate into the coalescing buffer), +9.0 ps
+   * - Registers on port paths, from the mean
+     - 31.9 ps
+     - 44.9 ps at SS, 49.4 ps at FF (limit 55.6 ps)
+   * - Slew, worst pin at SS
+     - 288.6 ps
+     - 313.8 ps (limit 320 ps), no pin over at any corner
+   * - Static drop, VDD and VSS; clock slew at TT
+     - 0.544%, 0.317%; 39.1 ps
+     - 1.272%, 1.216%; 48.1 ps
+   * - Power at TT
+     - 31.3 mW
+     - 206.25 mW
+   * - DRC, LVS, routing
+     - clean
+     - clean
+   * - Mutants (all / control), coverage
+     - 93% / 100%, 100% / 100%
+     - 100% / 90%, 100% / 100%
+   * - Bench: allocations per 1000 cycles, latencies
+     - 838, 4 and 7 cycles
+     - 838, 4 and 7 cycles
+
+The same figures stand in ``doc/signoff_tables.inc``, which ``scripts/signoff_tables.py`` wrote from the two
+``report.json`` files.
+
+Own checks of the second invocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``fourstate``
+     - PASS
+   * - ``bank-physical``, ``top-physical``
+     - PASS, PASS (column 54.91 um, top SLVT 8.9% of logic cells and 7.9% of their area)
+   * - ``top-check`` and its bad inputs
+     - 101 of 101 checks; every bad input missed as expected
+   * - ``flat-timing``
+     - FAIL in all four runs on the clock limits alone. Setup +13.9 ps and hold +17.8 ps at SS, hold +4.4 ps at FF.
+       Insertion 709.0 ps, skew within the top 94.5 ps, top to banks 93.1 to 105.3 ps at SS; 83.4 ps and 89.5 to
+       94.4 ps at FF. The reports are in ``runs/flat_timing``.
+   * - ``scan-shift``
+     - PASS: the bank's 2 chains in 54 s, the top's 11 chains (18,319 flops, chains 8 and 9 of 3,901 and 3,902) in
+       1,250 s
+   * - ``scan-inputs``
+     - PASS, 11 ports and 11 scan flops
+   * - ``handoff``
+     - PASS, 18 views; the top's GDS within the outline
+   * - ``mutant-proofs``
+     - every proof proven and every case refuted
+   * - ``one-match`` and the bad-input tests
+     - every bench test passed with the one-match checks and both bad inputs failed on them; the bad-input tests of the own checks were running at the time of writing
 
 Own checks of the first invocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

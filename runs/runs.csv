@@ -54,3 +54,8 @@ btb_bank_eco_trial,btb_bank,6_final,70.0,0,7.9,0,,,,4ba86ed (flow/common/eco.tcl
 btb_top_route,btb_top,5_route,,,,0,,,,"4ba86ed (release run make signoff from a fresh clone: GRT 0 overflow; DRT at 96 violations after 7 passes, 4 h 6 min in at 14:33, the clean run's sequence; the run could not end in its session; runs/btb_signoff_release.rst)"
 btb_top_grt_trial,btb_top,5_1_grt,26.1,0,14.4,0,,,,"a2a1f4d with the core inset, SLVT tree and 35% slew margin after global routing (in the flow since cee130a); make top-grt NUM_CORES=4; scripts/grt_estimates.tcl: slew on net10585's loads 129 to 152 ps (was 222), top clk registers 635.1 to 733.8 ps (was 651.0 to 795.5), supply shapes inside the die; runs/btb_top_trials.rst"
 ci,both,ci,,,,,,,,"e02acd2 (fresh clone, empty HOME, .ci/run: ci 1 passed in 18 min 5 s beside the release run's bank flow; bench 838 per kcycle; mutants 100% / 90%; coverage 100% / 100%)"
+btb_bank_release,btb_bank,6_final,71.5,0,4.4,0,0,1863,10392,"8fa5f24 (release run, make signoff from a fresh clone: flow from e02acd2, layout as 06461c7; SIGNOFF PASS 28 checks, also with --release; IR 0.54%; runs/btb_signoff_release.rst)"
+btb_top_release_route,btb_top,5_route,,,,0,0,,35718,"e02acd2 (release run: GRT 0 overflow, 22.61%; DRT 0 violations after 23 passes in 2 h 20 min at 14 threads; runs/btb_signoff_release.rst)"
+btb_top_release_eco_stopped,btb_top,6_eco,16.3,0,-6.3,,,,,"e02acd2 (release run, first invocation: the ECO's clock step narrowed the top's spread from 94.4 to 76.8 ps and took hold to -19.8 ps; swaps left -6.3 ps; FLW-9070)"
+btb_top_release,btb_top,6_final,13.9,0,9.0,0,0,6318,35718,"8fa5f24 (release run, second invocation, ECO of 68bd26f: SIGNOFF PASS 30 checks; slew 313.8 ps worst; port registers 49.4 ps; IR 1.27%; clock slew 48.1 ps)"
+flat_timing_release,both,6_final,13.9,0,4.4,,,,,"8fa5f24 (release run, make flat-timing: setup and hold met; clock limits missed: insertion 709.0 ps, top skew 94.5 ps, cross 105.3 ps SS / 94.4 ps FF)"

@@ -9,94 +9,78 @@ of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four 
 
 ![btb_top after routing](runs/btb_top_route.png)
 
-Release 1.0 has not been made. The bank signs off. The top's layout from a clean checkout (the clean run,
-`runs/btb_signoff_clean.rst`) meets setup, hold and the port-register limit after the post-route ECO of dda0cd4, and
-misses sign-off on slew at 7 pins of one net. Flat timing meets setup and hold and misses the clock limits. The release
-run, `make signoff` from a fresh clone of 4ba86ed, takes about eight hours on this machine, longer than one session, and
-was in its second invocation when this was written (`runs/btb_signoff_release.rst`). Since cee130a the flow insets the
-top's core by a row at the north and south edges, builds the top's clock tree from SLVT buffers and repairs slew after
-global routing with 35% in hand, which at global routing clears the three open items' causes (`runs/btb_top_trials.rst`);
-that flow has not yet been routed. The figures below come from the layouts named in each row, not from cee130a.
+Release 1.0 is commit 8fa5f24 as built by the release run: `make signoff` in a fresh clone with an empty build folder,
+started on e02acd2 and ended in a second invocation on 8fa5f24 after a fix to the post-route ECO
+(`runs/btb_signoff_release.rst`, release notes in `doc/release-1.0.rst`). Both levels give SIGNOFF PASS there, and also
+with `--release`. Flat timing of both levels meets setup and hold and misses the specification's clock limits, which
+stay open. Every figure below comes from that run unless its row names another.
 
 ## Targets and results
 
 Figures from the runs named. Every figure that rests on the register files or on the bank's memories is an estimate,
 because their Liberty views are typical-only (derated 10%). Sign-off figures come from `signoff run`, the others from the
-project's own scripts. "Clean run" is the `make signoff` run of `runs/btb_signoff_clean.rst`: a fresh clone and an empty
-build folder, stages up to the top's routing from its first invocation (e8c6ae4), the rest from its last (ad8424b).
-"ECO of dda0cd4" is that commit's `make top-eco` on a copy of the clean run's routed top, followed by `signoff run
-signoff/btb_top.toml --record` (`runs/btb_clock_skew.rst`, section Port registers and slew on the clean run's layout);
-its figures are those of `runs/signoff.csv`.
+project's own scripts. "Release run" is the `make signoff` run of `runs/btb_signoff_release.rst`: every flow stage of both
+levels from its first invocation (e02acd2), the top's post-route ECO from 68bd26f, and both sign-offs and the own checks
+from its second invocation (8fa5f24). `doc/signoff_tables.inc` and `doc/flat_timing_tables.inc` hold its tables.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 838 | ECO of dda0cd4, top sign-off (bench `+test=workload`) | dda0cd4 |
-| First-level lookup to result, uncontended | at most 5 cycles | 4 | same run, bench `+test=latency` | dda0cd4 |
-| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same run, bench `+test=latency` | dda0cd4 |
-| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90% (survivors 96 and 104); bank 93% / 100% | top: `signoff run --only mutants`; bank: clean run | 4ba86ed; ad8424b |
-| Surviving mutants proved equivalent | every survivor that no port shows | bank 2 of 2, top 1 of 2 (96); top 104 survives, see Status | `make mutant-proofs` in the clean run's clone (4 min 29 s) | 48a36f5 |
-| Bank one-match invariant on the RTL | no two ways of a set match | all 12 bench tests pass with the check; 2 bad inputs fail on it | `make one-match` in the clean run's clone (7 min 45 s) | 48a36f5 |
-| Line and branch coverage over all runs | 90% / 90% | top 100% / 100%, bank 100% / 100% | clean run, both sign-offs | ad8424b |
-| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | ECO of dda0cd4, top sign-off (`die_area_um2`) | dda0cd4 |
-| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | clean run | ad8424b |
-| `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same run | ad8424b |
-| `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, DRC 0, LVS pass | same run | ad8424b |
-| `btb_top` global routing | no overflow without `-allow_congestion` | 0 after 3 rounds | clean run (flow log) | e8c6ae4 |
-| `btb_top` detailed routing | 0 violations, no pass bound | 0 after 23 passes (2 h 6 min, 8 threads, on a shared machine) | clean run (flow log) | e8c6ae4 |
-| `btb_top` setup at SS, hold at FF (sign-off) | met | +7.8 ps, +6.0 ps | ECO of dda0cd4 | dda0cd4 |
-| `btb_top` registers on port paths | within 55.6 ps of the mean | 48.6 ps (in the ECO); clocks check passes | same | dda0cd4 |
-| `btb_top` slew at SS | 320 ps | **331.9 ps at 7 pins** of one net (3 pins at TT, 7 at FF) | same | dda0cd4 |
-| `btb_top` DRC, LVS, routing | clean | DRC 0, LVS pass, routing clean | same | dda0cd4 |
-| `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.68%, clock slew within the limit | same | dda0cd4 |
-| `btb_top` sign-off verdict | SIGNOFF PASS | **not passed**: electrical fails on the slew pins; every other check passed. The run's verdict was FAIL because `signoff/pending` still held rows for the items that it closed; it has not been run again since those rows were removed | same | dda0cd4 |
-| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | setup +22.7 ps, hold +14.1 ps at SS and +4.4 ps at FF; clock limits missed | `make flat-timing` on the ECO of dda0cd4 | dda0cd4 |
-| Clock limits (flat timing) | insertion 700 ps at SS, skew 75 ps within and across levels | **missed**: insertion 752.8 ps, skew within the top 96.7 ps, top to banks 112.0 to 113.5 ps (SS) and 83.7 to 84.3 ps (FF). On the layout of 3ff43c5 the ECO met all of them (`runs/btb_clock_skew.rst`) | same | dda0cd4 |
-| Floorplan, physical and scan checks | every check | four-state PASS; physical PASS both levels (column 54.91 um, top SLVT 4.3%); floorplan 101 of 101 and its bad inputs; scan shift PASS, 11 chains (3,899 and 3,904 flops in the top); scan inputs PASS | clean run | ad8424b |
-| Hand-off views and their content check | every view passes | 18 views written; 17 pass, the top's GDS fails (23 nm past the outline) | clean run, `make handoff` | ad8424b |
-| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | clean run, synthesis | e8c6ae4 |
-| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 15 min 2 s, beside the release run's bank routing | `.ci/run` | 4ba86ed |
+| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 838 | release run, top sign-off (bench `+test=workload`) | 8fa5f24 |
+| First-level lookup to result, uncontended | at most 5 cycles | 4 | same, bench `+test=latency` | 8fa5f24 |
+| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same, bench `+test=latency` | 8fa5f24 |
+| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90% (survivors 96 and 104); bank 93% / 100% | release run, both sign-offs | 8fa5f24 |
+| Surviving mutants proved equivalent | every survivor that no port shows | bank 2 of 2, top 1 of 2 (96); top 104 survives, see Status | release run, `make mutant-proofs` (every proof proven, every case refuted) | 8fa5f24 |
+| Bank one-match invariant on the RTL | no two ways of a set match | every bench test passes with the checks; both bad inputs fail on them | release run, `make one-match` | 8fa5f24 |
+| Line and branch coverage over all runs | 90% / 90% | top 100% / 100%, bank 100% / 100% | release run, both sign-offs | 8fa5f24 |
+| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | release run, top sign-off (`die_area_um2`) | 8fa5f24 |
+| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` too | release run | 8fa5f24 |
+| `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same | 8fa5f24 |
+| `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, DRC 0, LVS pass | same | 8fa5f24 |
+| `btb_top` global routing | no overflow without `-allow_congestion` | 0 (22.61% of the resources used) | release run (flow log) | e02acd2 |
+| `btb_top` detailed routing | 0 violations, no pass bound | 0 after 23 passes (2 h 20 min at 14 threads) | release run (flow log) | e02acd2 |
+| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release` too | release run | 8fa5f24 |
+| `btb_top` setup at SS, hold at FF | met | +13.9 ps, +9.0 ps | same | 8fa5f24 |
+| `btb_top` registers on port paths | within 55.6 ps of the mean | 49.4 ps (FF), 44.9 ps (SS) | same | 8fa5f24 |
+| `btb_top` slew at SS | 320 ps | 313.8 ps, no pin over | same | 8fa5f24 |
+| `btb_top` DRC, LVS, routing | clean | DRC 0, LVS pass, routing clean | same | 8fa5f24 |
+| `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.27% (VDD), 1.22% (VSS); 48.1 ps | same | 8fa5f24 |
+| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | setup +13.9 ps and hold +17.8 ps at SS, hold +4.4 ps at FF; **clock limits missed**, so all four runs FAIL | release run, `make flat-timing` | 8fa5f24 |
+| Clock limits (flat timing) | insertion 700 ps at SS, skew 75 ps within and across levels | **missed**: insertion 709.0 ps, skew within the top 94.5 ps, top to banks 93.1 to 105.3 ps (SS) and 89.5 to 94.4 ps (FF); within each bank 69.9 ps | same | 8fa5f24 |
+| Floorplan, physical and scan checks | every check | four-state PASS; physical PASS both levels (column 54.91 um, top SLVT 7.9% of logic area); floorplan 101 of 101 and its bad inputs; scan shift PASS, 11 chains (3,901 and 3,902 flops in the top, 1,250 s); scan inputs PASS, 11 ports and 11 scan flops | release run | 8fa5f24 |
+| Hand-off views and their content check | every view passes | 18 views written, all 18 pass; the top's GDS now lies inside the outline (the core inset of cee130a) | release run, `make handoff` | 8fa5f24 |
+| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | release run, synthesis | e02acd2 |
+| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 18 min 5 s beside the release run's bank flow | `.ci/run` | e02acd2 |
 
 ## Status
 
-The bank is closed: it signs off in the clean run and repeats its layout of 06461c7 exactly. The top is open. Its
-layout of 3ff43c5 signed off (SIGNOFF PASS with 30 checks) and met every flat timing and clock limit with the post-route
-ECO of 966062f and fe89979 (`runs/btb_clock_skew.rst`). The clean run rebuilt the top from synthesis and came out with
-a wider clock. The ECO of dda0cd4 closed that layout's setup and port-register misses, and left slew at 7 pins and
-the clock limits of flat timing.
+Closed, with the run that showed it (release run unless named):
 
-Closed, with the run that showed it:
+- Both levels SIGNOFF PASS, also under `--release`: the bank with 28 checks, the top with 30 checks, the outline goals
+  included. The bank repeats its layout of 06461c7 exactly.
+- Global routing without overflow and detailed routing to zero violations with no pass bound.
+- The top's slew (313.8 ps at worst against 320 ps), after the slew repair after global routing with 35% in hand
+  (cee130a). On the clean run's layout 7 pins of one net had reached 331.9 ps.
+- Flat timing's setup and hold at SS and FF in both modes.
+- The hand-off views: all 18 pass their content check, the top's GDS inside the outline.
+- The four-state, physical, floorplan and scan checks.
+- Mutant 96 proved equivalent, the bank's one-match invariant checked on the RTL.
 
-- Global routing without overflow and detailed routing to zero violations with no pass bound (clean run).
-- `btb_bank` SIGNOFF PASS, 28 checks, IR 0.54% (clean run).
-- Top setup (+7.8 ps), hold (+6.0 ps) and registers on port paths (48.6 ps against 55.6 ps) at sign-off, with DRC,
-  LVS, routing and IR (1.68%) clean (ECO of dda0cd4).
-- Flat timing's setup and hold at SS and FF in both modes (ECO of dda0cd4).
-- The four-state, physical, floorplan and scan checks (clean run; see the run record for each).
-- Mutant 96 proved equivalent, the bank's one-match invariant checked on the RTL (48a36f5).
+Open, each listed in `signoff/pending` with its figure:
 
-Open, each listed in `signoff/pending` with its figure. The figures are those of the clean run's layout; cee130a
-changes the flow for each of the first three items, and its `make signoff` run has not yet reached detailed routing.
-
-- Top slew: 331.9 ps at SS against 320 ps at 7 pins, all on one net (`net10585`, a buffer driving 38 gate inputs over
-  35 um), after the ECO stepped its driver to SLVT (ECO of dda0cd4). It needs a buffer and a new route of the net. A
-  reroute of the touched nets alone was tried on the bank: it routes clean, but costs about as much as a full detailed
-  route (`runs/btb_top_trials.rst`), so the fix belongs before detailed routing.
-- Flat timing's clock limits on the clean run's layout: insertion 752.8 ps, skew within the top 96.7 ps, top to banks
-  up to 113.5 ps at SS (ECO of dda0cd4). Attempts are recorded in `runs/btb_clock_skew.rst` (threshold-voltage steps,
-  trunk phases, a port phase) and `runs/btb_top_trials.rst` (an SLVT tree, through global routing only).
-- The hand-off check fails the top's GDS, which reaches 23 nm past the outline at the north and south edges (supply via
-  stacks on the edge rails and the straps over them). Insetting the core by one row at both edges was tried through
-  global routing (`runs/btb_top_trials.rst`) and is not in the flow.
-- Release 1.0: one `make signoff` run in one piece from a fresh clone, recorded. The release run of 4ba86ed repeated
-  the clean run's layout through the top's routing passes it reached, but on this machine `make signoff` takes about
-  eight hours, four to five of them in the top's detailed routing, so it could not end in the session that started
-  it (`runs/btb_signoff_release.rst`).
+- Flat timing's clock limits: insertion 709.0 ps against 700 ps, skew within the top 94.5 ps and top to banks up to
+  105.3 ps against 75 ps at SS. The post-route ECO's clock step can narrow the top's spread (to 76.8 ps on this layout)
+  only at a cost in hold that its threshold-voltage swaps could not repay (-6.3 ps, FLW-9070), so since 68bd26f it
+  keeps hold and gives up the narrowing. Earlier attempts are recorded in `runs/btb_clock_skew.rst` (threshold-voltage
+  steps, trunk phases, a port phase, which met every limit on the layout of 3ff43c5) and `runs/btb_top_trials.rst` (an
+  SLVT tree, now in the flow, which took insertion from 761.4 to 709.0 ps).
+- One `make signoff` run in one invocation: the release run needed two, with the ECO fix between them
+  (`runs/btb_signoff_release.rst`).
 
 Known weaknesses:
 
 - Mutant 104 of the top survives: its counter copy lands one edge early, which the interface's snapshot rule allows.
-- The bank's Liberty view reads hold on its `result` and `event` outputs up to 24.9 ps better than flat timing at SS
-  (one clock-to-output arc from the longest path), so flat timing is the check for those paths.
+- The bank's Liberty view reads hold on its `result` and `event` outputs better than flat timing, because one
+  clock-to-output arc serves both checks, so flat timing is the check for those paths.
 - The SDC views source `/opt/signoff/sdc.tcl`, so they need the sign-off tool's helpers to be read.
 - The top synthesized to 35,718 cells against the 16,000 planned.
 - The bank's write queue, at its largest allowed depth of 12, drops 133 of the workload's 3,558 demotions (3.7%).
