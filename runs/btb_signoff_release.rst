@@ -10,6 +10,9 @@ ended, and their build folders did not survive the machine's replacement between
 Release run of e02acd2
 ----------------------
 
+The run took 7 h 11 min from its start to its end (19:27:54 to 02:39:13), in two invocations. It ended with
+``signoff: failed: flat-timing``: both sign-offs and every other own check passed.
+
 .. list-table:: Invocations
    :header-rows: 1
    :widths: 10 30 60
@@ -26,7 +29,7 @@ Release run of e02acd2
        final layout failed on the missing file (below). Stopped by hand during ``mutant-proofs``. CI (``.ci/run``
        with an empty ``HOME``, fresh clone of e02acd2, 18 min 5 s) ran beside the bank's first stages.
    * - 2
-     - from 00:06:11
+     - 00:06:11 to 02:39:13
      - 68bd26f: the ECO's clock step is undone wherever it takes the worst hold below 0 ps or below where the ECO
        found it. The clone was moved to 68bd26f at the end of the first invocation, during
        ``mutant-proofs``. Of the flow's files that changes only ``flow/btb_top/clock_skew.tcl``, which the ECO alone
@@ -312,7 +315,7 @@ Own checks of the second invocation
    * - ``mutant-proofs``
      - every proof proven and every case refuted
    * - ``one-match`` and the bad-input tests
-     - every bench test passed with the one-match checks and both bad inputs failed on them; the bad-input tests of the own checks were running at the time of writing
+     - every bench test passed with the one-match checks and both bad inputs failed on them; every bad-input test of the own checks passed (each bad input failed as expected)
 
 Own checks of the first invocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

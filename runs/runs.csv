@@ -59,3 +59,4 @@ btb_top_release_route,btb_top,5_route,,,,0,0,,35718,"e02acd2 (release run: GRT 0
 btb_top_release_eco_stopped,btb_top,6_eco,16.3,0,-6.3,,,,,"e02acd2 (release run, first invocation: the ECO's clock step narrowed the top's spread from 94.4 to 76.8 ps and took hold to -19.8 ps; swaps left -6.3 ps; FLW-9070)"
 btb_top_release,btb_top,6_final,13.9,0,9.0,0,0,6318,35718,"8fa5f24 (release run, second invocation, ECO of 68bd26f: SIGNOFF PASS 30 checks; slew 313.8 ps worst; port registers 49.4 ps; IR 1.27%; clock slew 48.1 ps)"
 flat_timing_release,both,6_final,13.9,0,4.4,,,,,"8fa5f24 (release run, make flat-timing: setup and hold met; clock limits missed: insertion 709.0 ps, top skew 94.5 ps, cross 105.3 ps SS / 94.4 ps FF)"
+ci,both,ci,,,,,,,,"aa78545 (fresh clone, empty HOME, .ci/run: ci 1 passed in 20 min 0 s beside the release run's own checks and the top's --release sign-off)"
