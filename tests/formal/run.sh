@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Proofs of the surviving mutants that no port shows
 # Usage: run.sh [OUT [NAME]]
-# Each proof compares a module of the RTL with a patched copy in a miter, by induction with yosys-smtbmc and
-# yices, and must end PASS in both its prove and its cover task. Each case under tests/cases/formal spoils
-# a proof and must end in a counterexample. Anything else fails the run.
+# Each proof compares a module of the RTL with a patched copy in a miter, or holds both to a rule of the
+# interface, by induction with yosys-smtbmc and yices, and must end PASS in both its prove and its cover
+# task. Each case under tests/cases/formal spoils a proof and must end in a counterexample. Anything else
+# fails the run.
 set -u -o pipefail
 
 cd "$(dirname "$0")/../.."
@@ -58,7 +59,8 @@ prove() {
     cp "$file" "$work/" || fail "cannot copy $file"
     sources+=("$(basename "$file")")
   done
-  cp tests/formal/icg_model.sv tests/formal/memory_models.v tests/formal/clock_toggle.v "$work/" ||
+  cp tests/formal/icg_model.sv tests/formal/memory_models.v tests/formal/clock_toggle.v tests/formal/crossing_models.v \
+    "$work/" ||
     fail "cannot copy the proof models"
 
   # patch and rename the mutant's modules
@@ -117,7 +119,7 @@ prove() {
     echo "smtbmc yices"
     echo
     echo "[script]"
-    echo "read_verilog -formal clock_toggle.v memory_models.v"
+    echo "read_verilog -formal clock_toggle.v crossing_models.v memory_models.v"
     echo "read_slang ${sources[*]} icg_model.sv $top.sv --top $top"
     echo "hierarchy -top $top"
     echo "proc"
@@ -125,7 +127,7 @@ prove() {
     echo "setundef -zero -init"
     echo
     echo "[files]"
-    for file in "${sources[@]}" icg_model.sv memory_models.v clock_toggle.v "$top.sv"; do
+    for file in "${sources[@]}" icg_model.sv memory_models.v clock_toggle.v crossing_models.v "$top.sv"; do
       echo "$file"
     done
   } > "$work/$name.sby"
@@ -182,6 +184,13 @@ prove coalesce_age PASS tests/formal/coalesce_age_miter.sv tests/formal/mutants/
 # bad input of the top's proof
 prove case_coalesce_age_bit1 FAIL tests/formal/coalesce_age_miter.sv tests/cases/formal/coalesce_age_bit1.patch "" \
   8 - btb_coalesce
+
+# the top's surviving mutant that the interface allows, held with the design to the counter read rule
+prove counter_copy PASS tests/formal/counter_copy_rule.sv tests/formal/mutants/counter_copy.patch "" 40 60 btb_apb
+
+# bad input of the counter read rule
+prove case_counter_copy_release FAIL tests/formal/counter_copy_rule.sv tests/cases/formal/counter_copy_release.patch \
+  tests/cases/formal/counter_copy_rule_only.patch 60 - btb_apb
 
 if [ "${#failed[@]}" -gt 0 ]; then
   echo "formal: FAIL ${failed[*]}"
