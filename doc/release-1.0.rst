@@ -5,8 +5,8 @@ Release 1.0 of Dollarbird-BTB is commit 8fa5f24. Its figures come from one ``mak
 an empty build folder, the release run (run record "make signoff for release 1.0"). The run took two invocations in
 the same clone: the first built both levels from e02acd2 through the top's finish and stopped at the top's post-route
 ECO on hold, and the second, after the ECO fix of 68bd26f and the pending list of 8fa5f24, kept every flow stage and ran
-the ECO, both sign-offs and every own check. Commits after 8fa5f24 add only records, documents and the table scripts'
-outputs.
+the ECO, both sign-offs and every own check. Commits after 8fa5f24 add only records, documents, the table scripts'
+outputs and a proof for mutant 104, which reads the release's RTL unchanged.
 
 Contents
 --------
@@ -55,7 +55,9 @@ Open
   to 105.3 ps against 75 ps at SS. The post-route ECO's clock step could narrow the top's spread to 76.8 ps on this
   layout only by taking hold to -19.8 ps, which its swaps could not mend, so it now keeps hold and leaves the spread.
   Sign-off's own clock checks (port registers within 55.6 ps of the mean, clock slew) pass.
-- Mutant 104 of the top survives; the interface allows its behaviour (the counter copy lands one edge early).
+- Mutant 104 of the top survives; the interface allows its behaviour (the counter copy lands one edge early). A proof
+  added after the release (``make mutant-proofs`` on bd4de1d) holds the release's ``btb_apb`` and the mutant to the
+  interface's counter read rule.
 - The top synthesized to 35,718 cells against the 16,000 planned; the bank's write queue drops 3.7% of the workload's
   demotions at its largest allowed depth; the SDC views source the sign-off tool's helpers; the bank's Liberty view
   reads hold on its outputs better than flat timing does.

@@ -30,6 +30,7 @@ from its second invocation (8fa5f24). `doc/signoff_tables.inc` and `doc/flat_tim
 | Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same, bench `+test=latency` | 8fa5f24 |
 | Mutants caught (all / control logic) | 85% / 70% | top 100% / 90% (survivors 96 and 104); bank 93% / 100% | release run, both sign-offs | 8fa5f24 |
 | Surviving mutants proved equivalent | every survivor that no port shows | bank 2 of 2, top 1 of 2 (96); top 104 survives, see Status | release run, `make mutant-proofs` (every proof proven, every case refuted) | 8fa5f24 |
+| Mutant 104 against the counter read rule | an error-free read returns the counter of a `clk` edge inside the read | design and mutant both keep it (k-induction at 40 steps, 67 s); every other port matches; the bad input is refuted at step 43 | `make mutant-proofs` (every proof proven, every case refuted, 11 min 39 s) | bd4de1d |
 | Bank one-match invariant on the RTL | no two ways of a set match | every bench test passes with the checks; both bad inputs fail on them | release run, `make one-match` | 8fa5f24 |
 | Line and branch coverage over all runs | 90% / 90% | top 100% / 100%, bank 100% / 100% | release run, both sign-offs | 8fa5f24 |
 | Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | release run, top sign-off (`die_area_um2`) | 8fa5f24 |
@@ -79,6 +80,9 @@ Open, each listed in `signoff/pending` with its figure:
 Known weaknesses:
 
 - Mutant 104 of the top survives: its counter copy lands one edge early, which the interface's snapshot rule allows.
+  No port test can tell it from the design, because both copy edges lie inside the read and only the read data
+  differs. `make mutant-proofs` holds both to that rule, with `pclk` at no more than half the `clk` frequency, from a
+  start of all zeros and without metastability.
 - The bank's Liberty view reads hold on its `result` and `event` outputs better than flat timing, because one
   clock-to-output arc serves both checks, so flat timing is the check for those paths.
 - The SDC views source `/opt/signoff/sdc.tcl`, so they need the sign-off tool's helpers to be read.
