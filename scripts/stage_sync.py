@@ -80,7 +80,7 @@ LEVELS = {
             ("place", ["flow/btb_top/scan_stitch.tcl", "flow/btb_top/port_buffers.tcl"] + COMMON_PLACE,
              ["3_*"]),
             ("cts", ["flow/btb_top/clock_prepare.tcl", "flow/btb_top/clock_finish.tcl",
-                     "$BANK_VIEWS/btb_bank_slow.lib", "$BANK_VIEWS/btb_bank_fast.lib",
+                     "flow/btb_top/clock_tree.tcl", "$BANK_VIEWS/btb_bank_slow.lib", "$BANK_VIEWS/btb_bank_fast.lib",
                      "$BANK_VIEWS/btb_bank_clock_slow.txt"] + COMMON_CTS, ["4_*"]),
             ("grt", ["flow/btb_top/fastroute.tcl", "flow/btb_top/global_route_layers.tcl",
                      "flow/common/scan_hold.tcl"], ["5_1_*", "route.guide"]),
