@@ -509,12 +509,10 @@ if {![string is double -strict $bank_latency]} {
 }
 
 # Step the bank branches together while that brings the banks' registers nearer the top's mean
-# The banks lead the top's mean by CLOCK_BLOCK_LEAD, as the tree step placed them.
-set ::clock_block_lead [expr {[info exists ::env(CLOCK_BLOCK_LEAD)] ? $::env(CLOCK_BLOCK_LEAD) : 0.0}]
 proc bank_offset {latency mean} {
   set total 0.0
   foreach pin $::clock_bank_pins {
-    set total [expr {$total + [get_property [get_pins [clock_pin_name $pin]] arrival_max_rise] + $latency - $mean + $::clock_block_lead}]
+    set total [expr {$total + [get_property [get_pins [clock_pin_name $pin]] arrival_max_rise] + $latency - $mean}]
   }
   return [expr {$total / [llength $::clock_bank_pins]}]
 }
@@ -545,7 +543,7 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
   lappend steps {*}$moved
-  puts [format "clock skew: bank branches stepped, %d cells, banks %.1f ps from the top's mean less the lead" [llength $moved] $new_offset]
+  puts [format "clock skew: bank branches stepped, %d cells, banks %.1f ps from the top's mean" [llength $moved] $new_offset]
 }
 
 lassign [clock_range [clock_arrivals]] low high mean

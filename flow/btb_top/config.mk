@@ -104,9 +104,7 @@ export CLOCK_ROOT_NET   = clock_root_net
 # give it at SS.
 export CLOCK_BLOCK_LATENCY = btb_bank $(BANK_VIEWS)/btb_bank_clock_slow.txt
 
-# and 20 ps more: a bank's registers arrive from 12 ps before their mean to 58 ps after it (routed bank of
-# 06461c7 at SS), so the skew limit across levels (75 ps both ways) is met with the most room when the
-# top's registers lie about 20 ps after the banks' mean.
+# and 20 ps more, which routing shrank to 12.4 ps on the layout of f111549 (specification, section Clocking)
 export CLOCK_BLOCK_LEAD = 20
 
 # Clock the register files 60 ps ahead of the registers at SS, as the bank does its memories. Their
