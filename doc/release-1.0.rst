@@ -5,8 +5,10 @@ Release 1.0 of Dollarbird-BTB is commit 8fa5f24. Its figures come from one ``mak
 an empty build folder, the release run (run record "make signoff for release 1.0"). The run took two invocations in
 the same clone: the first built both levels from e02acd2 through the top's finish and stopped at the top's post-route
 ECO on hold, and the second, after the ECO fix of 68bd26f and the pending list of 8fa5f24, kept every flow stage and ran
-the ECO, both sign-offs and every own check. Commits after 8fa5f24 add only records, documents, the table scripts'
-outputs and a proof for mutant 104, which reads the release's RTL unchanged.
+the ECO, both sign-offs and every own check. Commits after 8fa5f24 add records, documents, the table scripts' outputs
+and a proof for mutant 104, which reads the release's RTL unchanged. From f111549 on, the top's clock tree step is
+changed (specification, section Clocking), so the top's layout differs from the release's. That layout is recorded in
+the run record "Clock tree equalized before routing" and is not part of release 1.0.
 
 Contents
 --------

@@ -472,22 +472,43 @@ crossing of column and spine. Each bank builds its own tree from its clock pin i
 60 ps ahead of its registers at SS, because their inputs need 50 ps of hold. SRAM and register-file clock pins join the
 register tree, and there is no separate macro tree.
 
-The top builds its register tree from the root buffer, with the bank and register-file clock pins taken off it. Each bank
-pin then gets a branch of its own from the root net that arrives the bank registers' mean insertion delay ahead of the
-top's registers, so that the registers on both sides of a bank port see the same clock. The bank's views record that
-delay for each corner (311.5 ps at SS in the views of 06461c7). If a branch could not be that early, the whole register tree would be delayed at
-the root. The register files are clocked 60 ps ahead of the top's registers, as the bank clocks its memories. ``pclk`` has
-its own small tree in the APB logic, from its pin at the south centre.
+The top builds its register tree from the root buffer, with the bank and register-file clock pins taken off it. The
+tree is then finished on placement estimates at SS, in this order:
 
-The tree is balanced on placement estimates, and routing moves its groups apart: on the routed top of commit 3ff43c5 the
-gated groups arrived up to 80 ps after the free tree at SS, and the banks' registers 64 ps ahead of the top's mean. The
-post-route ECO (``make top-eco``) therefore steps the threshold voltage of the clock cells, which changes no outline, pin or
-wire. It speeds up the trunk that all levels share and the trunks of the top's subtrees, then in rounds steps the largest
+#. Clock nets longer than 60 um are buffered, and every buffer of the tree is moved to SLVT. A buffer added after the
+   balance would move its branch alone, by up to 80 ps on the release placement.
+#. Each clock gate's group, and the ungated registers, are delayed once towards the latest group's mean by 25 ps pad
+   buffers, rounded down. An overshoot would make a new latest group and raise the whole tree.
+#. Each clock cell whose registers all arrive at least one pad before the latest leaf is padded at its input, highest
+   cells first, in up to three rounds. Registers on a net that also feeds clock cells first get a buffer of their own.
+   A leaf is a clock cell that drives registers, and its registers lie within a few picoseconds of each other.
+#. Each bank pin gets a branch from the root net, through one buffer beside the root, a buffer every 60 um along its
+   path and one beside the pin. It arrives the bank registers' mean insertion delay (the views record it for each
+   corner, 311.5 ps at SS in the views of 06461c7) and 20 ps more ahead of the top's registers' mean. If a branch
+   could not be that early, the whole register tree would be delayed at the root.
+#. Each register file's clock pins take a branch from the latest free-tree net that still reaches them 60 ps ahead of
+   the top's registers, buffered every 60 um and padded beside the pin, as the bank clocks its memories.
+
+``pclk`` has its own small tree in the APB logic, from its pin at the south centre.
+
+On the release placement this step left the top's registers within 40.2 ps at SS (632.5 to 672.7 ps), where the tree of
+the release run had spread them over 98.4 ps (625.8 to 724.2 ps), and global routing's estimate within 47.3 ps
+(``scripts/clock_groups.tcl``, run record "Clock tree equalized before routing").
+
+A bank's registers arrive from 32 ps before their mean to 38 ps after it (flat timing at SS, release run), so the skew
+limit across levels leaves the top's registers the window from 37 ps before the banks' mean to 43 ps after it. Routing
+shrank the 20 ps of lead to 12.4 ps on the layout of f111549. Flat timing there found the top's latest register 61.8 to
+65.3 ps after a bank's earliest and a bank's latest 39.6 to 43.1 ps after the top's earliest, at SS. About 10 ps of lead
+would even the two out.
+
+Routing still moves the leaves apart, by 40 ps between the extremes on the release layout. The post-route ECO
+(``make top-eco``) therefore steps the threshold voltage of the clock cells, which changes no outline, pin or wire. It
+speeds up the trunk that all levels share and the trunks of the top's subtrees, then in rounds steps the largest
 subtrees whose registers all lie late to faster cells and those that lie early to slower ones. It undoes a round that
 doesn't narrow the spread, leaves less than 5 ps of setup slack or takes a scan chain's hop below 0 ps of hold, and
 retries it without the subtrees above that hop, because a hop from one flop's QN to the next one's SI has no cell to
-slow. Last, it moves the banks' branches to slower cells while
-that brings the banks' mean nearer the top's. Hold is then repaired by the same ECO's own swaps.
+slow. Last, it moves the banks' branches while that brings the banks' mean nearer the top's, since after routing the
+window is nearly centred there. Hold is then repaired by the same ECO's own swaps.
 
 Clock limits
 ~~~~~~~~~~~~

@@ -60,3 +60,6 @@ btb_top_release_eco_stopped,btb_top,6_eco,16.3,0,-6.3,,,,,"e02acd2 (release run,
 btb_top_release,btb_top,6_final,13.9,0,9.0,0,0,6318,35718,"8fa5f24 (release run, second invocation, ECO of 68bd26f: SIGNOFF PASS 30 checks; slew 313.8 ps worst; port registers 49.4 ps; IR 1.27%; clock slew 48.1 ps)"
 flat_timing_release,both,6_final,13.9,0,4.4,,,,,"8fa5f24 (release run, make flat-timing: setup and hold met; clock limits missed: insertion 709.0 ps, top skew 94.5 ps, cross 105.3 ps SS / 94.4 ps FF)"
 ci,both,ci,,,,,,,,"aa78545 (fresh clone, empty HOME, .ci/run: ci 1 passed in 20 min 0 s beside the release run's own checks and the top's --release sign-off)"
+btb_top_equalize_grt,btb_top,5_1_grt,29.9,0,15.0,0,,,,"f111549 (release run's placement and bank kept by content; top registers 647.1 to 694.4 ps at SS, spread 47.3 ps, by scripts/clock_groups.tcl)"
+btb_top_equalize,btb_top,6_final,25.7,0,8.3,0,0,6345,35718,"f111549 (ECO variant; SIGNOFF PASS 30 checks; slew 297.1 ps worst; port registers 30.1 ps; IR 1.41%; clock slew 47.8 ps; detailed routing 0 after 22 passes, 2 h 19 min)"
+flat_timing_equalize,both,6_final,25.7,0,1.2,,,,,"f111549 (make flat-timing, all four runs PASS: insertion 683.9 ps, top skew 35.0 ps SS / 53.7 ps FF, cross 65.3 ps SS / 63.8 ps FF)"

@@ -12,8 +12,14 @@ of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four 
 Release 1.0 is commit 8fa5f24 as built by the release run: `make signoff` in a fresh clone with an empty build folder,
 started on e02acd2 and ended in a second invocation on 8fa5f24 after a fix to the post-route ECO
 (`runs/btb_signoff_release.rst`, release notes in `doc/release-1.0.rst`). Both levels give SIGNOFF PASS there, and also
-with `--release`. Flat timing of both levels meets setup and hold and misses the specification's clock limits, which
-stay open. Every figure below comes from that run unless its row names another.
+with `--release`. Flat timing of both levels meets setup and hold and misses the specification's clock limits.
+
+After the release, f111549 equalizes the top's clock tree before routing (specification, section Clocking), and 5e342f0
+sets the post-route ECO's bank step back to the top's mean. Their run (`runs/btb_clock_equalize.rst`) kept the release
+run's synthesis, floorplan, placement and bank, which are unchanged by content, and built the top again from the clock
+tree on. Flat timing then meets every clock limit at SS and FF in both modes, and the top gives SIGNOFF PASS. That
+layout has not yet come out of one `make signoff` run from a clean checkout. Every figure below comes from the release
+run unless its row names another.
 
 ## Targets and results
 
@@ -47,6 +53,11 @@ from its second invocation (8fa5f24). `doc/signoff_tables.inc` and `doc/flat_tim
 | `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.27% (VDD), 1.22% (VSS); 48.1 ps | same | 8fa5f24 |
 | Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | setup +13.9 ps and hold +17.8 ps at SS, hold +4.4 ps at FF; **clock limits missed**, so all four runs FAIL | release run, `make flat-timing` | 8fa5f24 |
 | Clock limits (flat timing) | insertion 700 ps at SS, skew 75 ps within and across levels | **missed**: insertion 709.0 ps, skew within the top 94.5 ps, top to banks 93.1 to 105.3 ps (SS) and 89.5 to 94.4 ps (FF); within each bank 69.9 ps | same | 8fa5f24 |
+| `btb_top` sign-off, equalized tree | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +25.7 ps (SS), hold +8.3 ps (FF), slew 297.1 ps at worst, port registers 30.1 ps from the mean, IR 1.41%, clock slew 47.8 ps (TT), DRC 0, LVS pass; `--release` not run | equalized-tree run, `signoff run signoff/btb_top.toml` on the ECO variant | 5e342f0 |
+| Detailed routing, equalized tree | 0 violations, no pass bound | 0 after 22 passes (2 h 19 min at 14 threads); global routing 0 overflow (22.62%) | equalized-tree run (flow log) | f111549 |
+| Scan shift and physical checks, equalized tree | every check | scan shift of the top PASS (1,081 s); physical PASS (SLVT 7.9% of logic area) | equalized-tree run, `make scan-shift-top`, `make top-physical` | 5e342f0 |
+| Flat timing, equalized tree | met, with the clock limits | all four runs PASS: setup +25.7 ps and hold +22.4 ps at SS, hold +1.2 ps at FF | equalized-tree run, `make flat-timing` (`runs/flat_timing_equalize`) | 5e342f0 |
+| Clock limits, equalized tree | insertion 700 ps at SS, skew 75 ps within and across levels | insertion 683.9 ps; skew within the top 35.0 ps (SS) and 53.7 ps (FF); top to banks 61.8 to 65.3 ps (SS) and 61.1 to 63.8 ps (FF); within each bank 69.9 ps and 43.9 ps | same | 5e342f0 |
 | Floorplan, physical and scan checks | every check | four-state PASS; physical PASS both levels (column 54.91 um, top SLVT 7.9% of logic area); floorplan 101 of 101 and its bad inputs; scan shift PASS, 11 chains (3,901 and 3,902 flops in the top, 1,250 s); scan inputs PASS, 11 ports and 11 scan flops | release run | 8fa5f24 |
 | Hand-off views and their content check | every view passes | 18 views written, all 18 pass; the top's GDS now lies inside the outline (the core inset of cee130a) | release run, `make handoff` | 8fa5f24 |
 | Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | release run, synthesis | e02acd2 |
@@ -65,17 +76,15 @@ Closed, with the run that showed it (release run unless named):
 - The hand-off views: all 18 pass their content check, the top's GDS inside the outline.
 - The four-state, physical, floorplan and scan checks.
 - Mutant 96 proved equivalent, the bank's one-match invariant checked on the RTL.
+- Flat timing's clock limits, on the equalized tree of f111549 (`runs/btb_clock_equalize.rst`): insertion 683.9 ps,
+  skew within the top 35.0 ps and top to banks at most 65.3 ps at SS. The release layout missed them (709.0, 94.5 and
+  105.3 ps). Earlier attempts are recorded in `runs/btb_clock_skew.rst` and `runs/btb_top_trials.rst`.
 
-Open, each listed in `signoff/pending` with its figure:
+Open:
 
-- Flat timing's clock limits: insertion 709.0 ps against 700 ps, skew within the top 94.5 ps and top to banks up to
-  105.3 ps against 75 ps at SS. The post-route ECO's clock step can narrow the top's spread (to 76.8 ps on this layout)
-  only at a cost in hold that its threshold-voltage swaps could not repay (-6.3 ps, FLW-9070), so since 68bd26f it
-  keeps hold and gives up the narrowing. Earlier attempts are recorded in `runs/btb_clock_skew.rst` (threshold-voltage
-  steps, trunk phases, a port phase, which met every limit on the layout of 3ff43c5) and `runs/btb_top_trials.rst` (an
-  SLVT tree, now in the flow, which took insertion from 761.4 to 709.0 ps).
-- One `make signoff` run in one invocation: the release run needed two, with the ECO fix between them
-  (`runs/btb_signoff_release.rst`).
+- One `make signoff` run from a clean checkout, in one invocation, on the current commit. The release run needed two,
+  with the ECO fix between them (`runs/btb_signoff_release.rst`), and the equalized tree's run kept the release run's
+  stages through placement and its bank.
 
 Known weaknesses:
 
@@ -84,7 +93,13 @@ Known weaknesses:
   differs. `make mutant-proofs` holds both to that rule, with `pclk` at no more than half the `clk` frequency, from a
   start of all zeros and without metastability.
 - The bank's Liberty view reads hold on its `result` and `event` outputs better than flat timing, because one
-  clock-to-output arc serves both checks, so flat timing is the check for those paths.
+  clock-to-output arc serves both checks, so flat timing is the check for those paths. On the equalized tree the worst
+  hold at FF is such a path, `u_bank2`'s event queue occupancy into the top's counters, at +1.2 ps flat.
+- `flow/btb_top/clock_tree.tcl` repeats most of `flow/common/post_cts.tcl`, which the bank keeps unchanged so that its
+  signed-off layout rebuilds from the same script.
+- With the equalized tree's 20 ps of bank lead, the top's latest register arrives 61.8 to 65.3 ps after a bank's
+  earliest, and a bank's latest only 39.6 to 43.1 ps after the top's earliest (SS). About 10 ps of lead would even the
+  two out (specification, section Clocking).
 - The SDC views source `/opt/signoff/sdc.tcl`, so they need the sign-off tool's helpers to be read.
 - The top synthesized to 35,718 cells against the 16,000 planned.
 - The bank's write queue, at its largest allowed depth of 12, drops 133 of the workload's 3,558 demotions (3.7%).
@@ -116,6 +131,7 @@ clone: it keeps every finished stage and runs the stopped one again from its sta
 | `make flat-timing-tables FLAT_TIMING_LABEL=...` | The flat timing tables of the specification and the integration notes (`doc/flat_timing_tables.inc`, generated) from the reports in `runs/flat_timing` |
 | `make signoff-tables SIGNOFF_TABLES_LABEL=...` | The sign-off tables of the integration notes and the release notes (`doc/signoff_tables.inc`, generated) from both levels' `report.json` |
 | `scripts/drt_passes.py LOG` | The detailed routing passes of a flow log (violations, elapsed and CPU time) as a table, for the run records |
+| `scripts/clock_groups.tcl` | Every clock pin's arrival at SS with the clock cells above it, on a placed, globally routed or extracted top (usage in the script) |
 | `scripts/grt_estimates.tcl` | Slew, clock arrival, slack and supply-shape extent of a globally routed top, for comparing changes before detailed routing (usage in the script) |
 | `make scan-shift` | Scan shift simulation through every chain of the bank and of the top |
 | `make power-sources` | The bump and landing feed points for sign-off's drop analysis |
