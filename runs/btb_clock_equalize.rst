@@ -141,6 +141,12 @@ output whose hold the bank's view reads 17 to 21 ps better than flat timing. The
 ps, which leaves the skew from the top's latest register to a bank's earliest at 61.8 to 65.3 ps and the reverse at
 39.6 to 43.1 ps. About 10 ps of lead would even them out, and was not tried.
 
+The routed top of this run (``runs/btb_top_route_equalize.png``, from ``flow/btb_top/place_image.tcl`` on the ECO
+variant) looks as the release's does, since only the clock tree and its repairs changed.
+
+.. image:: btb_top_route_equalize.png
+   :width: 300
+
 Sign-off and other checks
 -------------------------
 
