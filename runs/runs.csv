@@ -63,3 +63,4 @@ ci,both,ci,,,,,,,,"aa78545 (fresh clone, empty HOME, .ci/run: ci 1 passed in 20 
 btb_top_equalize_grt,btb_top,5_1_grt,29.9,0,15.0,0,,,,"f111549 (release run's placement and bank kept by content; top registers 647.1 to 694.4 ps at SS, spread 47.3 ps, by scripts/clock_groups.tcl)"
 btb_top_equalize,btb_top,6_final,25.7,0,8.3,0,0,6345,35718,"f111549 (ECO variant; SIGNOFF PASS 30 checks; slew 297.1 ps worst; port registers 30.1 ps; IR 1.41%; clock slew 47.8 ps; detailed routing 0 after 22 passes, 2 h 19 min)"
 flat_timing_equalize,both,6_final,25.7,0,1.2,,,,,"f111549 (make flat-timing, all four runs PASS: insertion 683.9 ps, top skew 35.0 ps SS / 53.7 ps FF, cross 65.3 ps SS / 63.8 ps FF)"
+ci,both,ci,,,,,,,,"dc43027 (fresh clone, empty HOME, .ci/run: ci 1 passed in 17 min 39 s)"

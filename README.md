@@ -61,7 +61,7 @@ from its second invocation (8fa5f24). `doc/signoff_tables.inc` and `doc/flat_tim
 | Floorplan, physical and scan checks | every check | four-state PASS; physical PASS both levels (column 54.91 um, top SLVT 7.9% of logic area); floorplan 101 of 101 and its bad inputs; scan shift PASS, 11 chains (3,901 and 3,902 flops in the top, 1,250 s); scan inputs PASS, 11 ports and 11 scan flops | release run | 8fa5f24 |
 | Hand-off views and their content check | every view passes | 18 views written, all 18 pass; the top's GDS now lies inside the outline (the core inset of cee130a) | release run, `make handoff` | 8fa5f24 |
 | Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | release run, synthesis | e02acd2 |
-| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 20 min 0 s beside the release run's own checks (18 min 5 s on e02acd2) | `.ci/run` | aa78545 |
+| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 17 min 39 s (20 min 0 s on aa78545 beside the release run's own checks) | `.ci/run` | dc43027 |
 
 ## Status
 
