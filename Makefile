@@ -169,26 +169,22 @@ ci:
 	$(MAKE) flat-timing-tables-test
 	$(MAKE) signoff-tables-test
 	$(MAKE) drt-passes-test
+	$(MAKE) signoff-script-test
 	signoff run signoff/btb_bank.toml --early $(BANK_RESULTS)/3_place.odb -j $(NUM_CORES) --out build/signoff_ci_bank_early
 	$(MAKE) top-synth TOP_BANK_VIEWS=build/btb_bank_views
 	signoff run signoff/btb_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D bank_views=build/btb_bank_views \
 	  -j $(NUM_CORES) --out build/signoff_ci_top_early
 
-# Sign-off of both levels from a clean build, then the project's own checks
-# Every check runs, and the target fails at the end if any failed.
-SIGNOFF_CHECKS = fourstate bank-physical top-physical top-check top-check-floorplan-test flat-timing scan-shift \
-                 scan-inputs handoff mutant-proofs one-match check-physical-test power-sources-test \
-                 flat-timing-cases scan-shift-cases scan-inputs-cases handoff-cases
+# Sign-off of both levels from a clean build, and every own check
+# scripts/signoff.sh runs each check as soon as its inputs exist, beside the flow, and goes on when one fails;
+# it fails at the end if any failed. Each check's output is in build/signoff_logs.
+.PHONY: signoff-script-test
+signoff:
+	SIGNOFF_MAKE='$(MAKE)' scripts/signoff.sh
 
-# Run the bank's sign-off before the top's, whose levels check reads it, and go on when one fails
-signoff: bank-views top-final
-	@failed=""; \
-	for check in bank-signoff top-signoff $(SIGNOFF_CHECKS); do \
-	  echo "signoff: running $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every own check passed"
+# The sign-off script's order and verdict, with a stand-in for make
+signoff-script-test:
+	tests/cases/signoff_script/run.sh
 
 # Sign-off tables of the documents (doc/signoff_tables.inc, generated) from both levels' report.json
 .PHONY: signoff-tables signoff-tables-test
