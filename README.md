@@ -117,8 +117,8 @@ clone: it keeps every finished stage and runs the stopped one again from its sta
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: function checks, coverage and mutants, four-state check, the bank through placement, floorplan check and its bad inputs, the flat timing, sign-off and routing-pass table scripts on their bad inputs, early sign-off of both levels |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the bank and then on the top's ECO variant, then every own check and bad-input test and the hand-off views |
+| `make ci` | The test command: function checks, coverage and mutants, four-state check, the bank through placement, floorplan check and its bad inputs, the flat timing, sign-off and routing-pass table scripts on their bad inputs, the order and verdict of `scripts/signoff.sh` with a stand-in for make, early sign-off of both levels |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on the bank and then on the top's ECO variant, every own check and bad-input test, and the hand-off views. `scripts/signoff.sh` starts each check as soon as its inputs exist, beside the flow (the bank's sign-off beside the top's flow, the checks on the top's layout beside its sign-off), and writes each check's log to `build/signoff_logs` |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of both levels in `build/handoff`, after sign-off |
 | `make bench`, `make fourstate`, `make model` | The testbench through `signoff run --only design,bench`, the four-state reset check, the Murphi models |
 | `make mutant-proofs`, `make one-match` | Formal proofs of the surviving mutants that no port shows, and the bench with the bank's one-match checks bound in |
