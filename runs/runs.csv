@@ -64,3 +64,5 @@ btb_top_equalize_grt,btb_top,5_1_grt,29.9,0,15.0,0,,,,"f111549 (release run's pl
 btb_top_equalize,btb_top,6_final,25.7,0,8.3,0,0,6345,35718,"f111549 (ECO variant; SIGNOFF PASS 30 checks; slew 297.1 ps worst; port registers 30.1 ps; IR 1.41%; clock slew 47.8 ps; detailed routing 0 after 22 passes, 2 h 19 min)"
 flat_timing_equalize,both,6_final,25.7,0,1.2,,,,,"f111549 (make flat-timing, all four runs PASS: insertion 683.9 ps, top skew 35.0 ps SS / 53.7 ps FF, cross 65.3 ps SS / 63.8 ps FF)"
 ci,both,ci,,,,,,,,"dc43027 (fresh clone, empty HOME, .ci/run: ci 1 passed in 17 min 39 s)"
+ci,both,ci,,,,,,,,"3558128 (fresh clone, empty HOME, .ci/run: ci 1 passed in 20 min 43 s beside a make signoff run's bank stages, at lower priority)"
+btb_signoff_3558128_stopped,both,6_final,25.7,0,1.2,0,0,6345,35718,"3558128 (make signoff from a fresh clone, one invocation from 09:09:11; ended by the session's stop at about 14:02, during handoff and flat-timing-cases; every step before passed: bank SIGNOFF PASS 28 checks and with --release, top SIGNOFF PASS 30 checks, flat timing all four PASS; top DRT 0 after 22 passes in 2 h 5 min; top databases from synthesis to the ECO's 6_final byte for byte those of the equalized tree's run)"
