@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Dollarbird-BTB is commit 8fa5f24. Its figures come from one ``make signoff`` run in a fresh clone with
+Release 1.0 of Dollarbird-BTB is commit 8fa5f24. Release 1.1 (release notes "Release 1.1") follows it. Its figures come from one ``make signoff`` run in a fresh clone with
 an empty build folder, the release run (run record "make signoff for release 1.0"). The run took two invocations in
 the same clone: the first built both levels from e02acd2 through the top's finish and stopped at the top's post-route
 ECO on hold, and the second, after the ECO fix of 68bd26f and the pending list of 8fa5f24, kept every flow stage and ran
@@ -29,19 +29,19 @@ Contents
 Figures
 -------
 
-.. include:: signoff_tables.inc
+.. include:: release-1.0-signoff_tables.inc
    :start-after: .. table-begin: verdicts
    :end-before: .. table-end: verdicts
 
-.. include:: signoff_tables.inc
+.. include:: release-1.0-signoff_tables.inc
    :start-after: .. table-begin: figures
    :end-before: .. table-end: figures
 
-.. include:: flat_timing_tables.inc
+.. include:: release-1.0-flat_timing_tables.inc
    :start-after: .. table-begin: verdicts
    :end-before: .. table-end: verdicts
 
-.. include:: flat_timing_tables.inc
+.. include:: release-1.0-flat_timing_tables.inc
    :start-after: .. table-begin: limits
    :end-before: .. table-end: limits
 

@@ -304,7 +304,7 @@ Own checks of the second invocation
    * - ``flat-timing``
      - FAIL in all four runs on the clock limits alone. Setup +13.9 ps and hold +17.8 ps at SS, hold +4.4 ps at FF.
        Insertion 709.0 ps, skew within the top 94.5 ps, top to banks 93.1 to 105.3 ps at SS; 83.4 ps and 89.5 to
-       94.4 ps at FF. The reports are in ``runs/flat_timing``.
+       94.4 ps at FF. The reports are in ``runs/flat_timing_release_1_0``.
    * - ``scan-shift``
      - PASS: the bank's 2 chains in 54 s, the top's 11 chains (18,319 flops, chains 8 and 9 of 3,901 and 3,902) in
        1,250 s

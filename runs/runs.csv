@@ -67,3 +67,4 @@ ci,both,ci,,,,,,,,"dc43027 (fresh clone, empty HOME, .ci/run: ci 1 passed in 17 
 ci,both,ci,,,,,,,,"3558128 (fresh clone, empty HOME, .ci/run: ci 1 passed in 20 min 43 s beside a make signoff run's bank stages, at lower priority)"
 btb_signoff_3558128_stopped,both,6_final,25.7,0,1.2,0,0,6345,35718,"3558128 (make signoff from a fresh clone, one invocation from 09:09:11; ended by the session's stop at about 14:02, during handoff and flat-timing-cases; every step before passed: bank SIGNOFF PASS 28 checks and with --release, top SIGNOFF PASS 30 checks, flat timing all four PASS; top DRT 0 after 22 passes in 2 h 5 min; top databases from synthesis to the ECO's 6_final byte for byte those of the equalized tree's run)"
 signoff_record,both,6_final,25.7,0,8.3,0,0,6345,35718,"3558128 (signoff run --record on each level in that make signoff run's build folder, whose layouts the release 1.1 run repeats: bank SIGNOFF PASS 27 checks, top SIGNOFF PASS 29 checks, record N/A as written; runs/signoff.csv)"
+ci,both,ci,,,,,,,,"3f48f13 (fresh clone, empty HOME, .ci/run at nice 19 beside the release 1.1 run's detailed routing: ci 0 passed, 1 failed in 23 min; flat-timing-tables-test found no runs/flat_timing, since that commit moved release 1.0's reports to runs/flat_timing_release_1_0 before the release 1.1 reports were in place; the steps after it did not run)"

@@ -1,5 +1,5 @@
-Flat timing reports
-===================
+Flat timing reports of release 1.0
+===================================
 
 These files are written by ``make flat-timing`` (``scripts/flat_timing.sh`` and ``scripts/flat_timing.tcl``) and
 committed as they came out. They time both levels flat in ``sta`` from the final netlists and sign-off's SS and FF
