@@ -492,23 +492,26 @@ tree is then finished on placement estimates at SS, in this order:
 ``pclk`` has its own small tree in the APB logic, from its pin at the south centre.
 
 On the release placement this step left the top's registers within 40.2 ps at SS (632.5 to 672.7 ps), where the tree of
-the release run had spread them over 98.4 ps (625.8 to 724.2 ps), and global routing's estimate within 47.3 ps
+the release 1.0 run had spread them over 98.4 ps (625.8 to 724.2 ps), and global routing's estimate within 47.3 ps
 (``scripts/clock_groups.tcl``, run record "Clock tree equalized before routing").
 
-A bank's registers arrive from 32 ps before their mean to 38 ps after it (flat timing at SS, release run), so the skew
+A bank's registers arrive from 32 ps before their mean to 38 ps after it (flat timing at SS, release 1.1 run), so the skew
 limit across levels leaves the top's registers the window from 37 ps before the banks' mean to 43 ps after it. Routing
-shrank the 20 ps of lead to 12.4 ps on the layout of f111549. Flat timing there found the top's latest register 61.8 to
+shrank the 20 ps of lead to 12.4 ps in the release 1.1 run (bf37492). Flat timing there found the top's latest register 61.8 to
 65.3 ps after a bank's earliest and a bank's latest 39.6 to 43.1 ps after the top's earliest, at SS. About 10 ps of lead
-would even the two out.
+would even the two out; it was not tried.
 
-Routing still moves the leaves apart, by 40 ps between the extremes on the release layout. The post-route ECO
+Routing still moves the leaves apart: in the release 1.1 run the top's registers spread over 58.1 ps after routing
+(624.8 to 682.9 ps at SS), against 47.3 ps in global routing's estimate. The post-route ECO
 (``make top-eco``) therefore steps the threshold voltage of the clock cells, which changes no outline, pin or wire. It
 speeds up the trunk that all levels share and the trunks of the top's subtrees, then in rounds steps the largest
 subtrees whose registers all lie late to faster cells and those that lie early to slower ones. It undoes a round that
 doesn't narrow the spread, leaves less than 5 ps of setup slack or takes a scan chain's hop below 0 ps of hold, and
 retries it without the subtrees above that hop, because a hop from one flop's QN to the next one's SI has no cell to
 slow. Last, it moves the banks' branches while that brings the banks' mean nearer the top's, since after routing the
-window is nearly centred there. Hold is then repaired by the same ECO's own swaps.
+window is nearly centred there. Hold is then repaired by the same ECO's own swaps. In the release 1.1 run it kept no
+trunk step and 122 subtree steps in three rounds, which left the top's registers within 35.0 ps (640.8 to 675.8 ps) and
+the banks 12.4 ps ahead of the top's mean (log of ``make top-eco``).
 
 Clock limits
 ~~~~~~~~~~~~
@@ -518,7 +521,9 @@ setup uncertainty and the 5% OCV that the timer charges on the branches that a l
 share take 90 ps of this, since two unshared branches of about 600 ps cost 60 ps. The remaining 77 ps, rounded down to
 75 ps, is the skew allowed between any two registers that can exchange data, whether both are in the top, both are in
 one bank, or one is in each. Insertion delay is limited so that the unshared branches stay within the 600 ps assumed
-above. The first 100 ps of the tree, from the ``clk`` pin to the top's root buffer, is shared by every path.
+above, since at least the first 100 ps of the tree, from the ``clk`` pin to the top's root buffer, is shared by every
+path. In the release 1.1 run the root buffer's output is reached at 170.1 ps at SS (the top's sign-off, worst setup
+path), so the unshared branches are shorter than assumed and the derivation errs on the safe side.
 
 .. list-table::
    :header-rows: 1
@@ -1215,5 +1220,5 @@ from those reports, and its caption names the run that made them.
 
 The view's outputs are not exact. One clock-to-output arc serves both of the top's checks, and the model takes it from
 the longest path, so the view reads hold on the ``result`` and ``event`` outputs better than flat timing does, by up to
-9.6 ps at FF and 19.8 ps at SS, and setup by up to 8.8 ps (``make flat-timing``, release run, 8fa5f24). Flat timing is therefore the
+9.8 ps at FF and 20.7 ps at SS, and setup by up to 4.4 ps in ``func`` and 10.9 ps on ``scan_out`` in ``shift`` (``make flat-timing``, release 1.1 run, bf37492). Flat timing is therefore the
 check for those paths.
