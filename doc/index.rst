@@ -10,4 +10,5 @@ Dollarbird-BTB is the allocation and replacement engine of a two-level branch ta
    interface
    integration
    design_review
+   release-1.1
    release-1.0

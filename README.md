@@ -7,84 +7,74 @@ second-level hits move back up. The top level `btb_top` holds the first level (t
 path, the APB registers and a 576-bit fill-bus register stage. The hardened partition `btb_bank` holds one second-level bank
 of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four times.
 
-![btb_top after routing](runs/btb_top_route.png)
+![btb_top after routing, the layout of release 1.1](runs/btb_top_route_equalize.png)
 
-Release 1.0 is commit 8fa5f24 as built by the release run: `make signoff` in a fresh clone with an empty build folder,
-started on e02acd2 and ended in a second invocation on 8fa5f24 after a fix to the post-route ECO
-(`runs/btb_signoff_release.rst`, release notes in `doc/release-1.0.rst`). Both levels give SIGNOFF PASS there, and also
-with `--release`. Flat timing of both levels meets setup and hold and misses the specification's clock limits.
+Release 1.1 is commit bf37492 as built by the release 1.1 run: one `make signoff` in a fresh clone with an empty build
+folder, in one invocation (`runs/btb_signoff_release_1_1.rst`, release notes in `doc/release-1.1.rst`). Both levels give
+SIGNOFF PASS there, the bank also with `--release` (the top's `--release` run was still running at this commit), and every own check passes, flat timing with the specification's clock
+limits included. Every figure below comes from that run unless its row names another.
 
-After the release, f111549 equalizes the top's clock tree before routing (specification, section Clocking), and 5e342f0
-sets the post-route ECO's bank step back to the top's mean. Their run (`runs/btb_clock_equalize.rst`) kept the release
-run's synthesis, floorplan, placement and bank, which are unchanged by content, and built the top again from the clock
-tree on. Flat timing then meets every clock limit at SS and FF in both modes, and the top gives SIGNOFF PASS. That
-layout has not yet come out of one `make signoff` run from a clean checkout. Every figure below comes from the release
-run unless its row names another.
+Release 1.0 (8fa5f24, `doc/release-1.0.rst`) came from a run in two invocations, and its flat timing missed the clock
+limits. Release 1.1 differs from it in the top's clock tree step (f111549, specification section Clocking), the
+post-route ECO's bank step (5e342f0), the formal proof for mutant 104 and the sign-off script.
 
 ## Targets and results
 
 Figures from the runs named. Every figure that rests on the register files or on the bank's memories is an estimate,
 because their Liberty views are typical-only (derated 10%). Sign-off figures come from `signoff run`, the others from the
-project's own scripts. "Release run" is the `make signoff` run of `runs/btb_signoff_release.rst`: every flow stage of both
-levels from its first invocation (e02acd2), the top's post-route ECO from 68bd26f, and both sign-offs and the own checks
-from its second invocation (8fa5f24). `doc/signoff_tables.inc` and `doc/flat_timing_tables.inc` hold its tables.
+project's own scripts. "Release 1.1 run" is the `make signoff` run of `runs/btb_signoff_release_1_1.rst` on bf37492.
+`doc/signoff_tables.inc` and `doc/flat_timing_tables.inc` hold its tables.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 838 | release run, top sign-off (bench `+test=workload`) | 8fa5f24 |
-| First-level lookup to result, uncontended | at most 5 cycles | 4 | same, bench `+test=latency` | 8fa5f24 |
-| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same, bench `+test=latency` | 8fa5f24 |
-| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90% (survivors 96 and 104); bank 93% / 100% | release run, both sign-offs | 8fa5f24 |
-| Surviving mutants proved equivalent | every survivor that no port shows | bank 2 of 2, top 1 of 2 (96); top 104 survives, see Status | release run, `make mutant-proofs` (every proof proven, every case refuted) | 8fa5f24 |
-| Mutant 104 against the counter read rule | an error-free read returns the counter of a `clk` edge inside the read | design and mutant both keep it (k-induction at 40 steps, 67 s); every other port matches; the bad input is refuted at step 43 | `make mutant-proofs` (every proof proven, every case refuted, 11 min 39 s) | bd4de1d |
-| Bank one-match invariant on the RTL | no two ways of a set match | every bench test passes with the checks; both bad inputs fail on them | release run, `make one-match` | 8fa5f24 |
-| Line and branch coverage over all runs | 90% / 90% | top 100% / 100%, bank 100% / 100% | release run, both sign-offs | 8fa5f24 |
-| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | release run, top sign-off (`die_area_um2`) | 8fa5f24 |
-| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` too | release run | 8fa5f24 |
-| `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same | 8fa5f24 |
-| `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, DRC 0, LVS pass | same | 8fa5f24 |
-| `btb_top` global routing | no overflow without `-allow_congestion` | 0 (22.61% of the resources used) | release run (flow log) | e02acd2 |
-| `btb_top` detailed routing | 0 violations, no pass bound | 0 after 23 passes (2 h 20 min at 14 threads) | release run (flow log) | e02acd2 |
-| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release` too | release run | 8fa5f24 |
-| `btb_top` setup at SS, hold at FF | met | +13.9 ps, +9.0 ps | same | 8fa5f24 |
-| `btb_top` registers on port paths | within 55.6 ps of the mean | 49.4 ps (FF), 44.9 ps (SS) | same | 8fa5f24 |
-| `btb_top` slew at SS | 320 ps | 313.8 ps, no pin over | same | 8fa5f24 |
-| `btb_top` DRC, LVS, routing | clean | DRC 0, LVS pass, routing clean | same | 8fa5f24 |
-| `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.27% (VDD), 1.22% (VSS); 48.1 ps | same | 8fa5f24 |
-| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | setup +13.9 ps and hold +17.8 ps at SS, hold +4.4 ps at FF; **clock limits missed**, so all four runs FAIL | release run, `make flat-timing` | 8fa5f24 |
-| Clock limits (flat timing) | insertion 700 ps at SS, skew 75 ps within and across levels | **missed**: insertion 709.0 ps, skew within the top 94.5 ps, top to banks 93.1 to 105.3 ps (SS) and 89.5 to 94.4 ps (FF); within each bank 69.9 ps | same | 8fa5f24 |
-| `btb_top` sign-off, equalized tree | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +25.7 ps (SS), hold +8.3 ps (FF), slew 297.1 ps at worst, port registers 30.1 ps from the mean, IR 1.41%, clock slew 47.8 ps (TT), DRC 0, LVS pass; `--release` not run | equalized-tree run, `signoff run signoff/btb_top.toml` on the ECO variant | 5e342f0 |
-| Detailed routing, equalized tree | 0 violations, no pass bound | 0 after 22 passes (2 h 19 min at 14 threads); global routing 0 overflow (22.62%) | equalized-tree run (flow log) | f111549 |
-| Scan shift and physical checks, equalized tree | every check | scan shift of the top PASS (1,081 s); physical PASS (SLVT 7.9% of logic area) | equalized-tree run, `make scan-shift-top`, `make top-physical` | 5e342f0 |
-| Flat timing, equalized tree | met, with the clock limits | all four runs PASS: setup +25.7 ps and hold +22.4 ps at SS, hold +1.2 ps at FF | equalized-tree run, `make flat-timing` (`runs/flat_timing_equalize`) | 5e342f0 |
-| Clock limits, equalized tree | insertion 700 ps at SS, skew 75 ps within and across levels | insertion 683.9 ps; skew within the top 35.0 ps (SS) and 53.7 ps (FF); top to banks 61.8 to 65.3 ps (SS) and 61.1 to 63.8 ps (FF); within each bank 69.9 ps and 43.9 ps | same | 5e342f0 |
-| Floorplan, physical and scan checks | every check | four-state PASS; physical PASS both levels (column 54.91 um, top SLVT 7.9% of logic area); floorplan 101 of 101 and its bad inputs; scan shift PASS, 11 chains (3,901 and 3,902 flops in the top, 1,250 s); scan inputs PASS, 11 ports and 11 scan flops | release run | 8fa5f24 |
-| Hand-off views and their content check | every view passes | 18 views written, all 18 pass; the top's GDS now lies inside the outline (the core inset of cee130a) | release run, `make handoff` | 8fa5f24 |
-| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | release run, synthesis | e02acd2 |
-| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 17 min 39 s (20 min 0 s on aa78545 beside the release run's own checks) | `.ci/run` | dc43027 |
+| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 838 | release 1.1 run, top sign-off (bench `+test=workload`) | bf37492 |
+| First-level lookup to result, uncontended | at most 5 cycles | 4 | same, bench `+test=latency` | bf37492 |
+| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same, bench `+test=latency` | bf37492 |
+| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90% (survivors 96 and 104); bank 93% / 100% | release 1.1 run, both sign-offs | bf37492 |
+| Surviving mutants proved equivalent | every survivor that no port shows | bank 2 of 2, top 1 of 2 (96); top 104 survives, see Status | release 1.1 run, `make mutant-proofs` (every proof proven, every case refuted) | bf37492 |
+| Mutant 104 against the counter read rule | an error-free read returns the counter of a `clk` edge inside the read | design and mutant both keep it (k-induction at 40 steps); every other port matches; the bad input is refuted at step 43 | same | bf37492 |
+| Bank one-match invariant on the RTL | no two ways of a set match | every bench test passes with the checks; both bad inputs fail on them | release 1.1 run, `make one-match` | bf37492 |
+| Line and branch coverage over all runs | 90% / 90% | top 100% / 100%, bank 100% / 100% | release 1.1 run, both sign-offs | bf37492 |
+| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | release 1.1 run, top sign-off (`die_area_um2`) | bf37492 |
+| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` too | release 1.1 run | bf37492 |
+| `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same | bf37492 |
+| `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, DRC 0, LVS pass | same | bf37492 |
+| `btb_top` global routing | no overflow without `-allow_congestion` | 0 (22.62% of the resources used) | release 1.1 run (flow log) | bf37492 |
+| `btb_top` detailed routing | 0 violations, no pass bound | 0 after 22 passes (2 h 34 min at 14 threads), the databases byte for byte those of the equalized tree's run | release 1.1 run (flow log) | bf37492 |
+| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` still running at this commit | release 1.1 run | bf37492 |
+| `btb_top` setup at SS, hold at FF | met | +25.7 ps, +8.3 ps | same | bf37492 |
+| `btb_top` registers on port paths | within 55.6 ps of the mean | 30.1 ps | same | bf37492 |
+| `btb_top` slew at SS | 320 ps | 297.1 ps, no pin over | same | bf37492 |
+| `btb_top` DRC, LVS, routing | clean | DRC 0, LVS pass, routing clean | same | bf37492 |
+| `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.41%; 47.8 ps | same | bf37492 |
+| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | all four runs PASS: setup +25.7 ps and hold +22.4 ps at SS, hold +1.2 ps at FF | release 1.1 run, `make flat-timing` (`runs/flat_timing`) | bf37492 |
+| Clock limits (flat timing) | insertion 700 ps at SS, skew 75 ps within and across levels | insertion 683.9 ps; skew within the top 35.0 ps (SS) and 53.7 ps (FF); top to banks 61.8 to 65.3 ps (SS) and 61.1 to 63.8 ps (FF); within each bank 69.9 ps (SS) and 43.9 ps (FF) | same | bf37492 |
+| Floorplan, physical and scan checks | every check | four-state PASS; physical PASS both levels (column 54.91 um, top SLVT 7.9% of logic area); floorplan 101 of 101 and its bad inputs; scan shift PASS, 11 chains in the top (3,901 and 3,902 flops in the longest), 2 in the bank; scan inputs PASS, 11 ports and 11 scan flops | release 1.1 run | bf37492 |
+| Hand-off views and their content check | every view passes | 18 views written, all 18 pass (top GDS: one top cell of 229 cells, four `btb_bank` instances, inside the outline) | release 1.1 run, `make handoff` | bf37492 |
+| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | release 1.1 run, synthesis | bf37492 |
+| `make signoff` from a clean checkout | one invocation | 6 h 12 min (14:30:30 to 20:42:36), one invocation, `signoff: every own check passed` | release 1.1 run | bf37492 |
+| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 25 min 52 s, at lower priority beside the top's `--release` sign-off and the flat timing bad-input cases (20 min 43 s on 3558128 beside bank stages) | `.ci/run` | 021e7d3 |
 
 ## Status
 
-Closed, with the run that showed it (release run unless named):
+Closed, with the run that showed it (release 1.1 run unless named):
 
-- Both levels SIGNOFF PASS, also under `--release`: the bank with 28 checks, the top with 30 checks, the outline goals
-  included. The bank repeats its layout of 06461c7 exactly.
+- One `make signoff` run from a clean checkout, in one invocation, with every own check passed.
+- Both levels SIGNOFF PASS (the bank also under `--release`; the top's `--release` run was still running at this commit): the bank with 28 checks, the top with 30 checks, the outline goals
+  included. The bank repeats its layout of 06461c7 exactly, and the top the layout of the equalized tree's run
+  (`runs/btb_clock_equalize.rst`).
 - Global routing without overflow and detailed routing to zero violations with no pass bound.
-- The top's slew (313.8 ps at worst against 320 ps), after the slew repair after global routing with 35% in hand
-  (cee130a). On the clean run's layout 7 pins of one net had reached 331.9 ps.
-- Flat timing's setup and hold at SS and FF in both modes.
-- The hand-off views: all 18 pass their content check, the top's GDS inside the outline.
+- Flat timing at SS and FF in both modes, with the specification's clock limits: insertion 683.9 ps, skew within the top
+  35.0 ps and top to banks at most 65.3 ps at SS. Release 1.0 missed the clock limits (709.0, 94.5 and 105.3 ps); the
+  attempts before the fix are recorded in `runs/btb_clock_skew.rst`, `runs/btb_top_trials.rst` and
+  `runs/btb_clock_equalize.rst`.
+- The hand-off views: all 18 pass their content check.
 - The four-state, physical, floorplan and scan checks.
 - Mutant 96 proved equivalent, the bank's one-match invariant checked on the RTL.
-- Flat timing's clock limits, on the equalized tree of f111549 (`runs/btb_clock_equalize.rst`): insertion 683.9 ps,
-  skew within the top 35.0 ps and top to banks at most 65.3 ps at SS. The release layout missed them (709.0, 94.5 and
-  105.3 ps). Earlier attempts are recorded in `runs/btb_clock_skew.rst` and `runs/btb_top_trials.rst`.
 
 Open:
 
-- One `make signoff` run from a clean checkout, in one invocation, on the current commit. The release run needed two,
-  with the ECO fix between them (`runs/btb_signoff_release.rst`), and the equalized tree's run kept the release run's
-  stages through placement and its bank.
+- Nothing that a target names. The known weaknesses below stay.
 
 Known weaknesses:
 
@@ -93,13 +83,13 @@ Known weaknesses:
   differs. `make mutant-proofs` holds both to that rule, with `pclk` at no more than half the `clk` frequency, from a
   start of all zeros and without metastability.
 - The bank's Liberty view reads hold on its `result` and `event` outputs better than flat timing, because one
-  clock-to-output arc serves both checks, so flat timing is the check for those paths. On the equalized tree the worst
-  hold at FF is such a path, `u_bank2`'s event queue occupancy into the top's counters, at +1.2 ps flat.
+  clock-to-output arc serves both checks, so flat timing is the check for those paths. The worst hold at FF is such a
+  path, `u_bank2`'s event queue occupancy into the top's counters, at +1.2 ps flat.
 - `flow/btb_top/clock_tree.tcl` repeats most of `flow/common/post_cts.tcl`, which the bank keeps unchanged so that its
   signed-off layout rebuilds from the same script.
-- With the equalized tree's 20 ps of bank lead, the top's latest register arrives 61.8 to 65.3 ps after a bank's
-  earliest, and a bank's latest only 39.6 to 43.1 ps after the top's earliest (SS). About 10 ps of lead would even the
-  two out (specification, section Clocking).
+- With the banks' 20 ps of lead, the top's latest register arrives 61.8 to 65.3 ps after a bank's earliest, and a
+  bank's latest only 39.6 to 43.1 ps after the top's earliest (SS). About 10 ps of lead would even the two out
+  (specification, section Clocking); it was not tried.
 - The SDC views source `/opt/signoff/sdc.tcl`, so they need the sign-off tool's helpers to be read.
 - The top synthesized to 35,718 cells against the 16,000 planned.
 - The bank's write queue, at its largest allowed depth of 12, drops 133 of the workload's 3,558 demotions (3.7%).
