@@ -3,7 +3,7 @@ Release 1.1
 
 Release 1.1 of Dollarbird-BTB is commit bf37492. Its figures come from one ``make signoff`` run in a fresh clone with
 an empty build folder, in one invocation, the release 1.1 run (run record "make signoff for release 1.1"). The run
-took 6 h 12 min and ended with every own check passed; both levels give SIGNOFF PASS, the bank also with ``--release``; the top's ``--release`` run was still running when these notes were written.
+took 6 h 12 min and ended with every own check passed; both levels give SIGNOFF PASS, and also with ``--release``.
 bf37492 differs from 3558128, which carries the last change to the flow, only in the README. Commits after bf37492 add
 the run's records, the generated tables and documents, and change no file that the flow, the
 sign-off or an own check reads.

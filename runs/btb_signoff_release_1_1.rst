@@ -169,7 +169,8 @@ frozen, antenna, rebuilt, levels, goals, faults. Setup +71.5 ps at SS, hold +4.4
 not applicable: frozen, antenna, rebuilt, faults. Goals 8 of 8 (the outline 198.99 by 397.98 um, 79,194 um2), record 20
 of 20, setup +25.7 ps at SS, hold +8.3 ps at FF, 37,302 timed endpoints, cell area 6,344.7 um2, wire 542,161 um, power
 206.4 mW, IR 1.408% (VDD) and 1.218% (VSS), clock slew 47.8 ps at TT, port registers within 16.5 ps (SS) and 30.1 ps
-(FF) of the mean, DRC (258 rules), LVS and routing clean. With ``--release``, beside it from 19:24:21: still running when this record was written.
+(FF) of the mean, DRC (258 rules), LVS and routing clean. With ``--release``, beside it at lower priority (19:24:21 to 21:19:29): SIGNOFF PASS, 30 checks, goals 8 of 8, record 20
+of 20.
 
 The tables of ``doc/signoff_tables.inc`` are generated from these two reports (``make signoff-tables``).
 

@@ -68,5 +68,5 @@ ci,both,ci,,,,,,,,"3558128 (fresh clone, empty HOME, .ci/run: ci 1 passed in 20 
 btb_signoff_3558128_stopped,both,6_final,25.7,0,1.2,0,0,6345,35718,"3558128 (make signoff from a fresh clone, one invocation from 09:09:11; ended by the session's stop at about 14:02, during handoff and flat-timing-cases; every step before passed: bank SIGNOFF PASS 28 checks and with --release, top SIGNOFF PASS 30 checks, flat timing all four PASS; top DRT 0 after 22 passes in 2 h 5 min; top databases from synthesis to the ECO's 6_final byte for byte those of the equalized tree's run)"
 signoff_record,both,6_final,25.7,0,8.3,0,0,6345,35718,"3558128 (signoff run --record on each level in that make signoff run's build folder, whose layouts the release 1.1 run repeats: bank SIGNOFF PASS 27 checks, top SIGNOFF PASS 29 checks, record N/A as written; runs/signoff.csv)"
 ci,both,ci,,,,,,,,"3f48f13 (fresh clone, empty HOME, .ci/run at nice 19 beside the release 1.1 run's detailed routing: ci 0 passed, 1 failed in 23 min; flat-timing-tables-test found no runs/flat_timing, since that commit moved release 1.0's reports to runs/flat_timing_release_1_0 before the release 1.1 reports were in place; the steps after it did not run)"
-btb_signoff_release_1_1,both,6_final,25.7,0,1.2,0,0,6345,35718,"bf37492 (release 1.1 run: one make signoff from a fresh clone, 14:30:30 to 20:42:36, 6 h 12 min, every own check passed; bank SIGNOFF PASS 28 checks, also with --release; top SIGNOFF PASS 30 checks, setup +25.7 ps, hold +8.3 ps; flat timing all four PASS, hold +1.2 ps at FF; top GRT 0 overflow 22.62%, DRT 0 after 22 passes in 2 h 34 min; databases byte for byte those of the equalized tree's run; runs/btb_signoff_release_1_1.rst)"
+btb_signoff_release_1_1,both,6_final,25.7,0,1.2,0,0,6345,35718,"bf37492 (release 1.1 run: one make signoff from a fresh clone, 14:30:30 to 20:42:36, 6 h 12 min, every own check passed; bank SIGNOFF PASS 28 checks, also with --release; top SIGNOFF PASS 30 checks, also with --release (19:24:21 to 21:19:29), setup +25.7 ps, hold +8.3 ps; flat timing all four PASS, hold +1.2 ps at FF; top GRT 0 overflow 22.62%, DRT 0 after 22 passes in 2 h 34 min; databases byte for byte those of the equalized tree's run; runs/btb_signoff_release_1_1.rst)"
 ci,both,ci,,,,,,,,"021e7d3 (fresh clone, empty HOME, .ci/run at nice 10 beside the top's --release sign-off and flat-timing-cases: ci 1 passed in 25 min 52 s)"
