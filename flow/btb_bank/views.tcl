@@ -155,10 +155,10 @@ set slow_inputs [port_times $data_inputs inputs]
 set_input_transition 0 $data_inputs
 
 # Correct the checks and the clock-to-output arcs
-# A setup check grows by the loss of required time at the pin, a hold check by the gain. One clock-to-output
-# arc serves both of the top's checks, and the model writes it from the longest path, about 20 ps above
-# what the timer gives for that path at SS. The arc therefore takes the early derate, which brings the
-# top's hold check nearer flat timing and leaves its setup check on the safe side.
+# A setup check grows by the loss of required time at the pin, a hold check by the gain. A clock-to-output arc
+# moves by the early derate's change of the port's earliest arrival, and the top's constraints derate it once more.
+# One arc serves both of the top's checks and no shift makes it exact for both, so the top reads more slack than
+# flat timing on the bank's outputs, in setup as well as in hold. Flat timing is the check for those paths.
 proc shift {times_after times_before port edge side} {
   if {![dict exists $times_after $port $edge $side] || ![dict exists $times_before $port $edge $side]} {
     return 0.0

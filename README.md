@@ -82,9 +82,11 @@ Known weaknesses:
   No port test can tell it from the design, because both copy edges lie inside the read and only the read data
   differs. `make mutant-proofs` holds both to that rule, with `pclk` at no more than half the `clk` frequency, from a
   start of all zeros and without metastability.
-- The bank's Liberty view reads hold on its `result` and `event` outputs better than flat timing, because one
-  clock-to-output arc serves both checks, so flat timing is the check for those paths. The worst hold at FF is such a
-  path, `u_bank2`'s event queue occupancy into the top's counters, at +1.2 ps flat.
+- The bank's Liberty view reads more slack than flat timing on its outputs, in setup as well as in hold, because one
+  clock-to-output arc serves both checks. Setup reads up to 4.4 ps better in `func` (`event`, FF) and up to 10.9 ps on
+  `scan_out` in `shift` (SS), hold up to 9.8 ps at FF and 20.7 ps at SS (release 1.1 run, `make flat-timing`,
+  `runs/flat_timing`). Flat timing is therefore the check for those paths. Their flat setup slack is 577.5 ps or more,
+  and the worst hold at FF is such a path, `u_bank2`'s event queue occupancy into the top's counters, at +1.2 ps flat.
 - `flow/btb_top/clock_tree.tcl` repeats most of `flow/common/post_cts.tcl`, which the bank keeps unchanged so that its
   signed-off layout rebuilds from the same script.
 - With the banks' 20 ps of lead, the top's latest register arrives 61.8 to 65.3 ps after a bank's earliest, and a
