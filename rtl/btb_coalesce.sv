@@ -35,7 +35,7 @@ module btb_coalesce
 
   localparam int ENTRIES = 8;
   localparam int INDEX_W = $clog2(ENTRIES);
-  localparam int KEY_W = BLOCK_W + CONTEXT_W;
+  localparam int KEY_W = L1_TAG_W + L1_SET_W + CONTEXT_W;
   localparam int SLOT_DATA_W = OFFSET_W + TYPE_W + TARGET_W;
   localparam int AGE_W = 3;
 
@@ -88,7 +88,6 @@ module btb_coalesce
   logic [1:0]                         leave_slot_valid_mux;
   slot_t                              leave_slot_zero;
   slot_t                              leave_slot_one;
-  logic [PTAG_W-1:0]                  leave_ptag;
 
   logic [1:0]                         created_count;
   logic [4:0]                         room;
@@ -110,8 +109,14 @@ module btb_coalesce
   for (genvar r = 0; r < 2; r++) begin : g_record
     localparam int BASE = RECORD_W * r;
 
+    logic [BLOCK_W-1:0] block;
+
+    assign block = retire_record[BASE+RECORD_ADDRESS+6 +: BLOCK_W];
+
+    // Key each record by first-level tag, set and context, so that records of
+    // blocks that alias merge into one entry.
     always_ff @(posedge record_clk) begin
-      record_key[r] <= {retire_record[BASE+RECORD_ADDRESS+6 +: BLOCK_W], retire_record[BASE+RECORD_CONTEXT +: CONTEXT_W]};
+      record_key[r] <= {block[29:10] ^ {8'b0, block[41:30]}, block[9:0], retire_record[BASE+RECORD_CONTEXT +: CONTEXT_W]};
       record_slot[r] <= {retire_record[BASE+RECORD_ADDRESS+2 +: OFFSET_W],
                          retire_record[BASE+RECORD_TYPE +: TYPE_W],
                          retire_record[BASE+RECORD_TARGET +: TARGET_W]};
@@ -298,9 +303,8 @@ module btb_coalesce
   end
 
   // split the leaving entry into first-level fields
-  assign leave_ptag = leave_key[CONTEXT_W+10 +: PTAG_W] ^ {8'b0, leave_key[CONTEXT_W+30 +: 12]};
   assign leave_set = leave_key[CONTEXT_W +: L1_SET_W];
-  assign leave_tag = {leave_key[CONTEXT_W+6 +: 4], leave_ptag};
+  assign leave_tag = {leave_key[CONTEXT_W+6 +: 4], leave_key[CONTEXT_W+10 +: PTAG_W]};
   assign leave_context = leave_key[0 +: CONTEXT_W];
   assign leave_slot_valid = leave_slot_valid_mux;
   assign leave_offset = {leave_slot_one[SLOT_OFFSET +: OFFSET_W], leave_slot_zero[SLOT_OFFSET +: OFFSET_W]};
