@@ -333,15 +333,18 @@ begin
 end;
 
 -- One clock edge
--- The LRU bit changes on every first-level hit, so lru_way stands for its value in the read cycle.
--- Usefulness and PLRU are not modeled, so bank_victim picks the bank way to replace.
+-- The LRU bit changes on every first-level hit, so lru_way stands for its value in the read cycle
+-- when no earlier write to the set is forwarded. Usefulness and PLRU are not modeled, so bank_victim
+-- picks the bank way to replace.
 procedure Clock(new_offer: Candidate; promote_offer: Candidate; prefer: Kind; promote_turn: boolean;
                 busy: boolean; lru_way: Way; bank_victim: BankWay);
 var old_level1: Set;
     old_count: QueueCount;
     old_write: Allocation;
     take: Kind;
-    held: boolean;
+    seen: Set;
+    overwritten: array [Way] of boolean;
+    lru: Way;
     sent: array [0..1] of QueueEntry;
     sent_count: 0..2;
     accepted: 0..2;
@@ -358,11 +361,6 @@ begin
   undefine sent;
   undefine evicted;
   evicted.valid := false;
-
-  -- check the same-set hold
-  -- Every allocation up to and including the one writing in this cycle holds the read back,
-  -- because the register file returns the old word when one address is read and written together.
-  held := compare_stage.valid | write_stage.valid;
 
   -- write both copies
   if write_stage.valid then
@@ -392,14 +390,36 @@ begin
   write_stage := compare_stage;
 
   -- read victim copy and choose the way
-  -- The read sees the set as it was before this edge, so a write in the same cycle is missed.
+  -- The read sees the set as it was before this edge, so it misses the write at this edge and the
+  -- write of the allocation that has just entered the write stage. Both are forwarded, the later one
+  -- last, with their valid bits and the LRU bit that points away from the written way.
   Empty(compare_stage);
-  if pending.valid & !held then
+  if pending.valid then
+    seen := old_level1;
+    lru := lru_way;
+    for x: Way do overwritten[x] := false; end;
+    if old_write.valid then
+      seen[old_write.way].valid := true;
+      seen[old_write.way].block := old_write.block;
+      overwritten[old_write.way] := true;
+      lru := 1 - old_write.way;
+    endif;
+    if write_stage.valid then
+      seen[write_stage.way].valid := true;
+      seen[write_stage.way].block := write_stage.block;
+      overwritten[write_stage.way] := true;
+      lru := 1 - write_stage.way;
+    endif;
+
+    -- The design checks presence only in the ways that no forwarded write overwrites.
     compare_stage := pending;
     compare_stage.present := false;
     for x: Way do
-      if old_level1[x].valid then
-        if old_level1[x].block = pending.block then
+      if seen[x].valid then
+        if seen[x].block = pending.block then
+          if overwritten[x] then
+            error "allocation finds its block in a way that an earlier allocation writes";
+          endif;
           compare_stage.present := true;
           compare_stage.way := x;
         endif;
@@ -408,21 +428,27 @@ begin
     if compare_stage.present then
       compare_stage.victim.valid := false;
     else
-      if !old_level1[0].valid then
+      if !seen[0].valid then
         compare_stage.way := 0;
-      elsif !old_level1[1].valid then
+      elsif !seen[1].valid then
         compare_stage.way := 1;
       else
-        compare_stage.way := lru_way;
+        compare_stage.way := lru;
       endif;
-      compare_stage.victim := old_level1[compare_stage.way];
+      compare_stage.victim := seen[compare_stage.way];
+
+      -- The design takes a victim from the register file or the copy of the write at this edge only.
+      if write_stage.valid then
+        if compare_stage.way = write_stage.way then
+          error "victim in the way that the write stage writes";
+        endif;
+      endif;
     endif;
     Empty(pending);
   endif;
 
   -- take the oldest waiting block of either kind
-  -- A block that is held stays in the tracker. The turn of new blocks on every second edge is left
-  -- free, so either kind can go first.
+  -- The turn of new blocks on every second edge is left free, so either kind can go first.
   if !pending.valid & (waiting[NewBlock].count > 0 | waiting[Promotion].count > 0) then
     if waiting[prefer].count > 0 then
       take := prefer;
@@ -564,7 +590,6 @@ function InputsMatter(prefer: Kind; lru_way: Way; bank_victim: BankWay): boolean
 begin
   if prefer = Promotion then
     if waiting[NewBlock].count = 0 | waiting[Promotion].count = 0 then return false; endif;
-    if pending.valid & (compare_stage.valid | write_stage.valid) then return false; endif;
   endif;
   if lru_way != 0 & !LruMatters() then return false; endif;
   if bank_victim != 0 & !VictimMatters() then return false; endif;

@@ -75,8 +75,6 @@ module btb_allocate
 
   // issue
   logic                        new_turn;
-  logic                        new_held;
-  logic                        promote_held;
   logic                        take_new;
   logic                        take_promote;
 
@@ -84,6 +82,8 @@ module btb_allocate
   logic                        read_valid;
   logic                        read_promote;
   logic [L1_SET_W-1:0]         read_set;
+  logic                        read_meets_compare;
+  logic                        read_meets_write;
 
   // compare stage
   logic                        compare_clk;
@@ -97,7 +97,12 @@ module btb_allocate
   slot_t                       incoming_zero;
   slot_t                       incoming_one;
   logic [USEFUL_W-1:0]         compare_usefulness;
+  logic                        forward_write;
+  logic                        forward_last;
 
+  logic [L1_WAYS-1:0]          overwritten;
+  logic [L1_WAYS-1:0]          way_valid;
+  logic                        lru;
   logic [L1_WAYS-1:0][1:0]     way_slot_valid;
   logic [L1_WAYS-1:0][CONTEXT_W-1:0] way_context;
   logic [L1_WAYS-1:0][L1_TAG_W-1:0]  way_tag;
@@ -131,8 +136,15 @@ module btb_allocate
   logic                        write_promote;
   logic [3:0]                  write_index;
 
+  // copy of the last write
+  logic                        last_clk;
+  logic                        last_write_way;
+  logic [WAY_USED_W-1:0]       last_write_entry;
+
   // bank operation registers
   logic                        demote_clk;
+  logic                        victim_from_last;
+  logic [WAY_USED_W-1:0]       victim_entry;
   logic [L1_TAG_W-1:0]         victim_tag;
   slot_t                       victim_slot_zero;
   slot_t                       victim_slot_one;
@@ -147,14 +159,8 @@ module btb_allocate
     end
   end
 
-  // Hold a block while an allocation to its set is in the compare or write
-  // stage, because the register file returns the old word when a read meets a
-  // write. Those are the blocks in the read and compare stages now.
-  assign new_held = (read_valid && read_set == new_head_set) || (compare_valid && compare_set == new_head_set);
-  assign promote_held = (read_valid && read_set == promote_head_set) || (compare_valid && compare_set == promote_head_set);
-
-  assign take_new = new_head_valid && !new_held && (new_turn || !promote_head_valid || promote_held);
-  assign take_promote = promote_head_valid && !promote_held && !take_new;
+  assign take_new = new_head_valid && (new_turn || !promote_head_valid);
+  assign take_promote = promote_head_valid && !take_new;
   assign new_pop = take_new;
   assign promote_pop = take_promote;
 
@@ -178,6 +184,13 @@ module btb_allocate
   assign victim_read = read_valid;
   assign victim_set = read_set;
 
+  // Note the earlier allocations to the set that the read misses. The one in
+  // the compare stage writes during this block's compare, and the one in the
+  // write stage writes at the read's own edge, where the register file and the
+  // valid and LRU flops return the old value.
+  assign read_meets_compare = compare_valid && compare_set == read_set;
+  assign read_meets_write = write_valid && write_set == read_set;
+
   // compare stage
   btb_clock_gate u_compare_gate (
     .clk       (clk),
@@ -196,6 +209,8 @@ module btb_allocate
     incoming_zero <= {read_offset[0 +: OFFSET_W], read_type[0 +: TYPE_W], read_target[0 +: TARGET_W]};
     incoming_one <= {read_offset[OFFSET_W +: OFFSET_W], read_type[TYPE_W +: TYPE_W], read_target[TARGET_W +: TARGET_W]};
     compare_usefulness <= read_usefulness;
+    forward_write <= read_meets_compare;
+    forward_last <= read_meets_write;
   end
 
   always_ff @(posedge clk) begin
@@ -205,6 +220,16 @@ module btb_allocate
       compare_valid <= read_valid;
     end
   end
+
+  // Forward the valid and LRU bits of the earlier writes, the one in the write
+  // stage last. A way written by an earlier allocation holds another block, so
+  // it can never hold this one and only the presence check has to skip it.
+  for (genvar way = 0; way < L1_WAYS; way++) begin : g_forward
+    assign overwritten[way] = (forward_write && write_way == 1'(way)) || (forward_last && last_write_way == 1'(way));
+    assign way_valid[way] = victim_way_valid[way] || overwritten[way];
+  end
+
+  assign lru = forward_write ? !write_way : (forward_last ? !last_write_way : victim_lru);
 
   // split both ways and check each for the block
   for (genvar way = 0; way < L1_WAYS; way++) begin : g_way
@@ -221,7 +246,8 @@ module btb_allocate
     assign way_slot_zero[way] = {offset_zero, data[WAY_TYPE0 +: TYPE_W], data[WAY_TARGET0 +: TARGET_W]};
     assign way_slot_one[way] = {offset_one, data[WAY_TYPE1 +: TYPE_W], data[WAY_TARGET1 +: TARGET_W]};
 
-    assign present[way] = victim_way_valid[way] && way_tag[way] == compare_tag && way_context[way] == compare_context;
+    assign present[way] = victim_way_valid[way] && !overwritten[way] && way_tag[way] == compare_tag
+                          && way_context[way] == compare_context;
 
     // keep slots whose offsets differ from every incoming slot
     assign keep_zero[way] = way_slot_valid[way][0]
@@ -235,9 +261,9 @@ module btb_allocate
   // choose the block's own way, else an invalid way, else the LRU way
   assign any_present = |present;
   assign present_way = !present[0];
-  assign free_way = victim_way_valid[0];
-  assign victim_way = (victim_way_valid == 2'b11) ? victim_lru : free_way;
-  assign victim_valid = victim_way_valid[victim_way];
+  assign free_way = way_valid[0];
+  assign victim_way = (way_valid == 2'b11) ? lru : free_way;
+  assign victim_valid = way_valid[victim_way];
   assign chosen_way = any_present ? present_way : victim_way;
 
   // merge the incoming slots ahead of the kept slots of a present block
@@ -296,6 +322,19 @@ module btb_allocate
     end
   end
 
+  // keep the last write for a read that met it
+  btb_clock_gate u_last_gate (
+    .clk       (clk),
+    .enable    (write_valid),
+    .scan_en   (scan_en),
+    .gated_clk (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_write_way <= write_way;
+    last_write_entry <= write_entry;
+  end
+
   // free the tracker entry with the write
   assign release_valid = write_valid;
   assign release_index = write_index;
@@ -314,15 +353,23 @@ module btb_allocate
     .gated_clk (demote_clk)
   );
 
-  assign victim_tag = way_tag[victim_way];
-  assign victim_slot_zero = way_slot_zero[victim_way];
-  assign victim_slot_one = way_slot_one[victim_way];
+  // Take a victim written at the read's edge from the copy of that write. The
+  // way in the write stage is never the victim, because the forwarded bits make
+  // it valid and point the LRU bit away from it. The counters are read in this
+  // cycle and already hold every write but that one.
+  assign victim_from_last = forward_last && last_write_way == victim_way;
+  assign victim_entry = victim_from_last ? last_write_entry : victim_data[L1_WAY_W*victim_way +: WAY_USED_W];
+  assign victim_tag = victim_entry[WAY_TAG +: L1_TAG_W];
+  assign victim_slot_zero = {victim_entry[WAY_OFFSET0 +: OFFSET_W], victim_entry[WAY_TYPE0 +: TYPE_W],
+                             victim_entry[WAY_TARGET0 +: TARGET_W]};
+  assign victim_slot_one = {victim_entry[WAY_OFFSET1 +: OFFSET_W], victim_entry[WAY_TYPE1 +: TYPE_W],
+                            victim_entry[WAY_TARGET1 +: TARGET_W]};
 
   always_ff @(posedge demote_clk) begin
     demote_set <= {victim_tag[L1_TAG_W-1 -: 4], compare_set[L1_SET_W-1:2]};
     demote_ptag <= victim_tag[PTAG_W-1:0];
-    demote_context <= way_context[victim_way];
-    demote_slot_valid <= way_slot_valid[victim_way];
+    demote_context <= victim_entry[WAY_CONTEXT +: CONTEXT_W];
+    demote_slot_valid <= victim_entry[WAY_SLOT_VALID +: 2];
     demote_offset <= {victim_slot_one[SLOT_OFFSET +: OFFSET_W], victim_slot_zero[SLOT_OFFSET +: OFFSET_W]};
     demote_type <= {victim_slot_one[SLOT_TYPE +: TYPE_W], victim_slot_zero[SLOT_TYPE +: TYPE_W]};
     demote_target <= {victim_slot_one[SLOT_TARGET +: TARGET_W], victim_slot_zero[SLOT_TARGET +: TARGET_W]};
