@@ -38,6 +38,7 @@ module btb_apb
 
   // handshake signals of the core side
   logic        request_sync;
+  logic        read_open_sync;
   logic        acknowledge_q;
   logic        reset_seen_q;
   logic        reset_flag_q;
@@ -73,6 +74,7 @@ module btb_apb
   // run the APB side of the counter read
   read_state_t read_state_q;
   logic        request_q;
+  logic        read_open_q;
   logic [3:0]  select_q;
   logic [31:0] read_data_q;
   logic        read_error_q;
@@ -86,12 +88,14 @@ module btb_apb
     if (!presetn) begin
       read_state_q <= READ_IDLE;
       request_q    <= 1'b0;
+      read_open_q  <= 1'b0;
     end else begin
       case (read_state_q)
         READ_IDLE: begin
           if (request_start) begin
             read_state_q <= READ_REQUEST;
             request_q    <= 1'b1;
+            read_open_q  <= 1'b1;
           end
         end
         READ_REQUEST: begin
@@ -103,6 +107,7 @@ module btb_apb
         READ_RELEASE: begin
           if (!acknowledge_sync) begin
             read_state_q <= READ_DONE;
+            read_open_q  <= 1'b0;
           end
         end
         default: begin
@@ -160,7 +165,18 @@ module btb_apb
     end
   end
 
-  // The request synchronizer has no reset, so the acknowledge follows the request straight out of a core reset.
+  // The request synchronizers have no reset, so the acknowledge follows the request straight out of a core reset.
+  // The open read rises with the request and falls after the acknowledge, so the core side sees it high from the edge
+  // at which the acknowledge rises until the acknowledge has fallen, even when its first stage resolves an edge late.
+  btb_sync2 #(
+    .RESET_VALUE (1'b0)
+  ) u_read_open_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (read_open_q),
+    .sync_out (read_open_sync)
+  );
+
   btb_sync2 #(
     .RESET_VALUE (1'b0)
   ) u_request_sync (
@@ -174,12 +190,13 @@ module btb_apb
   assign counter_release = core_rst_n & ~request_sync & acknowledge_q;
 
   // The acknowledge never rises during a core reset, so a read that meets one ends after it with the report.
-  // It may fall there once the request is gone, so that an acknowledge left high at power-up is never taken for a
+  // It holds there while the APB side keeps a read open, so that the release and the report follow the reset.
+  // It falls there when no read is open, so that an acknowledge left high at power-up is never taken for a
   // release, which would clear the report of the power-up reset.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       reset_seen_q  <= 1'b1;
-      acknowledge_q <= acknowledge_q & request_sync;
+      acknowledge_q <= acknowledge_q & read_open_sync;
     end else begin
       acknowledge_q <= request_sync;
       if (counter_release) begin

@@ -71,6 +71,11 @@ reason = "counter read request into the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_apb.read_open_q"]
+reason = "open counter read into the core clock; through a core reset the acknowledge holds only while a read is open"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_apb.acknowledge_q"]
 reason = "counter read acknowledge into the APB clock"
 

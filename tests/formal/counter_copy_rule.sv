@@ -216,8 +216,11 @@ module counter_copy_rule
       assert (u_gold.acknowledge_q == u_gate.acknowledge_q);
       assert (u_gold.reset_seen_q == u_gate.reset_seen_q);
       assert (u_gold.reset_flag_q == u_gate.reset_flag_q);
+      assert (u_gold.read_open_q == u_gate.read_open_q);
       assert (u_gold.u_request_sync.first_stage == u_gate.u_request_sync.first_stage);
       assert (u_gold.u_request_sync.sync_out == u_gate.u_request_sync.sync_out);
+      assert (u_gold.u_read_open_sync.first_stage == u_gate.u_read_open_sync.first_stage);
+      assert (u_gold.u_read_open_sync.sync_out == u_gate.u_read_open_sync.sync_out);
       assert (u_gold.u_acknowledge_sync.first_stage == u_gate.u_acknowledge_sync.first_stage);
       assert (u_gold.u_acknowledge_sync.sync_out == u_gate.u_acknowledge_sync.sync_out);
     end
@@ -226,6 +229,7 @@ module counter_copy_rule
     // last one end, and the acknowledge stays high until the request falls.
     always_comb begin
       assert (u_gold.request_q == (read_state[0] == READ_REQUEST));
+      assert (u_gold.read_open_q == (read_state[0] == READ_REQUEST || read_state[0] == READ_RELEASE));
       if (presetn && read_state[0] != READ_IDLE) begin
         assert (counter_read);
       end
