@@ -224,7 +224,8 @@ and your reference model must fold the tag the same way. Only hits produce a res
 first-level result is presented and no promotion is made.
 
 A result carries both slots of the entry as stored, whatever the lookup's start. Slot 0 holds the branch learned most
-recently, and a valid slot 1 implies a valid slot 0.
+recently, except after a promotion that finds its block present, which puts the promoted slots first (section Slot merge). A
+valid slot 1 implies a valid slot 0.
 
 Every lookup sampled with ``fetch_lookup_valid`` at an edge where ``rst_n`` is 1 takes the next sequence number, modulo 256,
 whether or not lookups are enabled. The first lookup sampled after a core reset takes 0. The LOOKUPS counter counts exactly
@@ -342,8 +343,12 @@ Coalescing and the fill tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Records of one block and context merge into one entry of the coalescing buffer (8 entries). An entry leaves when both slots
-are filled, after it has waited 8 cycles, or, oldest first, to make room. Every record that joins an existing entry counts
-in COALESCE_MERGES, record 1 joining the entry that record 0 opens at the same edge included.
+are filled, after it has waited 8 cycles, or, oldest first, to make room. A one-slot entry leaves at the ninth edge after
+the edge at which its first record transferred, or at the first later edge at which the tracker takes it. When fewer than
+four entries are free after an edge, the oldest entry leaves at the second edge after it, whatever its age. A record of an
+entry's block that transfers two or more edges before the entry leaves joins it, and a later one opens a new entry. Every
+record that joins an existing entry counts in COALESCE_MERGES, record 1 joining the entry that record 0 opens at the same
+edge included.
 
 The fill tracker (16 entries) holds every block that waits for allocation or is in it. A block leaving the coalescing
 buffer, or a promotion, that matches a tracker entry (first-level set, tag and context) is dropped and counted in
@@ -365,9 +370,10 @@ A block is written into its first-level set as follows:
 
 #. If a valid way holds the block (tag and context), that way is updated by the slot merge rule and keeps its counter.
 #. Otherwise the block takes way 0 if it is invalid, else way 1 if it is invalid, else the way that the LRU bit points at.
-   A valid victim is demoted to its bank with its counter, or discarded while the second level is disabled.
+   A valid victim is demoted to its bank with its counter as it stands after the edge at which the allocation reads its set,
+   or discarded while the second level is disabled. A hit on the victim after that edge is lost.
 #. The written way's counter is 0 for a new block, and the bank's counter plus 1, saturating at 3, for a promotion.
-#. The LRU bit then points at the other way.
+#. The LRU bit then points at the other way, after an update in place too.
 
 The valid bits and the LRU bit that choose the victim are those of the cycle in which the allocation reads its set. A hit
 between that read and the write moves the LRU bit but not the choice.
@@ -399,7 +405,8 @@ An invalidate clears the way that holds its block (``ptag`` and context), if the
 Demotions and invalidates enter their bank's write queue in arrival order, an invalidate ahead of a demotion that arrives at
 the same edge, and are applied in that order. An operation is applied only in cycles without a lookup in that bank. A lookup
 sees a set as the last applied operation left it, and never sees a queued one. The queue applies one operation at a time,
-so the next operation reads its set only after the one before it has written. The queue holds ``WRITE_QUEUE_DEPTH``
+so the next operation reads its set only after the one before it has completed. An invalidate that finds no match
+completes at the edge after its read and writes nothing. The queue holds ``WRITE_QUEUE_DEPTH``
 operations, counting the one being applied. An operation that arrives at an edge where the queue already holds
 ``WRITE_QUEUE_DEPTH`` operations is dropped and counted in QUEUE_DROPS, even if the oldest one completes at that edge. When
 one place is left and both kinds arrive, the invalidate is kept. A dropped demotion loses its block from both levels. A dropped
@@ -488,9 +495,11 @@ not listed is unmapped.
      - 0 by core reset
      - Highest occupancy of any bank's write queue, in bits 3:0
 
-Counters are 32 bits wide and wrap. After 200 cycles without a lookup or a retire transfer the block is idle, every
-accepted record has been allocated or dropped, every queue is empty and every counter is final. Read counters after such a
-pause when you compare them.
+Counters are 32 bits wide and wrap. A counter counts an event up to four edges after it happens, so a read during traffic
+can miss the last few events. LEVEL1_HITS counts a first-level hit when it is found, up to three cycles before a queued
+result is presented. After 200 cycles without a lookup or a retire transfer the block is idle, every accepted record has
+been allocated or dropped, every queue is empty and every counter is final. Read counters after such a pause when you
+compare them.
 
 .. list-table:: Enables (CONTROL bits)
    :header-rows: 1
@@ -505,9 +514,9 @@ pause when you compare them.
        usefulness or LRU state changes. Lookups are still numbered and counted in LOOKUPS.
    * - 1
      - allocate
-     - ``retire_ready`` stays 1 outside core reset and every record that transfers is discarded, without counting in
-       COALESCE_MERGES. Blocks already in the coalescing buffer, the tracker or the allocation pipeline complete.
-       Promotions go on.
+     - From the sixth edge after the ``pclk`` edge that completes the write that clears the bit, ``retire_ready`` is 1
+       outside core reset. Every record that transfers is discarded, without counting in COALESCE_MERGES. Blocks already in
+       the coalescing buffer, the tracker or the allocation pipeline complete. Promotions go on.
    * - 2
      - promote
      - Second-level hits still give results, but no promotion is made and the bank copy stays.
@@ -518,7 +527,8 @@ pause when you compare them.
        invalidate.
 
 A change written to CONTROL applies to lookups sampled and records transferred from the sixth edge after the ``pclk`` edge
-that completes the write. Earlier ones, and operations already in flight, may follow either setting.
+that completes the write. Earlier ones, and operations already in flight, may follow the old or the new value of each bit,
+because each bit crosses through its own synchronizer.
 
 Accesses
 ~~~~~~~~
@@ -546,9 +556,10 @@ Accesses
 A counter read is a request and acknowledge handshake with the core domain. The core copies the counter into a holding
 register at some edge during the read, and ``apb_pready`` is 0 until the copy has come back. A read completes within 16
 ``pclk`` cycles of its access phase while ``clk`` runs and ``rst_n`` is 1. A read that meets a core reset completes after the
-reset ends. A counter read ends with ``apb_pslverr`` 1 and ``apb_prdata`` 0 when a core reset has happened since the previous
-counter read's copy. The first counter read after every core reset, the one at power-up included, therefore ends with an
-error, and the next read returns the counter.
+reset ends. Each core reset is reported by exactly one counter read, which ends with ``apb_pslverr`` 1 and ``apb_prdata`` 0.
+That read is the one in progress when the reset begins, or else the first read after it. A reset that begins within
+``N_WINDOW`` ``pclk`` cycles before a read completes may be reported by the next read instead. The first counter read after
+power-up therefore ends with an error, and the next read returns the counter.
 
 Resets
 ------
@@ -608,6 +619,9 @@ Where requests meet
    * - A hit update and an allocation write to one set at the same edge
      - The write sets the written way's counter and the LRU bit. A hit on the other way still adds 1 to that way's counter.
        A hit on the written way is lost.
+   * - A hit update that comes after an allocation rewrote the hit way, because the lookup read the set at or before the
+       write's edge
+     - The hit adds 1 to the counter of the block now in the way and points the LRU bit at the other way.
    * - A block arriving at the tracker while the same block waits in it
      - The arriving block is dropped (section Coalescing and the fill tracker).
    * - New blocks and promotions waiting together
@@ -644,9 +658,11 @@ Ports of btb_bank
 
 The bank's outputs are registered and its inputs go straight into registers. Multi-slot fields hold slot 0 in their low
 bits. A lookup sampled at edge *n* is answered on ``result_*`` for the one cycle after edge *n* + 3, with ``result_hit`` 0
-for a miss. The top drives ``lookup_valid`` only for lookups that map to the bank, and only while the lookup and level2 enables
-are set. The bank applies the rules of the section Second level. ``WRITE_QUEUE_DEPTH`` is 8 unless the size check moves it
-within 4 to 12.
+for a miss. ``result_hit`` is 0 in every cycle that answers no lookup. A demotion or invalidate sampled at edge *n* arrives
+at its queue at edge *n* + 1, and the drop rule, the drop events and ``event_queue_occupancy`` count from that edge. The top
+drives ``lookup_valid`` only for lookups that map to the bank, and only while the lookup and level2 enables are set. The
+bank applies the rules of the section Second level. ``WRITE_QUEUE_DEPTH`` is 8 unless the size check moves it within 4 to
+12.
 
 .. list-table::
    :header-rows: 1

@@ -280,8 +280,9 @@ Bank write queue
 
 Each bank has a write queue of ``WRITE_QUEUE_DEPTH`` entries (planned 8, allowed 4 to 12), the parameter that sets the
 partition's size. It holds demotions and invalidates in arrival order. Each operation reads its set (tag word and
-replacement state) in one free cycle and writes it in a later free cycle. A free cycle is one without a lookup in the bank's
-input register. Bank hits change no state, because a hit is either promoted or loses to the first level.
+replacement state) in one free cycle and writes it in a later free cycle. An invalidate that finds no match writes nothing
+and completes at the edge after its read. A free cycle is one without a lookup in the bank's input register. Bank hits
+change no state, because a hit is either promoted or loses to the first level.
 
 A full queue drops the new operation and counts it. Each entry costs about 430 cells, so the allowed range moves a bank by
 about 1,700 cells. The depth is set after the first synthesis to come nearest 20,000 cells a bank, and is checked against
