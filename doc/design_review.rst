@@ -143,7 +143,8 @@ pass, made by reading it against the budgets.
        the same set read the old victim copy, chose the same way and overwrote the first block, which was lost without a
        demotion.
      - high
-     - An allocation reads its set only after every earlier allocation to that set has written, at any distance.
+     - Every allocation sees the writes of the earlier allocations to its set. The writes that its read of the victim copy
+       misses, from the write stage and from a one-cycle copy of the last write, are forwarded into its compare stage.
      - ``+test=same_set``, ``model/pipeline.m``
    * - S6
      - The top's IR analysis took the banks as macros without current, and the bank's analysis fed its M6 pins along their

@@ -360,8 +360,9 @@ Allocation
 ~~~~~~~~~~
 
 The allocation pipeline takes at most one block a cycle. When new blocks and promotions both wait, new blocks get at least
-every second cycle and promotions the others, and either takes a cycle that the other leaves unused. Apart from this rule
-and the same-set rule below, the order in which waiting blocks enter the pipeline is free.
+every second cycle and promotions the others, and either takes a cycle that the other leaves unused. Apart from this rule,
+the order in which waiting blocks enter the pipeline is free. A block's set never delays it, so blocks of one set can enter
+in consecutive cycles.
 
 With a lookup every cycle and retire offering a record of a new block every cycle, ALLOCATIONS advances by at least 500 in
 every 1,000 cycles. Only new blocks count toward this rate, and promotions count in PROMOTIONS.
@@ -375,12 +376,14 @@ A block is written into its first-level set as follows:
 #. The written way's counter is 0 for a new block, and the bank's counter plus 1, saturating at 3, for a promotion.
 #. The LRU bit then points at the other way, after an update in place too.
 
-The valid bits and the LRU bit that choose the victim are those of the cycle in which the allocation reads its set. A hit
-between that read and the write moves the LRU bit but not the choice.
+An allocation sees the writes of every earlier allocation to its set, however closely it follows them. The valid bits and
+the LRU bit that choose the victim are those of the cycle in which the allocation reads its set, updated by the writes of
+earlier allocations that reach the set at or after the edge at which it reads the set, oldest first. A hit between that read
+and the write moves the LRU bit but not the choice.
 
 A promotion also sends an invalidate of its block to its bank, at the same edge as the victim's demotion and queued ahead of
-it. The promoted block and its victim always go to the same bank, because they share ``block[5:0]``. An allocation reads its
-set only after every earlier allocation to that set has written, at any distance. Allocation never waits for a bank.
+it. The promoted block and its victim always go to the same bank, because they share ``block[5:0]``. Allocation never waits
+for a bank.
 
 Second level
 ------------
@@ -615,8 +618,8 @@ Where requests meet
      - The order is free. A record waits in the coalescing buffer, the tracker and the allocation pipeline, so a later
        lookup may still miss. Once a lookup has seen the new entry, later lookups see it until it leaves the first level.
    * - Two allocations to one first-level set
-     - The later one reads the set after the earlier one has written, at any distance (section Allocation). The outcome is
-       that of the two done one after the other.
+     - The later one sees the earlier one's write, forwarded to it when the write lands at or after the edge at which the
+       later one reads the set (section Allocation). The outcome is that of the two done one after the other.
    * - A hit update and an allocation write to one set at the same edge
      - The write sets the written way's counter and the LRU bit. A hit on the other way still adds 1 to that way's counter.
        A hit on the written way is lost.
@@ -652,7 +655,8 @@ Where requests meet
    * - A first-level and a second-level result for the port in one cycle
      - The second-level result is presented and the first-level one waits (section Lookup and result).
    * - A counter read and a core reset
-     - The read completes after the reset with ``apb_pslverr`` (section Accesses).
+     - The read completes after the reset with ``apb_pslverr``, unless the reset begins within 4 ``pclk`` cycles before
+       the read completes (section Accesses).
 
 Ports of btb_bank
 -----------------

@@ -71,7 +71,9 @@ after power-up are never used.
 
 A core reset alone empties both levels, the coalescing buffer, the fill tracker and the write queues, clears the event
 counters and restarts the sequence numbers. The APB domain keeps the control register. A counter read that meets a core reset
-completes after it with an error, so that software learns that the counters restarted.
+completes after it with an error, so that software learns that the counters restarted. When the reset begins within 4
+``pclk`` cycles before the read completes, the next read may carry the error instead, and the read may then complete during
+the reset.
 
 An APB reset alone returns every enable to set and abandons a counter read in progress. The core domain keeps its entries,
 queues and counters and sees the enables change through its synchronizers. The cycle-by-cycle behaviour at the ports is
@@ -182,9 +184,10 @@ Memories
 
 ``fakeregfile_64x64`` (8.36 by 28 um) is a true two-port memory. The shipped model has the wrong ports, so the repository
 has its own model written from the LEF and Liberty, in which a read and a write to one address in the same cycle return the
-old word. ``fakeram_256x128`` (16.72 by 84 um) and ``fakeram7_256x32`` (8.36 by 42 um) are single-port and have no write
-mask, so a tag or replacement-state write is a read-modify-write. Every macro stands behind a wrapper module. Every macro's
-Liberty is typical-only, so sign-off derates it by 10%, and every figure that rests on it is an estimate.
+old word. The allocation pipeline forwards its own writes past this (section Allocation path). ``fakeram_256x128`` (16.72
+by 84 um) and ``fakeram7_256x32`` (8.36 by 42 um) are single-port and have no write mask, so a tag or replacement-state
+write is a read-modify-write. Every macro stands behind a wrapper module. Every macro's Liberty is typical-only, so sign-off
+derates it by 10%, and every figure that rests on it is an estimate.
 
 Lookup pipeline
 ---------------
@@ -266,10 +269,17 @@ place if it is present, and otherwise replaces an invalid or the LRU way. The en
 mask in one edge, and a valid victim is sent to its bank as a demotion with its usefulness counter. A promotion also sends
 its bank an invalidate, queued ahead of the victim's demotion. Allocation never waits for a bank.
 
-An allocation may not read the victim copy until every earlier allocation to the same set has written, at any distance. The
-hold compares the set about to be read with every allocation in the compare and write stages, the one writing at that edge
-included, because the register file returns the old word when a read and a write meet. With no stall between read and
-write this covers every distance, and any stage added between them must join the compare.
+An allocation reads the victim copy and its set's valid and LRU flops at the edge that ends its read stage, and chooses its
+way in the compare stage that follows. That read can miss the writes of two earlier allocations to the same set. The one in
+the write stage writes at the same edge, where the register file and the flops return the old value, and the one in the
+compare stage writes at the end of this allocation's compare. The read stage flags both (``read_meets_write``,
+``read_meets_compare``), and the compare stage forwards their writes (``forward_last``, ``forward_write``), the later one
+last. A forwarded way counts as valid, and the LRU bit points away from the last forwarded way. A victim written at the
+read's own edge is demoted from a one-cycle copy of that write (``last_write_way``, ``last_write_entry``). The presence
+check skips forwarded ways, because the tracker never holds one block twice, so such a way holds another block. The way that
+the write stage is writing is never the victim, so the usefulness counters, which the compare stage reads directly and which
+hold every other write, need no forwarding. No block waits for an earlier allocation to its set, and any stage added between
+read and write must join the forwarding.
 
 New blocks are guaranteed an allocation slot every second cycle and promotions take the rest. The goal is a sustained rate
 of one new allocation every two cycles with a lookup every cycle. The exact merge, victim and arbitration rules are in the
@@ -330,9 +340,14 @@ APB and counters
 
 The APB port runs on ``pclk``. The control register with the four enables (lookup, allocate, promote, second level) lives in
 the APB domain, and each enable crosses into the core domain through a two-flop synchronizer. The event counters live in the
-core domain. A counter read is a four-phase request and acknowledge through two synchronizers. The core copies the counter
-into a holding register that is never reset, and returns with the acknowledge a flag that a core reset has happened since
-the previous copy. Synchronizers and clock gates stand behind wrapper modules (``btb_sync2``, ``btb_clock_gate``).
+core domain. A counter read is a four-phase request and acknowledge that crosses three synchronizers: the request and an
+open-read level into ``clk``, and the acknowledge back into ``pclk``. When the request arrives, the core copies the counter
+into a holding register that is never reset and raises the acknowledge. At the release, the edge at which the core sees the
+request fall, it loads the reset report (``reset_flag_q``) with any core reset since the previous release and lowers the
+acknowledge. The open-read level (``read_open_q``) is high from the start of the read until the APB side has seen the
+acknowledge fall. During a core reset the acknowledge holds while a read is open, so that the release and the report
+follow the reset, and falls when none is open, so that an acknowledge left high at power-up is never taken for a release.
+Synchronizers and clock gates stand behind wrapper modules (``btb_sync2``, ``btb_clock_gate``).
 
 Fill bus
 --------
@@ -705,20 +720,21 @@ on an error, a broken invariant, a deadlock, a liveness failure or the time-out.
      - one first-level set of 2 ways, one bank set of 2 ways, queue depth 2, tracker of 2, three identities of which two
        share a tag in different contexts
      - 219,632
-     - 10 s
+     - 16 s
    * - ``model/pipeline.m``
-     - Cycle by cycle: tracker compare over two cycles, allocation read, compare and write with the same-set hold, bank
+     - Cycle by cycle: tracker compare over two cycles, allocation read, compare and write with same-set forwarding, bank
        queue read and write
      - tracker of 2, one first-level set, one bank set, queue depth 2, three blocks
-     - 118,887
-     - 16 s
+     - 143,766
+     - 22 s
 
-Times are on 4 threads. Both models check one copy of a block and context in each level (and in the tracker), that no
+Times are on 2 threads. Both models check one copy of a block and context in each level (and in the tracker), that no
 block is lost except by a counted drop, a bank replacement or a discard while the second level is disabled, and freedom
 from deadlock, with every queue and the tracker able to drain. An event that a state does not expect is an error: two
 copies found by an allocation or a bank operation, a victim equal to the allocated block, or a demotion of a block that
-has already left the first level. Queue order is checked through the loss invariant, because an inverted order loses a
-block.
+has already left the first level. The pipeline model also takes the forwarding's two shortcuts as errors: an allocation
+that finds its block in a way that an earlier allocation writes, and a victim in the way that the write stage writes. Queue
+order is checked through the loss invariant, because an inverted order loses a block.
 
 One bank set is fed by exactly one first-level set, because the bank and bank set fix ``block[9:0]``, so one set of each
 suffices. The message model leaves out the coalescing buffer, slot contents, usefulness and PLRU (any valid way can be a
@@ -735,8 +751,10 @@ The models led to these rules, which the Interface document states as behaviour:
 
 * The bank queue applies one operation at a time. An overlapped read would need a same-set bypass (P4).
 * A full queue is judged on its occupancy before the edge, so an operation that completes does not make room at that edge.
-* The victim is chosen with the valid and LRU bits of the read cycle.
-* The same-set hold covers the compare and write stages (P1 to P3).
+* The victim is chosen with the valid and LRU bits of the read cycle, updated by the writes of the allocations in the
+  compare and write stages, which the read misses and which are forwarded (P1 to P3).
+* The presence check skips forwarded ways, which is safe only because the tracker drops a block that it already holds
+  (P14).
 * Order across cycles is the safety rule of the queue (P5). The invalidate ahead of a demotion at the same edge only lets
   the victim reuse the promoted block's way and decides which one is dropped when one place is left.
 * A promotion's invalidate is sent even when the second level is disabled before the promotion is written.
@@ -747,7 +765,7 @@ The models led to these rules, which the Interface document states as behaviour:
 * The tracker's first cycle compares with held entries too, and its second cycle masks the registered matches with the
   entries valid then (P12, P13).
 
-Each counterexample is a directed case of the testbench. P1 to P8, P12 and P13 came from deliberate faults in copies of
+Each counterexample is a directed case of the testbench. P1 to P8 and P12 to P14 came from deliberate faults in copies of
 the models, and P9 and P10 from the design as specified.
 
 .. list-table::
@@ -758,13 +776,17 @@ the models, and P9 and P10 from the design as specified.
      - Failing design or trace
      - Testbench run
    * - P1
-     - Hold against the write stage only. A block read one cycle behind another to the same set overwrites it.
+     - No forwarding from the write stage. A block read one cycle behind another to the same set takes the way that the
+       other is writing ("victim in the way that the write stage writes"). Without that check it overwrites the other
+       block without a demotion ("no block lost").
      - ``+test=same_set``
    * - P2
-     - Hold against the compare stage only. A read at the edge of the earlier write gets the old word and overwrites.
+     - No copy of the last write. A read at the edge of the earlier write sees that way invalid, takes it and overwrites the
+       block without a demotion ("no block lost").
      - ``+test=same_set``
    * - P3
-     - No hold, full set. Two victims demote one block twice.
+     - No forwarding at all. The first failure found is the trace of P1, with the same two errors with and without the
+       victim check.
      - ``+test=same_set``
    * - P4
      - Overlapped bank operations. An invalidate writes back its stale read and erases a demotion.
@@ -800,6 +822,11 @@ the models, and P9 and P10 from the design as specified.
      - Tracker decision without the mask of valid entries. A block whose match was released between the two cycles is
        dropped.
      - none yet
+   * - P14
+     - Tracker without its drop. The same block enters allocation twice, one cycle apart, and the second finds itself in
+       the way that the first is writing ("allocation finds its block in a way that an earlier allocation writes"). The
+       invariant "one tracker copy" fails first and was removed for this run.
+     - ``+test=same_set``
 
 A deliberate deadlock (P11) showed that the deadlock and liveness checks can fail.
 
