@@ -203,8 +203,13 @@ package btb_model;
     return (value == 2'd3) ? value : value + 2'd1;
   endfunction
 
-  // What a hit may carry: every valid slot was trained for this exact block, context and offset, with
-  // its type and target, before the lookup was sampled and since the last core reset.
+  // First-level set and tag, which with the context identify a block to the design
+  function automatic logic [9+PTAG_W:0] block_identity(block_t block);
+    return {block[9:0], fold_ptag(block)};
+  endfunction
+
+  // What a hit may carry: every valid slot was trained for this block's identity, context and offset,
+  // with its type and target, before the lookup was sampled and since the last core reset.
   class btb_reference;
 
     typedef struct {
@@ -213,7 +218,7 @@ package btb_model;
       longint  sample_edge;
     } training_t;
 
-    training_t trained [logic [BLOCK_W+CONTEXT_W+OFFSET_W-1:0]][$];
+    training_t trained [logic [10+PTAG_W+CONTEXT_W+OFFSET_W-1:0]][$];
 
     function void clear();
       trained.delete();
@@ -224,12 +229,12 @@ package btb_model;
       item.kind        = record.kind;
       item.target      = record.target;
       item.sample_edge = sample_edge;
-      trained[{record.block, record.context_id, record.offset}].push_back(item);
+      trained[{block_identity(record.block), record.context_id, record.offset}].push_back(item);
     endfunction
 
     function bit was_trained(block_t block, context_t context_id, slot_t slot, longint before_edge);
-      logic [BLOCK_W+CONTEXT_W+OFFSET_W-1:0] key;
-      key = {block, context_id, slot.offset};
+      logic [10+PTAG_W+CONTEXT_W+OFFSET_W-1:0] key;
+      key = {block_identity(block), context_id, slot.offset};
       if (!trained.exists(key)) begin
         return 1'b0;
       end

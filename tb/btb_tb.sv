@@ -62,6 +62,7 @@ module btb_tb;
     int          wait_cycles;
     longint      start_edge;
     longint      end_edge;
+    realtime     end_time;
   } apb_response_t;
 
   typedef struct {
@@ -156,6 +157,7 @@ module btb_tb;
   int              reset_hold;
   int              core_resets;
   longint          reset_edges [$];
+  realtime         reset_times [$];
   bit              report_required;
   bit              report_optional;
   longint          last_read_end;
@@ -184,6 +186,8 @@ module btb_tb;
   int              avoid_set;
   int              filler_period;
   int              retire_percent;
+  int              rate_sets [$];
+  int              rate_records;
 
   // observation totals since the last core reset
   longint          lookups_seen;
@@ -256,6 +260,7 @@ module btb_tb;
   localparam int MODE_PROMOTION = 4;
   localparam int MODE_FILL      = 5;
   localparam int MODE_FILLER    = 6;
+  localparam int MODE_NEW_BLOCKS = 7;
 
   // clocks
 
@@ -387,6 +392,7 @@ module btb_tb;
     if (!reset_low_previous) begin
       core_resets++;
       reset_edges.push_back(edge_count);
+      reset_times.push_back($realtime);
     end
     core_armed = 1'b1;
     next_sequence = '0;
@@ -755,6 +761,10 @@ module btb_tb;
       MODE_FILLER: begin
         request.block = filler_block;
       end
+      MODE_NEW_BLOCKS: begin
+        request.block = fresh_block();
+        request.context_id = 2'($urandom_range(0, 3));
+      end
       MODE_PROMOTION: begin
         request.block = fresh_block();
         if (pool_blocks.size() > 0 && (edge_count % promotion_every) == 0) begin
@@ -798,6 +808,17 @@ module btb_tb;
             busy_blocks.push_back(records[i].block);
           end
           busy_records++;
+        end
+        MODE_NEW_BLOCKS: begin
+          if (i == 0) begin
+            int set;
+            set = rate_sets[rate_records % rate_sets.size()];
+            records[0] = make_record(fresh_block(($urandom_range(0, 15) << 6) | set), 2'($urandom_range(0, 3)));
+            rate_records++;
+          end else begin
+            records[1] = make_record(BLOCK_W'(random48()), 2'd0);
+            beat.valid[1] = 1'b0;
+          end
         end
         MODE_RANDOM: begin
           int pick;
@@ -844,6 +865,7 @@ module btb_tb;
         response.wait_cycles = apb_wait_count;
         response.start_edge = apb_start_edge;
         response.end_edge = edge_count;
+        response.end_time = $realtime;
         apb_responses.push_back(response);
         apb_state = APB_IDLE;
         check_register_access(response);
@@ -865,6 +887,7 @@ module btb_tb;
         response.wait_cycles = apb_wait_count;
         response.start_edge = apb_start_edge;
         response.end_edge = edge_count;
+        response.end_time = $realtime;
         apb_responses.push_back(response);
         apb_state = APB_IDLE;
       end
@@ -1351,7 +1374,8 @@ module btb_tb;
       watchdog();
     join_none
     if (!(test_name inside {"workload", "latency", "random", "busy_bank", "fill", "usefulness", "reset_core",
-                            "contexts", "apb_reset", "slots", "promotion", "same_set"})) begin
+                            "contexts", "apb_reset", "slots", "promotion", "same_set", "aliasing", "same_set_rate",
+                            "reset_during_read"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1405,10 +1429,13 @@ module btb_tb;
     end
   end
 
+  // Sign-off allows twelve runs, so the runs reset_core, contexts and same_set also carry the test
+  // closest to their subject. Each of these can still run alone by its own name.
   initial begin
     wait (started);
     if (test_name == "reset_core") begin
       test_reset_core();
+      test_reset_during_read();
       finish_run();
     end
   end
@@ -1417,6 +1444,7 @@ module btb_tb;
     wait (started);
     if (test_name == "contexts") begin
       test_contexts();
+      test_aliasing();
       finish_run();
     end
   end
@@ -1449,6 +1477,31 @@ module btb_tb;
     wait (started);
     if (test_name == "same_set") begin
       test_same_set();
+      test_same_set_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "aliasing") begin
+      test_aliasing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "same_set_rate") begin
+      test_same_set_rate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_during_read") begin
+      test_reset_during_read();
       finish_run();
     end
   end
@@ -1504,6 +1557,7 @@ module btb_tb;
     promotion_every = 2;
     avoid_set = -1;
     retire_percent = 100;
+    rate_records = 0;
     neighbour_every = 0;
     busy_records = 0;
     lookups_seen = 0;
@@ -2478,6 +2532,190 @@ module btb_tb;
     end
   endtask
 
+  // counter reads that meet a core reset
+
+  // A reset that begins more than this many pclk cycles before a read completes must be reported by that
+  // read. Only a reset closer to the completion may be left to the next read (Interface, Accesses).
+  localparam int  REPORT_WINDOW = 4;
+  localparam real PCLK_NS       = 10.0;
+
+  string read_reset_cases [string];
+  int    read_reset_counts [string];
+
+  function automatic void read_reset_issue(string kind, string where);
+    if (!read_reset_counts.exists(kind)) begin
+      read_reset_counts[kind] = 0;
+      read_reset_cases[kind] = where;
+    end else if (read_reset_counts[kind] < 12) begin
+      read_reset_cases[kind] = {read_reset_cases[kind], ", ", where};
+    end
+    read_reset_counts[kind]++;
+  endfunction
+
+  // Judge a value read without an error against the bench's own count over the edges of the copy.
+  function automatic bit plausible_count(logic [31:0] value, longint first_edge, longint last_edge);
+    return longint'(value) >= lookups_history[first_edge % 4096] && longint'(value) <= lookups_history[last_edge % 4096];
+  endfunction
+
+  // Read LOOKUPS with rst_n at 0 for hold edges from about delay edges into the read's access phase, then
+  // read once more. Exactly one of the read in progress at the reset and the read after it must report
+  // the reset, with pslverr 1 and prdata 0, after the reset ends. No further read is made, so the next
+  // case starts right after a read that may have reported, and a report flag that outlives its read
+  // shows there as an error without a reset.
+  task automatic read_reset_case(input int delay, input int hold, inout realtime latest_left);
+    apb_response_t responses [$];
+    apb_response_t response;
+    int resets_before;
+    int in_progress;
+    int reporter;
+    longint begin_edge;
+    longint end_edge;
+    realtime begin_time;
+    string where;
+    string summary;
+    step($urandom_range(12, 20));
+    resets_before = reset_edges.size();
+
+    // start a read and the reset inside it
+    background_transfer(1'b0, REG_LOOKUPS);
+    while (apb_state != APB_ACCESS) begin
+      step();
+    end
+    step(delay);
+    core_reset(hold);
+    wait_background(response);
+    responses.push_back(response);
+
+    // read on until the read in progress at the reset and the one after it have completed
+    in_progress = -1;
+    begin_edge = 0;
+    while (in_progress < 0 || responses.size() < in_progress + 2) begin
+      if (reset_edges.size() > resets_before) begin
+        begin_edge = reset_edges[resets_before];
+        foreach (responses[i]) begin
+          if (in_progress < 0 && responses[i].end_edge >= begin_edge) begin
+            in_progress = i;
+          end
+        end
+      end
+      if (in_progress < 0 || responses.size() < in_progress + 2) begin
+        background_transfer(1'b0, REG_LOOKUPS);
+        wait_background(response);
+        responses.push_back(response);
+      end
+    end
+    reporter = -1;
+    if (responses[in_progress].error === 1'b1) begin
+      reporter = in_progress;
+    end else if (responses[in_progress + 1].error === 1'b1) begin
+      reporter = in_progress + 1;
+    end
+    while (reset_hold > 0 || rst_n !== 1'b1) begin
+      step();
+    end
+    step(2);
+    end_edge = reset_release_edge;
+    begin_time = reset_times[resets_before];
+    where = $sformatf("hold %0d delay %0d", hold, delay);
+
+    // judge each read
+    summary = "";
+    foreach (responses[i]) begin
+      apb_response_t r;
+      r = responses[i];
+      summary = {summary, $sformatf("; read %0d %s at %0.1f ns", i + 1,
+                                    (r.error === 1'b1) ? "pslverr" : $sformatf("%0d", r.data),
+                                    r.end_time - begin_time)};
+      if (r.aborted) begin
+        read_reset_issue("a read was abandoned", where);
+      end
+      if ((r.end_edge < begin_edge || r.start_edge > end_edge) && r.wait_cycles > 15) begin
+        read_reset_issue("a read away from the reset took more than 16 pclk cycles", where);
+      end
+      if (i < in_progress) begin
+        if (r.error === 1'b1) begin
+          read_reset_issue("a read before the reset ended with pslverr", where);
+        end else if (!plausible_count(r.data, r.start_edge, r.end_edge)) begin
+          read_reset_issue("a read before the reset returned a count that LOOKUPS never held", where);
+        end
+      end else if (i == reporter) begin
+        if (r.data !== '0) begin
+          read_reset_issue("a read with pslverr returned data", where);
+        end
+        if (r.end_edge < end_edge) begin
+          read_reset_issue("a read with pslverr completed before the reset ended", where);
+        end
+      end else if (reporter >= 0 && i > reporter) begin
+        if (r.error === 1'b1) begin
+          read_reset_issue("one reset was reported twice", where);
+        end else if (!plausible_count(r.data, r.start_edge, r.end_edge)) begin
+          read_reset_issue("a read after the report returned a count that LOOKUPS never held", where);
+        end
+      end else if (i == in_progress) begin
+        if (r.start_edge >= begin_edge) begin
+          read_reset_issue("the first read after a reset did not report it", where);
+        end else begin
+          if (!plausible_count(r.data, r.start_edge, begin_edge - 1)) begin
+            read_reset_issue("the read in progress returned a count that LOOKUPS did not hold before the reset", where);
+          end
+          if (r.end_time - begin_time > REPORT_WINDOW * PCLK_NS) begin
+            read_reset_issue($sformatf("a reset more than %0d pclk cycles before the completion was left to the next read",
+                                       REPORT_WINDOW), where);
+          end
+          if (r.end_time - begin_time > latest_left) begin
+            latest_left = r.end_time - begin_time;
+          end
+        end
+      end
+    end
+    if (reporter < 0) begin
+      read_reset_issue("neither the read in progress nor the next one reported the reset", where);
+    end
+    note($sformatf("reset_during_read: %s: reset %0d edges into read 1%s", where, begin_edge - responses[0].start_edge,
+                   summary));
+
+    // leave the report flags as the reads left them
+    last_read_end = responses[$].end_edge;
+    report_required = 1'b0;
+    report_optional = 1'b0;
+  endtask
+
+  task automatic test_reset_during_read();
+    realtime latest_left;
+    watchdog_ns = longint'($realtime) + 60000;
+    power_up();
+    read_reset_cases.delete();
+    read_reset_counts.delete();
+    latest_left = 0.0;
+    filler_block = fresh_block();
+    filler_period = 1;
+    lookup_percent = 100;
+    lookup_mode = MODE_FILLER;
+    step(20);
+    note("reset_during_read: a 3-edge core reset 0 to 84 edges into a LOOKUPS read");
+    for (int delay = 0; delay <= 84; delay++) begin
+      read_reset_case(delay, 3, latest_left);
+    end
+    note("reset_during_read: a core reset of 30 to 120 edges across the read");
+    for (int delay = 0; delay <= 84; delay += 3) begin
+      read_reset_case(delay, $urandom_range(30, 120), latest_left);
+    end
+    lookup_mode = MODE_OFF;
+    wait_quiet(12);
+    note($sformatf("reset_during_read: resets left to the next read began at most %0.1f ns before the read completed",
+                   latest_left));
+    foreach (read_reset_counts[kind]) begin
+      string more;
+      more = "";
+      if (read_reset_counts[kind] > 12) begin
+        more = ", ...";
+      end
+      fail($sformatf("reset_during_read: %s in %0d cases (%s%s)", kind, read_reset_counts[kind],
+                     read_reset_cases[kind], more));
+    end
+    check_observed_counters("reset_during_read");
+  endtask
+
   // contexts in one block
 
   task automatic test_contexts();
@@ -2549,6 +2787,186 @@ module btb_tb;
       fail($sformatf("%s: counted %0d coalescing merges and %0d tracker drops, expected %0d and %0d", where,
                      counters.coalesce_merges, counters.tracker_drops, model.merges, model.tracker_drops));
     end
+  endtask
+
+  // records of one block through aliasing addresses
+
+  // Change block[41:30] and block[21:10] by one value, which leaves the set, the folded tag and so the
+  // block's identity as they were.
+  function automatic block_t alias_of(block_t block, logic [11:0] change);
+    block_t other;
+    other = block;
+    other[41:30] = block[41:30] ^ change;
+    other[21:10] = block[21:10] ^ change;
+    return other;
+  endfunction
+
+  function automatic logic [11:0] random_change();
+    return 12'($urandom_range(1, 4095));
+  endfunction
+
+  // Offer two records, the second distance cycles after the first (0 for one edge, record 1 the younger),
+  // and after 200 idle cycles look up both blocks and compare the counters with the model.
+  task automatic alias_case(input string name, input record_t first, input record_t second, input int distance,
+                            input int lanes [2], inout logic [31:0] counts [$], inout int id);
+    logic [11:0] addresses [$] = '{REG_ALLOCATIONS, REG_TRACKER_DROPS, REG_COALESCE_MERGES};
+    logic [31:0] later [$];
+    int added [3];
+    int expected [3];
+    bit one_block;
+    longint start_edge;
+    string problems;
+    record_t records [2];
+    btb_sequential::outcome_t outcome [2];
+    one_block = block_identity(first.block) == block_identity(second.block) && first.context_id == second.context_id;
+    note($sformatf("aliasing: %s, blocks %h and %h, contexts %0d and %0d, offsets %0d and %0d, %0d cycles apart",
+                   name, first.block, second.block, first.context_id, second.context_id, first.offset, second.offset,
+                   distance));
+
+    // offer the records
+    accepted_edges.delete();
+    start_edge = edge_count + 4;
+    if (distance == 0) begin
+      offer(first, 1'b1, second, start_edge);
+    end else begin
+      offer_lane(first, lanes[0], start_edge);
+      offer_lane(second, lanes[1], start_edge + distance);
+    end
+    if (one_block) begin
+      model.retire('{first, second});
+      expected = '{1, 0, 1};
+    end else begin
+      model.retire('{first});
+      model.retire('{second});
+      expected = '{2, 0, 0};
+    end
+    wait_quiet(200);
+    if (accepted_edges.size() != ((distance == 0) ? 1 : 2) || accepted_edges[0] != start_edge ||
+        (distance != 0 && accepted_edges[1] != start_edge + distance)) begin
+      fail($sformatf("aliasing: %s: records accepted at %p, offered from %0d", name, accepted_edges, start_edge));
+    end
+
+    // look up both blocks
+    records = '{first, second};
+    for (int r = 0; r < 2; r++) begin
+      outcome[r] = model.lookup(records[r].block, records[r].context_id);
+      issue_lookup(records[r].block, records[r].context_id, EXPECT_ANY, empty_slots(), id + r);
+      step(10);
+    end
+    wait_quiet(12);
+    problems = "";
+    for (int r = 0; r < 2; r++) begin
+      if (outcome_level[id + r] != outcome[r].level || !same_slots(outcome_slots[id + r], outcome[r].slots)) begin
+        problems = {problems, $sformatf("; lookup of %h gave level %0d %s, expected level %0d %s", records[r].block,
+                                        outcome_level[id + r], slots_text(outcome_slots[id + r]), outcome[r].level,
+                                        slots_text(outcome[r].slots))};
+      end
+    end
+    id += 2;
+
+    // compare the counters
+    read_some(addresses, later);
+    foreach (added[c]) begin
+      added[c] = int'(later[c] - counts[c]);
+    end
+    counts = later;
+    if (added[0] != expected[0] || added[1] != expected[1] || added[2] != expected[2]) begin
+      problems = {problems, $sformatf("; ALLOCATIONS +%0d, TRACKER_DROPS +%0d, COALESCE_MERGES +%0d, expected +%0d, +%0d and +%0d",
+                                      added[0], added[1], added[2], expected[0], expected[1], expected[2])};
+    end
+    if (problems != "") begin
+      fail($sformatf("aliasing: %s%s", name, problems));
+    end
+  endtask
+
+  task automatic test_aliasing();
+    logic [11:0] addresses [$] = '{REG_ALLOCATIONS, REG_TRACKER_DROPS, REG_COALESCE_MERGES};
+    logic [31:0] counts [$];
+    int sets [$];
+    int lanes [2];
+    int id;
+    block_t block;
+    block_t other;
+    record_t first;
+    record_t second;
+    watchdog_ns = longint'($realtime) + 30000;
+    power_up();
+    model = new();
+    for (int s = 0; s < 64; s++) begin
+      if (s != 20) begin
+        sets.push_back(s);
+      end
+    end
+    sets.shuffle();
+    sets.push_front(20);
+    id = 7000;
+    read_some(addresses, counts);
+
+    // check the construction once
+    block = fresh_block((3 << 6) | 20);
+    other = alias_of(block, 12'h5a3);
+    if (other == block || level1_set(other) != 20 || level1_tag(other) != level1_tag(block)) begin
+      fail($sformatf("aliasing: %h and %h do not alias", block, other));
+    end
+
+    // report's case, then the second record 1 to 4 cycles later
+    for (int distance = 0; distance <= 4; distance++) begin
+      if (distance > 0) begin
+        block = fresh_block(($urandom_range(0, 15) << 6) | sets[0]);
+      end
+      other = alias_of(block, random_change());
+      first = make_record(block, 2'd1, 2);
+      first.kind = 3'd1;
+      second = make_record(other, 2'd1, 9);
+      second.kind = 3'd5;
+      lanes = '{0, 0};
+      alias_case($sformatf("set %0d", sets[0]), first, second, distance, lanes, counts, id);
+      if (distance == 0 && outcome_level[id - 2] == 1) begin
+        note($sformatf("aliasing: the report's case hit with slot 0 at offset %0d and slot 1 %s",
+                       outcome_slots[id - 2][0].offset,
+                       outcome_slots[id - 2][1].valid ? $sformatf("at offset %0d", outcome_slots[id - 2][1].offset)
+                                                      : "empty"));
+      end
+      void'(sets.pop_front());
+    end
+
+    // random aliasing values, sets, contexts, offsets, lanes and order
+    for (int n = 0; n < 12; n++) begin
+      context_t context_id;
+      block = fresh_block(($urandom_range(0, 15) << 6) | sets[0]);
+      other = alias_of(block, random_change());
+      context_id = 2'($urandom_range(0, 3));
+      if ($urandom_range(0, 1)) begin
+        first = make_record(block, context_id);
+        second = make_record(other, context_id);
+      end else begin
+        first = make_record(other, context_id);
+        second = make_record(block, context_id);
+      end
+      lanes = '{$urandom_range(0, 1), $urandom_range(0, 1)};
+      alias_case($sformatf("random case %0d in set %0d", n, sets[0]), first, second, $urandom_range(0, 4), lanes,
+                 counts, id);
+      void'(sets.pop_front());
+    end
+
+    // blocks that must stay apart: another context, a changed tag, a changed block[9:6]
+    for (int n = 0; n < 3; n++) begin
+      block = fresh_block((5 << 6) | sets[0]);
+      other = alias_of(block, random_change());
+      first = make_record(block, 2'd1, 2);
+      second = make_record(other, 2'd1, 9);
+      case (n)
+        0: second.context_id = 2'd2;
+        1: second.block = block ^ {random_change(), 30'b0};
+        default: second.block[9:6] = block[9:6] ^ 4'h4;
+      endcase
+      lanes = '{0, 1};
+      alias_case($sformatf("separate blocks %0d in set %0d", n, sets[0]), first, second, 3 * (n % 2), lanes,
+                 counts, id);
+      void'(sets.pop_front());
+    end
+    check_model_counters("aliasing");
+    check_observed_counters("aliasing");
   endtask
 
   // APB reset, core reset under a counter read, and the enables
@@ -3779,6 +4197,112 @@ module btb_tb;
     check_model_counters("same_set burst");
     set_control(4'b1111);
     check_observed_counters("same_set");
+  endtask
+
+  // allocation rate with every new block in one, two or three first-level sets
+
+  // Read ALLOCATIONS every 200 to 400 cycles while lookups of missing blocks arrive every cycle and retire
+  // offers a record of a new block every cycle, each block in the next set of the rotation. A read copies
+  // the counter at an edge between its access phase and its completion, so the cycles from one read's
+  // completion to a later read's access phase lie inside the span between their copies. Every pair of
+  // reads whose gap holds whole 1,000-cycle windows must show 500 allocations for each of them.
+  task automatic rate_in_sets(input int set_count, input int cycles);
+    logic [31:0] values [$];
+    longint starts [$];
+    longint ends [$];
+    logic [31:0] base;
+    logic [31:0] final_count;
+    longint records_before;
+    longint traffic_start;
+    longint next_read;
+    int short_windows;
+    int worst_margin;
+    string worst;
+    rate_sets.delete();
+    rate_sets.push_back($urandom_range(0, 63));
+    for (int i = 1; i < set_count; i++) begin
+      rate_sets.push_back((rate_sets[0] + 23 * i) % 64);
+    end
+    note($sformatf("same_set_rate: new blocks in sets %p, a lookup every cycle, %0d cycles", rate_sets, cycles));
+    read_value(REG_ALLOCATIONS, base);
+    records_before = records_since_reset;
+
+    // run the traffic and read ALLOCATIONS
+    rate_records = 0;
+    lookup_percent = 100;
+    retire_percent = 100;
+    lookup_mode = MODE_NEW_BLOCKS;
+    retire_mode = MODE_NEW_BLOCKS;
+    traffic_start = edge_count;
+    next_read = traffic_start + $urandom_range(200, 400);
+    while (next_read < traffic_start + cycles) begin
+      apb_response_t response;
+      while (edge_count < next_read) begin
+        step();
+      end
+      apb_transfer(1'b0, REG_ALLOCATIONS, '0, response);
+      judge_counter_read(REG_ALLOCATIONS, response);
+      if (response.aborted || response.error !== 1'b0) begin
+        fail("same_set_rate: ALLOCATIONS read under traffic ended with an error");
+      end
+      values.push_back(response.data);
+      starts.push_back(response.start_edge);
+      ends.push_back(response.end_edge);
+      next_read = response.start_edge + $urandom_range(200, 400);
+    end
+    stop_traffic();
+    wait_quiet(200);
+
+    // judge every window
+    short_windows = 0;
+    worst_margin = 1 << 30;
+    for (int i = 0; i < values.size(); i++) begin
+      for (int j = i + 1; j < values.size(); j++) begin
+        longint span;
+        int need;
+        int got;
+        span = starts[j] - ends[i];
+        need = 500 * int'(span / 1000);
+        got = int'(values[j] - values[i]);
+        if (need > 0 && got - need < worst_margin) begin
+          worst_margin = got - need;
+          worst = $sformatf("%0d allocations from edge %0d to edge %0d (%0d cycles at least), %0d needed", got,
+                            ends[i], starts[j], span, need);
+        end
+        if (got < need) begin
+          short_windows++;
+        end
+      end
+    end
+    if (worst_margin == 1 << 30) begin
+      fail($sformatf("same_set_rate: sets %p: no window of 1000 cycles between the reads", rate_sets));
+      return;
+    end
+    note($sformatf("same_set_rate: sets %p: %0d allocations between the first and the last read, %0d to %0d per 1000 cycles",
+                   rate_sets, values[$] - values[0], rate_per_kcycle(values[0], values[$], ends[$] - starts[0]),
+                   rate_per_kcycle(values[0], values[$], starts[$] - ends[0])));
+    note($sformatf("same_set_rate: sets %p: %0d reads, worst window %s", rate_sets, values.size(), worst));
+    if (short_windows > 0) begin
+      fail($sformatf("same_set_rate: sets %p: %0d windows below 500 allocations per 1000 cycles, worst %s",
+                     rate_sets, short_windows, worst));
+    end
+
+    // every record was a new block, so every one must be allocated
+    read_value(REG_ALLOCATIONS, final_count);
+    if (longint'(final_count - base) != records_since_reset - records_before) begin
+      fail($sformatf("same_set_rate: sets %p: %0d records transferred but ALLOCATIONS advanced %0d", rate_sets,
+                     records_since_reset - records_before, final_count - base));
+    end
+  endtask
+
+  task automatic test_same_set_rate();
+    watchdog_ns = longint'($realtime) + 40000;
+    power_up();
+    model = new();
+    for (int set_count = 1; set_count <= 3; set_count++) begin
+      rate_in_sets(set_count, 6000);
+    end
+    check_observed_counters("same_set_rate");
   endtask
 
 endmodule
