@@ -3676,13 +3676,14 @@ module btb_tb;
   // block and demotes a victim, so the new blocks are looked up far apart.
   task automatic tracker_contest_case();
     logic [11:0] addresses [$] = '{REG_ALLOCATIONS, REG_PROMOTIONS, REG_TRACKER_DROPS, REG_LEVEL2_HITS,
-                                   REG_COALESCE_MERGES};
+                                   REG_COALESCE_MERGES, REG_QUEUE_DROPS};
     int new_count = 64;
     int contest_set = 61;
     int window = 44;
     logic [31:0] earlier [$];
     logic [31:0] later [$];
-    int added [5];
+    int added [6];
+    int missing;
     int sets [$];
     block_t promoted [$];
     slot_pair_t bank_slots [$];
@@ -3761,11 +3762,29 @@ module btb_tb;
       fail($sformatf("%0d promotions and %0d tracker drops counted, but %0d blocks found in level 1 and %0d in level 2",
                      added[1], added[2], found[1], found[2]));
     end
+
+    // Every victim of set 61 goes to one bank, nearly one a cycle, which its write queue cannot take, so
+    // a new block may be missing from both levels, but only where a queue drop was counted.
+    missing = 0;
     foreach (new_blocks[k]) begin
-      issue_lookup(new_blocks[k], 2'd0, EXPECT_HIT, new_slots[k]);
+      issue_lookup(new_blocks[k], 2'd0, EXPECT_ANY, empty_slots(), 6100 + k);
       step(40);
     end
     wait_quiet(60);
+    foreach (new_blocks[k]) begin
+      if (outcome_level[6100 + k] == 0) begin
+        missing++;
+      end else if (!same_slots(outcome_slots[6100 + k], new_slots[k])) begin
+        fail($sformatf("new block %h of the contest holds %s, expected %s", new_blocks[k],
+                       slots_text(outcome_slots[6100 + k]), slots_text(new_slots[k])));
+      end
+    end
+    note($sformatf("promotion: %0d of %0d new blocks missing from both levels, %0d queue drops", missing, new_count,
+                   added[5]));
+    if (missing > added[5]) begin
+      fail($sformatf("%0d new blocks of the contest missing from both levels, but only %0d queue drops", missing,
+                     added[5]));
+    end
   endtask
 
   // promotions against new allocations
