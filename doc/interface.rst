@@ -560,7 +560,7 @@ A counter read is a request and acknowledge handshake with the core domain. The 
 register at some edge during the read, and ``apb_pready`` is 0 until the copy has come back. A read completes within 16
 ``pclk`` cycles of its access phase while ``clk`` runs and ``rst_n`` is 1. Each core reset is reported by
 exactly one counter read, which ends with ``apb_pslverr`` 1 and ``apb_prdata`` 0. That read is the one in progress when the
-reset begins, and it completes after the reset ends, or else the first read after it. A reset that begins within 4
+reset begins, which then completes after the reset ends, or else the first read after the reset. A reset that begins within 4
 ``pclk`` cycles before a read completes may be reported by the next read instead, and the read in progress may then
 complete during the reset. The first counter read after power-up therefore ends with an error, and the next read returns
 the counter.
