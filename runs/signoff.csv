@@ -1,8 +1,8 @@
 name,figure,value
-btb_bank,bench_allocations_per_kcycle,838
+btb_bank,bench_allocations_per_kcycle,873
 btb_bank,bench_level1_latency_cycles,4
 btb_bank,bench_level2_latency_cycles,7
-btb_bank,bench_queue_drops,147
+btb_bank,bench_queue_drops,196
 btb_bank,bench_queue_peak,12
 btb_bank,cell_area_um2,1862.89
 btb_bank,core_area_um2,12527.4
@@ -16,10 +16,10 @@ btb_bank,setup_slack_ns,0.071485
 btb_bank,synth_cells,10392
 btb_bank,timed_endpoints,11966
 btb_bank,wire_length_um,129968
-btb_top,bench_allocations_per_kcycle,838
+btb_top,bench_allocations_per_kcycle,873
 btb_top,bench_level1_latency_cycles,4
 btb_top,bench_level2_latency_cycles,7
-btb_top,bench_queue_drops,147
+btb_top,bench_queue_drops,196
 btb_top,bench_queue_peak,12
 btb_top,cell_area_um2,6344.71
 btb_top,core_area_um2,79086.6
