@@ -183,7 +183,7 @@ pass, made by reading it against the budgets.
      - Write queue depth 12 was taken for padding.
      - rejected
      - No change. The depth lies within the accepted range of 4 to 12 and comes nearest the planned bank size, and every
-       entry serves the function. The workload run still drops 133 of its 3,558 demotions (3.7%) at depth 12 (``tests/queue_load/run.sh``).
+       entry serves the function. The workload run still drops 189 of its 3,660 demotions (5.2%) at depth 12 (``tests/queue_load/run.sh``).
      - ``+test=workload`` (peak occupancy and drops)
    * - R5
      - Nothing but the fill bus was assigned to the spine west and east of the crossing, so banks 0 and 2 faced each

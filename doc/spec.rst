@@ -261,8 +261,8 @@ dropped when a new block of the same block sat in the new candidate register in 
 
 A held entry is in use, so a block that is then dropped takes room from the others for one cycle. A block joins its
 waiting order one cycle later than with a one-cycle compare, which adds a cycle to the allocation latency of every block
-and leaves the rate unchanged. The workload run gave 838 allocations per 1000 cycles against 849 before the change, and
-the lookup latencies stayed at 4 and 7 cycles (``signoff run signoff/btb_top.toml --only design,bench``).
+and leaves the rate unchanged. The workload run gives 873 allocations per 1000 cycles and lookup latencies of 4 and 7
+cycles (``signoff run signoff/btb_top.toml --only design,bench``).
 
 The allocation pipeline takes at most one block a cycle. It reads the victim copy at the block's set, updates the block in
 place if it is present, and otherwise replaces an invalid or the LRU way. The entry is written to both copies under the write
@@ -317,23 +317,23 @@ because the APB counters add the banks up.
      - Bank 0
      - Bank 1
    * - Demotions that arrived
-     - 1,494
-     - 186
+     - 1,701
+     - 215
    * - Demotions dropped
-     - 1,482
+     - 1,689
      - 0
    * - Demotions written
      - 12
-     - 186
+     - 215
    * - Peak occupancy
      - 12
      - 1
    * - Allocations per 1000 cycles, both banks
-     - 875
+     - 1,000
      -
 
-In the same run, with every new block in bank 0, the bank takes 12 of 2,490 demotions and allocation runs at 839 per 1000
-cycles, against 838 in the workload run.
+In the same run, with every new block in bank 0, the bank takes 12 of 2,952 demotions and allocation runs at 1,000 per 1000
+cycles, against 873 in the workload run.
 
 APB and counters
 ----------------
@@ -862,11 +862,11 @@ depth from 4 to 12 reaches 20,000 (5,808, 8,004 and 10,398 cells at 4, 8 and 12)
 top is larger than planned because the fill tracker and the coalescing buffer keep every waiting block's slots in
 flip-flops (about 4,500 flops between them).
 
-At depth 12 the workload run (``+test=workload``, 5,099 cycles from reset to its end) fills every bank's queue, and drops 133
-of its 3,558 demotions (3.7%) and 16 of its 449 invalidates. A smaller depth would drop more. The figures per bank come
+At depth 12 the workload run (``+test=workload``, 5,099 cycles from reset to its end) fills every bank's queue, and drops 189
+of its 3,660 demotions (5.2%) and 12 of its 477 invalidates. A smaller depth would drop more. The figures per bank come
 from ``tests/queue_load/run.sh``. Its totals equal the APB counters that the same run reads at its end in
-``signoff run signoff/btb_top.toml --only design,bench`` (3,558 demotions and 149 dropped queue operations). Note that the
-run's own figure ``queue_drops`` (147) counts the drops of demotions and invalidates in all banks together, and only up to
+``signoff run signoff/btb_top.toml --only design,bench`` (3,660 demotions and 201 dropped queue operations). Note that the
+run's own figure ``queue_drops`` (196) counts the drops of demotions and invalidates in all banks together, and only up to
 the end of its measuring window.
 
 .. list-table:: Write queues in the workload run (``tests/queue_load/run.sh``)
@@ -879,30 +879,30 @@ the end of its measuring window.
      - Bank 2
      - Bank 3
    * - Demotions that arrived
-     - 912
-     - 832
-     - 915
-     - 899
+     - 926
+     - 891
+     - 930
+     - 913
    * - Demotions dropped
-     - 21 (2.3%)
-     - 22 (2.6%)
-     - 46 (5.0%)
-     - 44 (4.9%)
+     - 44 (4.8%)
+     - 47 (5.3%)
+     - 39 (4.2%)
+     - 59 (6.5%)
    * - Invalidates that arrived and dropped
-     - 118, 3
-     - 102, 2
-     - 111, 6
-     - 118, 5
+     - 111, 4
+     - 124, 2
+     - 125, 3
+     - 117, 3
    * - Peak occupancy
      - 12
      - 12
      - 12
      - 12
    * - Cycles with a full queue
-     - 74
-     - 65
-     - 135
-     - 137
+     - 151
+     - 144
+     - 116
+     - 177
 
 Die area
 ~~~~~~~~
