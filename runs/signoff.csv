@@ -24,7 +24,7 @@ btb_top,bench_queue_peak,12
 btb_top,cell_area_um2,6344.71
 btb_top,core_area_um2,79086.6
 btb_top,die_area_um2,79194
-btb_top,excepted_endpoints,294
+btb_top,excepted_endpoints,298
 btb_top,exceptions,11
 btb_top,hold_slack_ns,0.008309
 btb_top,max_delays_ns,11.111
