@@ -546,6 +546,61 @@ for {set round 1} {$round <= 4} {incr round} {
   puts [format "clock skew: bank branches stepped, %d cells, banks %.1f ps from the top's mean" [llength $moved] $new_offset]
 }
 
+# Step each bank's own branch while that brings its registers nearer the top's mean
+# The banks hang at different depths of the tree, and a routed top had its two western banks 24 ps ahead of
+# the eastern ones at SS, which the common step above cannot even out. A cell above two banks is left alone.
+set bank_ancestors {}
+foreach pin $::clock_bank_pins {
+  set bank [[$pin getInst] getName]
+  set chain {}
+  set name [dict get $::clock_bank_driver $bank]
+  while {[dict exists $::clock_cells $name]} {
+    lappend chain $name
+    set name [lindex [dict get $::clock_cells $name] 1]
+  }
+  dict set bank_ancestors $bank $chain
+}
+foreach pin $::clock_bank_pins {
+  set bank [[$pin getInst] getName]
+  set own {}
+  foreach name [dict get $bank_ancestors $bank] {
+    lassign [dict get $::clock_cells $name] inst parent registers kinds
+    set users 0
+    dict for {other chain} $bank_ancestors {
+      if {$name in $chain} {
+        incr users
+      }
+    }
+    if {$kinds ne "bank" || $users != 1} break
+    lappend own $inst
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    set offset [expr {[get_property [get_pins [clock_pin_name $pin]] arrival_max_rise] + $bank_latency - $mean}]
+    set step [expr {$offset < 0 ? -1 : 1}]
+    set moved {}
+    foreach inst $own {
+      set before [[$inst getMaster] getName]
+      if {[clock_step $inst $step]} {
+        lappend moved [list $inst $before]
+      }
+    }
+    if {![llength $moved]} break
+    set new_offset [expr {[get_property [get_pins [clock_pin_name $pin]] arrival_max_rise] + $bank_latency - $mean}]
+    if {abs($new_offset) >= abs($offset) || [clock_worst_setup] < min($setup_floor, $setup_start) || ![clock_hold_ok]} {
+      foreach entry $moved {
+        lassign $entry inst before
+        $inst swapMaster [$::clock_db findMaster $before]
+      }
+      break
+    }
+    lappend steps {*}$moved
+    puts [format "clock skew: %s branch stepped, %d cells, %.1f ps from the top's mean (was %.1f ps)" \
+      $bank [llength $moved] $new_offset $offset]
+  }
+  puts [format "clock skew: %s, %d cells of its own, %.1f ps from the top's mean" $bank [llength $own] \
+    [expr {[get_property [get_pins [clock_pin_name $pin]] arrival_max_rise] + $bank_latency - $mean}]]
+}
+
 lassign [clock_range [clock_arrivals]] low high mean
 puts [format "clock skew: after, registers %.1f to %.1f ps at SS (spread %.1f ps, mean %.1f ps, was %.1f ps), banks %.1f ps from the mean" \
   $low $high [expr {$high - $low}] $mean $start_spread [bank_offset $bank_latency $mean]]
