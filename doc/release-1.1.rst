@@ -31,19 +31,19 @@ by ``make handoff`` and not committed; the integration notes list each view with
 Figures
 -------
 
-.. include:: signoff_tables.inc
+.. include:: release-1.1-signoff_tables.inc
    :start-after: .. table-begin: verdicts
    :end-before: .. table-end: verdicts
 
-.. include:: signoff_tables.inc
+.. include:: release-1.1-signoff_tables.inc
    :start-after: .. table-begin: figures
    :end-before: .. table-end: figures
 
-.. include:: flat_timing_tables.inc
+.. include:: release-1.1-flat_timing_tables.inc
    :start-after: .. table-begin: verdicts
    :end-before: .. table-end: verdicts
 
-.. include:: flat_timing_tables.inc
+.. include:: release-1.1-flat_timing_tables.inc
    :start-after: .. table-begin: limits
    :end-before: .. table-end: limits
 
