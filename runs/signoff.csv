@@ -21,16 +21,16 @@ btb_top,bench_level1_latency_cycles,4
 btb_top,bench_level2_latency_cycles,7
 btb_top,bench_queue_drops,196
 btb_top,bench_queue_peak,12
-btb_top,cell_area_um2,6344.71
+btb_top,cell_area_um2,6355.17
 btb_top,core_area_um2,79086.6
 btb_top,die_area_um2,79194
 btb_top,excepted_endpoints,298
 btb_top,exceptions,11
-btb_top,hold_slack_ns,0.008309
+btb_top,hold_slack_ns,0.008594
 btb_top,max_delays_ns,11.111
 btb_top,period_ns,1.111
-btb_top,power_mw,206.376
-btb_top,setup_slack_ns,0.025737
-btb_top,synth_cells,35718
-btb_top,timed_endpoints,37302
-btb_top,wire_length_um,542161
+btb_top,power_mw,206.664
+btb_top,setup_slack_ns,0.022084
+btb_top,synth_cells,35198
+btb_top,timed_endpoints,37400
+btb_top,wire_length_um,534490
