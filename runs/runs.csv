@@ -70,3 +70,7 @@ signoff_record,both,6_final,25.7,0,8.3,0,0,6345,35718,"3558128 (signoff run --re
 ci,both,ci,,,,,,,,"3f48f13 (fresh clone, empty HOME, .ci/run at nice 19 beside the release 1.1 run's detailed routing: ci 0 passed, 1 failed in 23 min; flat-timing-tables-test found no runs/flat_timing, since that commit moved release 1.0's reports to runs/flat_timing_release_1_0 before the release 1.1 reports were in place; the steps after it did not run)"
 btb_signoff_release_1_1,both,6_final,25.7,0,1.2,0,0,6345,35718,"bf37492 (release 1.1 run: one make signoff from a fresh clone, 14:30:30 to 20:42:36, 6 h 12 min, every own check passed; bank SIGNOFF PASS 28 checks, also with --release; top SIGNOFF PASS 30 checks, also with --release (19:24:21 to 21:19:29), setup +25.7 ps, hold +8.3 ps; flat timing all four PASS, hold +1.2 ps at FF; top GRT 0 overflow 22.62%, DRT 0 after 22 passes in 2 h 34 min; databases byte for byte those of the equalized tree's run; runs/btb_signoff_release_1_1.rst)"
 ci,both,ci,,,,,,,,"021e7d3 (fresh clone, empty HOME, .ci/run at nice 10 beside the top's --release sign-off and flat-timing-cases: ci 1 passed in 25 min 52 s)"
+btb_top_port_repairs_build,btb_top,6_final,22.1,0,8.6,0,0,6355,35198,"c772748 with 7dedaa0's ECO (working build folder, not a fresh clone: the repaired RTL to GDS; GRT 0 overflow 22.32%; DRT 0 violations after 17 passes in 1 h 17 min 41 s at 14 threads; first ECO: top sign-off failed only the record check (excepted endpoints 298 against 294) and flat timing missed the skew limit top to u_bank0 and u_bank2 at SS (75.1 and 75.5 ps); with the per-bank clock step of 7dedaa0 flat timing passed all four runs and signoff run --record gave SIGNOFF PASS, 29 checks)"
+ci,both,ci,,,,,,,,"4864787 (fresh clone, empty HOME, .ci/run at nice 19 beside the port repairs run's bank stages: ci 1 passed in 30 min 7 s)"
+make_signoff_stopped,both,bank,,,,,,,,"c772748 (make signoff from a fresh clone, started 11:55:47, stopped by hand during bank-views about twenty minutes after its start, once the working build's top sign-off had failed its record check on excepted endpoints)"
+make_signoff_stopped,both,bank,,,,,,,,"f7fd748 (make signoff from a fresh clone, started 12:26:00, stopped by hand during bank-views a few minutes after its start, once the working build's flat timing had missed the skew limit top to banks)"
