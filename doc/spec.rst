@@ -508,13 +508,13 @@ tree is then finished on placement estimates at SS, in this order:
 ``pclk`` has its own small tree in the APB logic, from its pin at the south centre.
 
 This step left the top's registers within 38.0 ps at SS (596.9 to 634.9 ps), and global routing's estimate within 41.6 ps
-(``scripts/clock_groups.tcl`` and ``scripts/grt_estimates.tcl``, RUNLABEL).
+(``scripts/clock_groups.tcl`` and ``scripts/grt_estimates.tcl``, port repairs run, 7dedaa0).
 
-A bank's registers arrive from 36 ps before their mean to 34 ps after it (flat timing at SS, RUNLABEL), so the skew
+A bank's registers arrive from 36 ps before their mean to 34 ps after it (flat timing at SS, port repairs run, 7dedaa0), so the skew
 limit across levels leaves the top's registers the window from 41 ps before the banks' mean to 39 ps after it. Flat
 timing found the top's latest register 50.4 to 59.1 ps after a bank's earliest and a bank's latest 49.8 to 58.5 ps after
 the top's earliest, at SS. At FF, where the top's registers spread over 57.6 ps, the same figures are 56.1 to 65.5 ps and
-36.1 to 45.5 ps (RUNLABEL).
+36.1 to 45.5 ps (port repairs run, 7dedaa0).
 
 Routing still moves the leaves apart: the top's registers spread over 63.0 ps after routing (576.8 to 639.7 ps at SS),
 against 41.6 ps in global routing's estimate. The post-route ECO (``make top-eco``) therefore steps the threshold
@@ -528,7 +528,7 @@ branch in the same way, because the banks hang at different depths of the tree. 
 own swaps. The ECO moved two cells of the top's trunks to faster cells and kept 161 subtree steps in three rounds, which
 left the top's registers within 38.9 ps (584.2 to 623.1 ps). It stepped the branches of ``u_bank0`` and ``u_bank2`` from
 23.0 and 23.4 ps ahead of the top's mean to 7.0 and 7.6 ps ahead, and left ``u_bank1`` and ``u_bank3`` 1.0 and 1.8 ps
-behind it (log of ``make top-eco``, RUNLABEL).
+behind it (log of ``make top-eco``, port repairs run, 7dedaa0).
 
 Clock limits
 ~~~~~~~~~~~~
@@ -539,7 +539,7 @@ share take 90 ps of this, since two unshared branches of about 600 ps cost 60 ps
 75 ps, is the skew allowed between any two registers that can exchange data, whether both are in the top, both are in
 one bank, or one is in each. Insertion delay is limited so that the unshared branches stay within the 600 ps assumed
 above, since at least the first 100 ps of the tree, from the ``clk`` pin to the top's root buffer, is shared by every
-path. The root buffer's output is reached at 158.6 ps at SS (the top's sign-off, worst setup path, RUNLABEL), so the
+path. The root buffer's output is reached at 158.6 ps at SS (the top's sign-off, worst setup path, port repairs run, 7dedaa0), so the
 unshared branches are shorter than assumed and the derivation errs on the safe side.
 
 .. list-table::
@@ -960,7 +960,7 @@ Subtracting the memories' LEF area (7,374 um2) from that chip area gives 1,307 u
 0.27 um is 1,474 rows, 397.98 um. Half of that, 198.99 um, is exactly 3,685 sites of 0.054 um, so the die stays exactly
 2:1. (The width rounded up on its own would be 3,683 sites, 198.882 um.) The outline is 198.99 by 397.98 um, 79,194 um2,
 and the sum at freeze fills 53.9% of it. The current RTL synthesizes to 35,198 top cells (5,031 um2), and the sizing
-script then sums 42,697 um2, which also fills 53.9% (log of the top's floorplan, RUNLABEL). On its own that sum would
+script then sums 42,697 um2, which also fills 53.9% (log of the top's floorplan, port repairs run, 7dedaa0). On its own that sum would
 need 79,069 um2 and round to 1,473 rows, one fewer than the fixed outline.
 
 The height is split as 2 x 181.44 um of banks and a 35.10 um spine, and the width as 2 x 72.036 um of banks, a 54.912 um
@@ -1251,4 +1251,4 @@ from those reports, and its caption names the run that made them.
 The view's outputs are not exact. One clock-to-output arc serves both of the top's checks, and the model takes it from
 the longest path, so the view reads hold on the ``result`` and ``event`` outputs better than flat timing does, by up to
 9.8 ps at FF and 20.7 ps at SS, and setup by up to 2.9 ps in ``func`` and 8.9 ps on ``scan_out`` in ``shift`` (``make
-flat-timing``, RUNLABEL). Flat timing is therefore the check for those paths.
+flat-timing``, port repairs run, 7dedaa0). Flat timing is therefore the check for those paths.
