@@ -7,94 +7,102 @@ second-level hits move back up. The top level `btb_top` holds the first level (t
 path, the APB registers and a 576-bit fill-bus register stage. The hardened partition `btb_bank` holds one second-level bank
 of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four times.
 
-![btb_top after routing, the layout of release 1.1](runs/btb_top_route_equalize.png)
+![btb_top after routing, the layout of the port repairs run](runs/btb_top_route.png)
 
-Release 1.1 is commit bf37492 as built by the release 1.1 run: one `make signoff` in a fresh clone with an empty build
-folder, in one invocation (`runs/btb_signoff_release_1_1.rst`, release notes in `doc/release-1.1.rst`). Both levels give
-SIGNOFF PASS there, and also with `--release`, and every own check passes, flat timing with the specification's clock
-limits included. Every figure below comes from that run unless its row names another.
+The design is commit 7dedaa0 as built by the port repairs run: one `make signoff` in a fresh clone with an empty build
+folder, in one invocation (`runs/btb_signoff_port_repairs.rst`). Both levels give SIGNOFF PASS there, and every own check
+passes, flat timing with the specification's clock limits included. Every figure below comes from that run unless its row
+names another.
 
-Release 1.0 (8fa5f24, `doc/release-1.0.rst`) came from a run in two invocations, and its flat timing missed the clock
-limits. Release 1.1 differs from it in the top's clock tree step (f111549, specification section Clocking), the
-post-route ECO's bank step (5e342f0), the formal proof for mutant 104 and the sign-off script.
+Since release 1.1 (bf37492, `doc/release-1.1.rst`) the RTL has three repairs at the ports: records of one block that
+arrive through aliasing addresses merge in the coalescing buffer, allocations of new blocks into one first-level set run
+every cycle instead of every third, and a counter read that meets a core reset reports it exactly once. The top was
+synthesized and laid out again, and its post-route ECO steps each bank's clock branch on its own. The bank's layout is
+unchanged. Release 1.0 (8fa5f24, `doc/release-1.0.rst`) came before release 1.1's clock tree step.
 
 ## Targets and results
 
 Figures from the runs named. Every figure that rests on the register files or on the bank's memories is an estimate,
 because their Liberty views are typical-only (derated 10%). Sign-off figures come from `signoff run`, the others from the
-project's own scripts. "Release 1.1 run" is the `make signoff` run of `runs/btb_signoff_release_1_1.rst` on bf37492.
+project's own scripts. "Port repairs run" is the `make signoff` run of `runs/btb_signoff_port_repairs.rst` on 7dedaa0.
 `doc/signoff_tables.inc` and `doc/flat_timing_tables.inc` hold its tables.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 838 | release 1.1 run, top sign-off (bench `+test=workload`) | bf37492 |
-| First-level lookup to result, uncontended | at most 5 cycles | 4 | same, bench `+test=latency` | bf37492 |
-| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same, bench `+test=latency` | bf37492 |
-| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90% (survivors 96 and 104); bank 93% / 100% | release 1.1 run, both sign-offs | bf37492 |
-| Surviving mutants proved equivalent | every survivor that no port shows | bank 2 of 2, top 1 of 2 (96); top 104 survives, see Status | release 1.1 run, `make mutant-proofs` (every proof proven, every case refuted) | bf37492 |
-| Mutant 104 against the counter read rule | an error-free read returns the counter of a `clk` edge inside the read | design and mutant both keep it (k-induction at 40 steps); every other port matches; the bad input is refuted at step 43 | same | bf37492 |
-| Bank one-match invariant on the RTL | no two ways of a set match | every bench test passes with the checks; both bad inputs fail on them | release 1.1 run, `make one-match` | bf37492 |
-| Line and branch coverage over all runs | 90% / 90% | top 100% / 100%, bank 100% / 100% | release 1.1 run, both sign-offs | bf37492 |
-| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | release 1.1 run, top sign-off (`die_area_um2`) | bf37492 |
-| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release` too | release 1.1 run | bf37492 |
-| `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same | bf37492 |
-| `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, DRC 0, LVS pass | same | bf37492 |
-| `btb_top` global routing | no overflow without `-allow_congestion` | 0 (22.62% of the resources used) | release 1.1 run (flow log) | bf37492 |
-| `btb_top` detailed routing | 0 violations, no pass bound | 0 after 22 passes (2 h 34 min at 14 threads), the databases byte for byte those of the equalized tree's run | release 1.1 run (flow log) | bf37492 |
-| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks; with `--release` too | release 1.1 run | bf37492 |
-| `btb_top` setup at SS, hold at FF | met | +25.7 ps, +8.3 ps | same | bf37492 |
-| `btb_top` registers on port paths | within 55.6 ps of the mean | 30.1 ps | same | bf37492 |
-| `btb_top` slew at SS | 320 ps | 297.1 ps, no pin over | same | bf37492 |
-| `btb_top` DRC, LVS, routing | clean | DRC 0, LVS pass, routing clean | same | bf37492 |
-| `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.41%; 47.8 ps | same | bf37492 |
-| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | all four runs PASS: setup +25.7 ps and hold +22.4 ps at SS, hold +1.2 ps at FF | release 1.1 run, `make flat-timing` (`runs/flat_timing`) | bf37492 |
-| Clock limits (flat timing) | insertion 700 ps at SS, skew 75 ps within and across levels | insertion 683.9 ps; skew within the top 35.0 ps (SS) and 53.7 ps (FF); top to banks 61.8 to 65.3 ps (SS) and 61.1 to 63.8 ps (FF); within each bank 69.9 ps (SS) and 43.9 ps (FF) | same | bf37492 |
-| Floorplan, physical and scan checks | every check | four-state PASS; physical PASS both levels (column 54.91 um, top SLVT 7.9% of logic area); floorplan 101 of 101 and its bad inputs; scan shift PASS, 11 chains in the top (3,901 and 3,902 flops in the longest), 2 in the bank; scan inputs PASS, 11 ports and 11 scan flops | release 1.1 run | bf37492 |
-| Hand-off views and their content check | every view passes | 18 views written, all 18 pass (top GDS: one top cell of 229 cells, four `btb_bank` instances, inside the outline) | release 1.1 run, `make handoff` | bf37492 |
-| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,718 | release 1.1 run, synthesis | bf37492 |
-| `make signoff` from a clean checkout | one invocation | 6 h 12 min (14:30:30 to 20:42:36), one invocation, `signoff: every own check passed` | release 1.1 run | bf37492 |
+| Sustained new allocations, lookup every cycle | at least 500 per 1000 cycles | 873 | port repairs run, top sign-off (bench `+test=workload`) | 7dedaa0 |
+| New allocations into one first-level set | at least 500 in every 1000 cycles | 987 to 1,012 per 1000 cycles between counter reads; the tightest stretch that the reads bound, at least 1,016 cycles, holds 1,088 (500 needed) | same, bench `+test=same_set` | 7dedaa0 |
+| First-level lookup to result, uncontended | at most 5 cycles | 4 | same, bench `+test=latency` | 7dedaa0 |
+| Farthest bank lookup to result, uncontended | at most 7 cycles | 7 | same, bench `+test=latency` | 7dedaa0 |
+| Mutants caught (all / control logic) | 85% / 70% | top 100% / 90% (survivors 96 and 105); bank 93% / 100% | port repairs run, both sign-offs | 7dedaa0 |
+| Surviving mutants proved equivalent | every survivor that no port shows | bank 2 of 2, top 1 of 2 (96); top 105 survives, see Status | port repairs run, `make mutant-proofs` (every proof proven, every case refuted) | 7dedaa0 |
+| Mutant 105 against the counter read rule | an error-free read returns the counter of a `clk` edge inside the read | design and mutant both keep it (k-induction at 40 steps); every other port matches; the bad input is refuted at step 43 | same | 7dedaa0 |
+| Bank one-match invariant on the RTL | no two ways of a set match | every bench test passes with the checks; both bad inputs fail on them | port repairs run, `make one-match` | 7dedaa0 |
+| Line and branch coverage over all runs | 90% / 90% | top 100% / 100%, bank 100% / 100% | port repairs run, both sign-offs | 7dedaa0 |
+| Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | port repairs run, top sign-off (`die_area_um2`) | 7dedaa0 |
+| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks (the lock check not applicable in the fresh clone, passed in the working build) | port repairs run | 7dedaa0 |
+| `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same | 7dedaa0 |
+| `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, DRC 0, LVS pass | same | 7dedaa0 |
+| `btb_top` global routing | no overflow without `-allow_congestion` | 0 (22.32% of the resources used) | port repairs run (flow log) | 7dedaa0 |
+| `btb_top` detailed routing | 0 violations, no pass bound | 0 after 17 passes (1 h 2 min at 14 threads); the databases byte for byte those of the working build's layout | port repairs run (flow log) | 7dedaa0 |
+| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the lock check not applicable in the fresh clone, passed in the working build) | port repairs run | 7dedaa0 |
+| `btb_top` setup at SS, hold at FF | met | +22.1 ps, +8.6 ps | same | 7dedaa0 |
+| `btb_top` registers on port paths | within 55.6 ps of the mean | 30.8 ps | same | 7dedaa0 |
+| `btb_top` slew at SS | 320 ps | 283.4 ps, no pin over | same | 7dedaa0 |
+| `btb_top` DRC, LVS, routing | clean | DRC 0, LVS pass, routing clean | same | 7dedaa0 |
+| `btb_top` static IR drop, clock slew | 2% (of 3%), under 60 ps at TT | 1.27%; 40.2 ps | same | 7dedaa0 |
+| Flat timing, both levels, `func` and `shift` at SS and FF | met, with the clock limits | all four runs PASS: setup +22.1 ps and hold +10.6 ps at SS, hold +4.4 ps at FF | port repairs run, `make flat-timing` (`runs/flat_timing`) | 7dedaa0 |
+| Clock limits (flat timing) | insertion 700 ps at SS, skew 75 ps within and across levels | insertion 642.7 ps; skew within the top 38.9 ps (SS) and 57.6 ps (FF); top to banks 57.7 to 59.1 ps (SS) and 56.1 to 65.5 ps (FF); within each bank 69.9 ps (SS) and 43.9 ps (FF) | same | 7dedaa0 |
+| Floorplan, physical and scan checks | every check | four-state PASS; physical PASS both levels (column 54.91 um, top SLVT 7.3% of logic area); floorplan 101 of 101 and its bad inputs; scan shift PASS, 11 chains in the top (3,910 and 3,916 flops in the longest), 2 in the bank; scan inputs PASS, 11 ports and 11 scan flops | port repairs run | 7dedaa0 |
+| Hand-off views and their content check | every view passes | 18 views written, all 18 pass (top GDS: one top cell of 224 cells, four `btb_bank` instances, inside the outline) | port repairs run, `make handoff` | 7dedaa0 |
+| Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,198 | port repairs run, both sign-offs (`synth_cells`) | 7dedaa0 |
+| `make signoff` from a clean checkout | one invocation | 2 h 37 min 42 s (12:37:10 to 15:14:52), one invocation, `signoff: every own check passed` | port repairs run | 7dedaa0 |
 | CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 25 min 52 s, at lower priority beside the top's `--release` sign-off and the flat timing bad-input cases (20 min 43 s on 3558128 beside bank stages) | `.ci/run` | 021e7d3 |
 
 ## Status
 
-Closed, with the run that showed it (release 1.1 run unless named):
+Closed, with the run that showed it (port repairs run unless named):
 
 - One `make signoff` run from a clean checkout, in one invocation, with every own check passed.
-- Both levels SIGNOFF PASS, also under `--release`: the bank with 28 checks, the top with 30 checks, the outline goals
-  included. The bank repeats its layout of 06461c7 exactly, and the top the layout of the equalized tree's run
-  (`runs/btb_clock_equalize.rst`).
+- Both levels SIGNOFF PASS: the bank with 27 checks, the top with 29 checks, the outline goals included. The bank
+  repeats its layout of 06461c7 exactly.
+- The three port faults of release 1.1: aliasing records, the allocation rate into one set and a counter read that
+  meets a core reset. Each has a test that fails on release 1.1 and passes now (`runs/btb_signoff_port_repairs.rst`).
 - Global routing without overflow and detailed routing to zero violations with no pass bound.
-- Flat timing at SS and FF in both modes, with the specification's clock limits: insertion 683.9 ps, skew within the top
-  35.0 ps and top to banks at most 65.3 ps at SS. Release 1.0 missed the clock limits (709.0, 94.5 and 105.3 ps); the
-  attempts before the fix are recorded in `runs/btb_clock_skew.rst`, `runs/btb_top_trials.rst` and
-  `runs/btb_clock_equalize.rst`.
+- Flat timing at SS and FF in both modes, with the specification's clock limits: insertion 642.7 ps, skew within the top
+  38.9 ps and top to banks at most 59.1 ps at SS.
 - The hand-off views: all 18 pass their content check.
 - The four-state, physical, floorplan and scan checks.
 - Mutant 96 proved equivalent, the bank's one-match invariant checked on the RTL.
 
 Open:
 
-- Nothing that a target names. The known weaknesses below stay.
+- Nothing that a target names. The known weaknesses below stay. The design is not marked as a release; release 1.1
+  (bf37492) is the last one.
 
 Known weaknesses:
 
-- Mutant 104 of the top survives: its counter copy lands one edge early, which the interface's snapshot rule allows.
+- Mutant 105 of the top survives: its counter copy lands one edge early, which the interface's snapshot rule allows.
   No port test can tell it from the design, because both copy edges lie inside the read and only the read data
   differs. `make mutant-proofs` holds both to that rule, with `pclk` at no more than half the `clk` frequency, from a
   start of all zeros and without metastability.
 - The bank's Liberty view reads more slack than flat timing on its outputs, in setup as well as in hold, because one
-  clock-to-output arc serves both checks. Setup reads up to 4.4 ps better in `func` (`event`, FF) and up to 10.9 ps on
-  `scan_out` in `shift` (SS), hold up to 9.8 ps at FF and 20.7 ps at SS (release 1.1 run, `make flat-timing`,
-  `runs/flat_timing`). Flat timing is therefore the check for those paths. Their flat setup slack is 577.5 ps or more,
-  and the worst hold at FF is such a path, `u_bank2`'s event queue occupancy into the top's counters, at +1.2 ps flat.
+  clock-to-output arc serves both checks. Setup reads up to 2.9 ps better in `func` (`result`, FF) and up to 8.9 ps on
+  `scan_out` in `shift` (FF), hold up to 9.8 ps at FF and 20.7 ps at SS (port repairs run, `make flat-timing`,
+  `runs/flat_timing`; release 1.1 read up to 4.4 and 10.9 ps better in setup). Flat timing is therefore the check for
+  those paths. Their flat setup slack is 584.2 ps or more, and their worst flat hold at FF is 5.4 ps (`u_bank3`'s
+  result target into the top's lookup stage).
+- A stream of new blocks into one first-level set sends every victim to one bank at nearly one a cycle, more than its
+  write queue can take, and the dropped demotions lose their blocks, as the interface allows. The promotion run's
+  contest case loses 27 of 64 new blocks with 38 queue drops counted, and the case can only bound the losses by the
+  drops, since the counters do not say which drops were demotions.
+- The bank's write queue, at its largest allowed depth of 12, drops 189 of the workload's 3,660 demotions (5.2%,
+  `tests/queue_load/run.sh`; 133 of 3,558 in release 1.1, whose allocations into one set were slower).
 - `flow/btb_top/clock_tree.tcl` repeats most of `flow/common/post_cts.tcl`, which the bank keeps unchanged so that its
   signed-off layout rebuilds from the same script.
-- With the banks' 20 ps of lead, the top's latest register arrives 61.8 to 65.3 ps after a bank's earliest, and a
-  bank's latest only 39.6 to 43.1 ps after the top's earliest (SS). About 10 ps of lead would even the two out
-  (specification, section Clocking); it was not tried.
 - The SDC views source `/opt/signoff/sdc.tcl`, so they need the sign-off tool's helpers to be read.
-- The top synthesized to 35,718 cells against the 16,000 planned.
-- The bank's write queue, at its largest allowed depth of 12, drops 133 of the workload's 3,558 demotions (3.7%).
+- The top synthesized to 35,198 cells against the 16,000 planned.
+- The new tests for the three port faults run inside three existing runs (`contexts`, `same_set`, `reset_core`),
+  because sign-off takes at most twelve runs.
 
 ## Building
 
