@@ -9,7 +9,7 @@ of 256 sets by 4 ways (six SRAM macros) and its write queue, and is placed four 
 
 ![btb_top after routing, the layout of the port repairs run](runs/btb_top_route.png)
 
-The design is commit 7dedaa0 as built by the port repairs run: one `make signoff` in a fresh clone with an empty build
+The design is commit 7dedaa0, as built by the port repairs run (later commits change documents and run records only): one `make signoff` in a fresh clone with an empty build
 folder, in one invocation (`runs/btb_signoff_port_repairs.rst`). Both levels give SIGNOFF PASS there, and every own check
 passes, flat timing with the specification's clock limits included. Every figure below comes from that run unless its row
 names another.
@@ -56,7 +56,7 @@ project's own scripts. "Port repairs run" is the `make signoff` run of `runs/btb
 | Hand-off views and their content check | every view passes | 18 views written, all 18 pass (top GDS: one top cell of 224 cells, four `btb_bank` instances, inside the outline) | port repairs run, `make handoff` | 7dedaa0 |
 | Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,198 | port repairs run, both sign-offs (`synth_cells`) | 7dedaa0 |
 | `make signoff` from a clean checkout | one invocation | 2 h 37 min 42 s (12:37:10 to 15:14:52), one invocation, `signoff: every own check passed` | port repairs run | 7dedaa0 |
-| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 25 min 52 s, at lower priority beside the top's `--release` sign-off and the flat timing bad-input cases (20 min 43 s on 3558128 beside bank stages) | `.ci/run` | 021e7d3 |
+| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 30 min 7 s, at the lowest priority beside the port repairs run's bank stages | `.ci/run` | 4864787 |
 
 ## Status
 
