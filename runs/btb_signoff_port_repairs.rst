@@ -188,7 +188,7 @@ Sign-off
 
 ``signoff run signoff/btb_bank.toml`` (``bank-signoff``, 314 s): SIGNOFF PASS, 27 checks passed; not applicable:
 lock, frozen, antenna, rebuilt, levels, goals, faults. Setup +71.5 ps at SS, hold +4.4 ps at FF, cell area 1,862.9 um2,
-power 31.3 mW, record 19 of 19. The bank's layout repeats release 1.1's.
+power 31.3 mW, record 19 of 19, every layout figure equal to release 1.1's.
 
 ``signoff run signoff/btb_top.toml`` on the ECO variant (``top-signoff``, 1,495 s): SIGNOFF PASS, 29 checks passed;
 not applicable: lock, frozen, antenna, rebuilt, faults. Goals 8 of 8 (the outline 198.99 by 397.98 um, 79,194 um2,

@@ -17,8 +17,8 @@ names another.
 Since release 1.1 (bf37492, `doc/release-1.1.rst`) the RTL has three repairs at the ports: records of one block that
 arrive through aliasing addresses merge in the coalescing buffer, allocations of new blocks into one first-level set run
 every cycle instead of every third, and a counter read that meets a core reset reports it exactly once. The top was
-synthesized and laid out again, and its post-route ECO steps each bank's clock branch on its own. The bank's layout is
-unchanged. Release 1.0 (8fa5f24, `doc/release-1.0.rst`) came before release 1.1's clock tree step.
+synthesized and laid out again, and its post-route ECO steps each bank's clock branch on its own. The bank's RTL and
+layout scripts are unchanged. Release 1.0 (8fa5f24, `doc/release-1.0.rst`) came before release 1.1's clock tree step.
 
 ## Targets and results
 
@@ -63,8 +63,8 @@ project's own scripts. "Port repairs run" is the `make signoff` run of `runs/btb
 Closed, with the run that showed it (port repairs run unless named):
 
 - One `make signoff` run from a clean checkout, in one invocation, with every own check passed.
-- Both levels SIGNOFF PASS: the bank with 27 checks, the top with 29 checks, the outline goals included. The bank
-  repeats its layout of 06461c7 exactly.
+- Both levels SIGNOFF PASS: the bank with 27 checks, the top with 29 checks, the outline goals included. The bank's
+  RTL and flow are those of release 1.1 but for a comment, and its sign-off figures equal release 1.1's.
 - The three port faults of release 1.1: aliasing records, the allocation rate into one set and a counter read that
   meets a core reset. Each has a test that fails on release 1.1 and passes now (`runs/btb_signoff_port_repairs.rst`).
 - Global routing without overflow and detailed routing to zero violations with no pass bound.
