@@ -56,7 +56,7 @@ project's own scripts. "Port repairs run" is the `make signoff` run of `runs/btb
 | Hand-off views and their content check | every view passes | 18 views written, all 18 pass (top GDS: one top cell of 224 cells, four `btb_bank` instances, inside the outline) | port repairs run, `make handoff` | 7dedaa0 |
 | Cells at synthesis | bank 20,000 and top 16,000 planned; top at most 48,000 | bank 10,392, top 35,198 | port repairs run, both sign-offs (`synth_cells`) | 7dedaa0 |
 | `make signoff` from a clean checkout | one invocation | 2 h 37 min 42 s (12:37:10 to 15:14:52), one invocation, `signoff: every own check passed` | port repairs run | 7dedaa0 |
-| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 30 min 7 s, at the lowest priority beside the port repairs run's bank stages | `.ci/run` | 4864787 |
+| CI on a fresh clone, empty `HOME` | passes, about 20 minutes | passed in 12 min 7 s, alone on the machine (30 min 7 s on 4864787 at the lowest priority beside the port repairs run's bank stages) | `.ci/run` | 4c71644 |
 
 ## Status
 
