@@ -39,12 +39,12 @@ project's own scripts. "Port repairs run" is the `make signoff` run of `runs/btb
 | Bank one-match invariant on the RTL | no two ways of a set match | every bench test passes with the checks; both bad inputs fail on them | port repairs run, `make one-match` | 7dedaa0 |
 | Line and branch coverage over all runs | 90% / 90% | top 100% / 100%, bank 100% / 100% | port repairs run, both sign-offs | 7dedaa0 |
 | Outline, 2:1 at 54% starting utilization | 198.99 by 397.98 um, at most 79,194.1 um2 | 198.99 by 397.98 um, 79,194 um2 | port repairs run, top sign-off (`die_area_um2`) | 7dedaa0 |
-| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks (the lock check not applicable in the fresh clone, passed in the working build) | port repairs run | 7dedaa0 |
+| `btb_bank` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks (the lock check not applicable in the fresh clone, passed in the working build); with `--release` in the working build, 28 checks | port repairs run; `--release` in the working build | 7dedaa0 |
 | `btb_bank` setup at SS, hold at FF | met | +71.5 ps, +4.4 ps | same | 7dedaa0 |
 | `btb_bank` static IR drop, DRC, LVS | 1% (of 3%), clean | 0.54%, DRC 0, LVS pass | same | 7dedaa0 |
 | `btb_top` global routing | no overflow without `-allow_congestion` | 0 (22.32% of the resources used) | port repairs run (flow log) | 7dedaa0 |
 | `btb_top` detailed routing | 0 violations, no pass bound | 0 after 17 passes (1 h 2 min at 14 threads); the databases byte for byte those of the working build's layout | port repairs run (flow log) | 7dedaa0 |
-| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the lock check not applicable in the fresh clone, passed in the working build) | port repairs run | 7dedaa0 |
+| `btb_top` sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the lock check not applicable in the fresh clone, passed in the working build); with `--release` in the working build, 30 checks | port repairs run; `--release` on the same layout in the working build | 7dedaa0 |
 | `btb_top` setup at SS, hold at FF | met | +22.1 ps, +8.6 ps | same | 7dedaa0 |
 | `btb_top` registers on port paths | within 55.6 ps of the mean | 30.8 ps | same | 7dedaa0 |
 | `btb_top` slew at SS | 320 ps | 283.4 ps, no pin over | same | 7dedaa0 |
