@@ -76,4 +76,4 @@ make_signoff_stopped,both,bank,,,,,,,,"c772748 (make signoff from a fresh clone,
 make_signoff_stopped,both,bank,,,,,,,,"f7fd748 (make signoff from a fresh clone, started 12:26:00, stopped by hand during bank-views a few minutes after its start, once the working build's flat timing had missed the skew limit top to banks)"
 btb_signoff_port_repairs,both,6_final,22.1,0,4.4,0,0,6355,35198,"7dedaa0 (port repairs run: one make signoff from a fresh clone, 12:37:10 to 15:14:52, 2 h 37 min 42 s, every own check passed; bank SIGNOFF PASS 27 checks, top SIGNOFF PASS 29 checks, setup +22.1 ps, hold +8.6 ps, lock not applicable in the fresh clone; flat timing all four PASS, hold +4.4 ps at FF, top to banks at most 59.1 ps SS and 65.5 ps FF; top GRT 0 overflow 22.32%, DRT 0 after 17 passes in 1 h 2 min at 14 threads; databases byte for byte those of the working build; runs/btb_signoff_port_repairs.rst)"
 ci,both,ci,,,,,,,,"4c71644 (fresh clone, empty HOME, .ci/run at nice 19, alone on the machine: ci 1 passed in 12 min 7 s)"
-signoff_release_build,both,6_final,22.1,0,8.6,0,0,6355,35198,"5ea9828 (signoff run --release on each level in the working build, whose top databases are byte for byte the port repairs run's: bank SIGNOFF PASS 28 checks, top SIGNOFF PASS 30 checks, 15:31 to 16:11)"
+signoff_release_build,both,6_final,22.1,0,8.6,0,0,6355,35198,"46adcda (signoff run --release on each level in the working build, whose top databases are byte for byte the port repairs run's: bank SIGNOFF PASS 28 checks, top SIGNOFF PASS 30 checks, 15:31 to 16:11)"
