@@ -345,10 +345,11 @@ Coalescing and the fill tracker
 Records of one block and context merge into one entry of the coalescing buffer (8 entries). An entry leaves when both slots
 are filled, after it has waited 8 cycles, or, oldest first, to make room. A one-slot entry leaves at the ninth edge after
 the edge at which its first record transferred, or at the first later edge at which the tracker takes it. When fewer than
-four entries are free after an edge, the oldest entry leaves at the second edge after it, whatever its age. A record of an
-entry's block that transfers two or more edges before the entry leaves joins it, and a later one opens a new entry. Every
-record that joins an existing entry counts in COALESCE_MERGES, record 1 joining the entry that record 0 opens at the same
-edge included.
+four entries are free after the edge at which records transfer, counting the entries that they open as taken and an entry
+that leaves at the next edge as free, the oldest entry leaves at the third edge after it, whatever its age, or at the first
+later edge at which the tracker takes it. A record of an entry's block that transfers two or more edges before the entry
+leaves joins it, and a later one opens a new entry. Every record that joins an existing entry counts in COALESCE_MERGES,
+record 1 joining the entry that record 0 opens at the same edge included.
 
 The fill tracker (16 entries) holds every block that waits for allocation or is in it. A block leaving the coalescing
 buffer, or a promotion, that matches a tracker entry (first-level set, tag and context) is dropped and counted in
